@@ -1,0 +1,312 @@
+Porgy plan
+==========
+
+Porgy is the camera-switch color and exposure matcher of the ISP. During a zoom
+transition it measures how the shown (source) camera's colors differ from the other
+(reference) camera's, fits a 3x4 affine color transform for each of 12x8 grid cells and
+4 luma bins, and applies that grid to the live source stream at one pixel per two
+cycles. It is one flat block in ASAP7 at 1.188 GHz (841.7 ps), with 21 SRAM macros,
+memory BIST and full scan. The ports, registers, packets and event rules are in the
+Porgy interface.
+
+Data flow
+---------
+
+Two flows share the block. The live flow takes 4K pixels from ``src_*``, transforms
+them and sends them out on ``cor_*``. The stats flow reads the half-resolution copies
+of the previous source and reference frames, fits the next coefficient grid and hands it
+to the live flow at a frame end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``porgy_ingress``
+     - input skid buffer, packet decode, shadow and active registers, mesh writes,
+       line and frame tracking
+   * - Control
+     - ``porgy_control``
+     - frame events, stats frame start, grid swap, restart sequence, memory test
+       sequence
+   * - Mesh
+     - ``porgy_mesh``
+     - current and next warp mesh memories, read arbitration
+   * - Fetch
+     - ``porgy_fetch``
+     - tile walk, reference window of each tile, AXI4 read addresses, beat steering
+   * - Sampler
+     - ``porgy_sampler``
+     - source tile and reference bank memories, sample positions, bilinear read
+   * - Moments
+     - ``porgy_moments``
+     - luma bin, products and sums, read-modify-write of the moment memories
+   * - Solver
+     - ``porgy_solver``
+     - regularized least-squares fit per cell and bin, temporal filter
+   * - Grid
+     - ``porgy_grid``
+     - applied and next coefficient sets, identity fill, read arbitration
+   * - Row interpolator
+     - ``porgy_rowinterp``
+     - vertical interpolation and fade-out ramp of each output line
+   * - Apply
+     - ``porgy_apply``
+     - row memories, horizontal and luma interpolation, 3x4 transform
+   * - Egress
+     - ``porgy_egress``
+     - output buffer, status packets
+   * - Memory BIST
+     - ``porgy_mbist``
+     - four March C- controllers
+
+Stats frame geometry
+--------------------
+
+A stats frame is 12x8 cells. A cell is ``tiles_x`` by ``tiles_y`` tiles of 16x15
+samples, so the frame is ``W = 192 * tiles_x`` by ``H = 120 * tiles_y`` samples
+(1920x1080 at the reset values). Both half-resolution frames are ``W`` by ``H`` pixels
+of 32 bits, ``{2'b00, R, G, B}``, with pixel (x, y) at byte ``base + y * stride + 4 * x``.
+
+The stats walk visits cells in raster order, the tiles of a cell in raster order, and the
+samples of a tile in raster order. Moment sums do not depend on the order.
+
+Arithmetic
+----------
+
+Every value below is an integer. ``>>`` is an arithmetic shift (floor), and clamps are
+inclusive.
+
+Warp position
+~~~~~~~~~~~~~
+
+The mesh has 17x11 nodes. Node ``n = r * 17 + c`` holds a reference position
+``(X[n], Y[n])`` in signed Q12.4. The node spacing is ``SX = 12 * tiles_x`` by
+``SY = 12 * tiles_y`` samples. For the sample (sx, sy):
+
+- ``c = sx / SX``, ``i = sx % SX``, ``r = sy / SY``, ``j = sy % SY``
+- ``fx = i * RECIP[tiles_x]``, ``fy = j * RECIP[tiles_y]``, with
+  ``RECIP[t] = floor(65536 / (12 * t))``: 5461, 2730, 1820, 1365, 1092, 910, 780, 682,
+  606, 546 for t = 1 to 10
+- ``fxy = (fx * fy) >> 16``
+- for each of X and Y, with ``P00 = P[r*17+c]``, ``P10 = P[r*17+c+1]``,
+  ``P01 = P[(r+1)*17+c]``, ``P11 = P[(r+1)*17+c+1]``:
+  ``a = P00``, ``b = P10 - P00``, ``c = P01 - P00``, ``d = P11 - P10 - P01 + P00``,
+  ``pos = 4 * a + ((fx * b + fy * c + fxy * d + 8192) >> 14)``
+
+``pos`` is signed Q12.6. The pixel is ``xi = x >> 6`` with fraction ``ax = x & 63``, and
+likewise ``yi`` and ``ay``.
+
+Reference window
+~~~~~~~~~~~~~~~~
+
+For each tile, over its 240 samples:
+
+- ``x0 = max(min(xi), 0)``, ``x1 = min(max(xi) + 1, W - 1)``,
+  ``y0 = max(min(yi), 0)``, ``y1 = min(max(yi) + 1, H - 1)``
+- if ``x0 > x1`` or ``y0 > y1`` the tile has no window and fetches no reference rows
+- ``xbase = x0 & ~7``, ``xlast = min(x1, xbase + 63)``,
+  ``ybase = y0 & ~1``, ``ylast = min(y1, ybase + 31)``
+
+The window is rows ``ybase`` to ``ylast`` and pixels ``xbase`` to ``xlast``: at most
+eight aligned beats by 32 rows, kept from the box's top left. A sample is inside when
+the tile has a window and ``xbase <= xi``, ``xi + 1 <= xlast``, ``ybase <= yi`` and
+``yi + 1 <= ylast``. A sample that is not inside is not accumulated and is counted in
+status.
+
+Bilinear sample
+~~~~~~~~~~~~~~~
+
+For each channel, with ``p00 = ref(xi, yi)``, ``p10 = ref(xi + 1, yi)``,
+``p01 = ref(xi, yi + 1)``, ``p11 = ref(xi + 1, yi + 1)``::
+
+  t = ((64 - ax) * (64 - ay) * p00 + ax * (64 - ay) * p10
+       + (64 - ax) * ay * p01 + ax * ay * p11 + 2048) >> 12
+
+The separable form (rows first, no rounding between) gives the same result.
+
+Moment sums
+~~~~~~~~~~~
+
+The source sample is ``s = (R, G, B)`` and the reference sample ``t``. Its luma is
+``(R + 2 * G + B) >> 2`` and its bin ``luma >> 8``. For each inside sample, the sums of
+its cell and bin gain:
+
+- ``count`` (15 bits) by 1
+- ``sum[0..2]`` (25 bits) by ``s``, ``sum[3..5]`` by ``t``
+- ``product[0..5]`` (35 bits) by ``RR, RG, RB, GG, GB, BB`` of ``s``
+- ``product[6 + 3 * i + j]`` by ``s[i] * t[j]``
+
+Nothing overflows: a cell holds at most 21,600 samples.
+
+Fit
+~~~
+
+The fit of a bin with ``count`` samples solves, for each output channel k, the
+least-squares problem with a ridge toward identity. With the means
+``ms = sum[0..2] / count`` and ``mt = sum[3..5] / count``, the covariances
+``Css = product[0..5] / count - ms * ms'`` and ``Cst = product[6..14] / count - ms * mt'``,
+and ``lambda`` from ``FIT``::
+
+  (Css + lambda * I) * m_k = Cst[:, k] + lambda * e_k
+  o_k = mt[k] - m_k . ms
+
+The matrix row ``m_k`` and offset ``o_k`` form the bin's coefficients. A bin keeps the
+applied grid's coefficients when ``count`` is below the minimum count, or when the
+fixed-point elimination meets a pivot that is not positive. The fixed-point steps are
+defined by the reference model, Porgy model, solver.
+
+The temporal filter then mixes each coefficient with the applied grid's::
+
+  next = applied + ((weight * (fit - applied) + 128) >> 8)
+
+Coefficient format
+~~~~~~~~~~~~~~~~~~
+
+A bin's transform is 12 signed 16-bit coefficients, ``m00 m01 m02 m10 m11 m12 m20 m21
+m22`` in Q3.12 and ``o0 o1 o2`` in Q11.4, coefficient k in bits ``[16k +: 16]`` of the
+bin's 192 bits. Identity is 4096 on ``m00``, ``m11`` and ``m22`` and 0 elsewhere. The
+fit is clamped to the 16-bit range before the filter.
+
+Grid node ``g = row * 12 + column`` holds its four bins in two words of 384 bits:
+address ``2 * g + (bin >> 1)``, bin ``2 * p`` in bits 191:0 and bin ``2 * p + 1`` in
+bits 383:192. Each set is three 128-bit macros, bits 127:0, 255:128 and 383:256.
+
+Line coefficients
+~~~~~~~~~~~~~~~~~
+
+For output line y of a frame of height ``LH``:
+
+- ``num = 16 * y + 8 - LH``. If ``num < 0``: ``r0 = 0``, ``fy = 0``. Otherwise
+  ``q = (num * 4096) / (2 * LH)``, ``r0 = q >> 12``, ``fy = q & 4095``, and if
+  ``r0 >= 7``: ``r0 = 7``, ``fy = 0``
+- ``r1 = min(r0 + 1, 7)``
+- for each node column c, bin b and coefficient k, with ``g0`` and ``g1`` the applied
+  grid at rows r0 and r1: ``v = g0 + ((fy * (g1 - g0) + 2048) >> 12)``
+- with ``id`` the identity value of k and ``ramp`` from ``RAMP``:
+  ``L = id + ((ramp * (v - id) + 128) >> 8)``
+
+Line 0 of a frame takes ``ramp`` and ``LH`` from the shadow registers when it is
+prepared, the other lines from the active ones. Line y goes to row buffer ``y & 1``.
+In a bin's row macro, word ``64 * (y & 1) + 3 * c + w`` holds coefficients ``4w`` to
+``4w + 3`` of column c, coefficient ``4w + n`` in bits ``[16n +: 16]``.
+
+Pixel transform
+~~~~~~~~~~~~~~~
+
+For pixel x of a line in a frame of width ``LW`` with ``s = (R, G, B)``:
+
+- ``num = 24 * x + 12 - LW``. If ``num < 0``: ``c0 = 0``, ``fx = 0``. Otherwise
+  ``q = (num * 4096) / (2 * LW)``, ``c0 = q >> 12``, ``fx = q & 4095``, and if
+  ``c0 >= 11``: ``c0 = 11``, ``fx = 0``. ``c1 = min(c0 + 1, 11)``
+- ``luma = (R + 2 * G + B) >> 2``. If ``luma < 128``: ``b0 = 0``, ``wl = 0``. Otherwise
+  ``b0 = min((luma - 128) >> 8, 2)`` and ``wl = min(luma - 128 - 256 * b0, 256)``.
+  ``b1 = b0 + 1``
+- for bins b0 and b1: ``h[k] = L[c0][k] + ((fx * (L[c1][k] - L[c0][k]) + 2048) >> 12)``
+- ``e[k] = h0[k] + ((wl * (h1[k] - h0[k]) + 128) >> 8)``
+- for output channel i: ``acc = e[3i] * R + e[3i+1] * G + e[3i+2] * B + 256 * e[9+i]``
+  and ``out[i] = clamp((acc + 2048) >> 12, 0, 1023)``
+
+With apply enable 0 the pixel passes unchanged.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+     - BIST group
+   * - Warp mesh, current and next
+     - fakeram7_256x32
+     - 2
+     - 187 nodes of ``{y, x}``
+     - 0
+   * - Source tiles
+     - fakeram7_128x64
+     - 2
+     - a ring of 32 row slots of 8 words, 2 samples a word
+     - 0
+   * - Reference parity banks
+     - fakeram_256x128
+     - 4
+     - bank ``{y[0], x[0]}``, a ring of 32 row-pair slots of 8 words, 4 pixels a word
+     - 1
+   * - Moment sums
+     - fakeram7_64x256
+     - 3
+     - one 768-bit word per cell slot and bin, 16 slots of 4 bins
+     - 2
+   * - Interpolated coefficient rows
+     - fakeregfile_128x64
+     - 4
+     - one macro per bin, two line buffers of 36 words
+     - 2
+   * - Coefficient grid, applied and next
+     - fakeram_256x128
+     - 6
+     - three macros a set, 192 words of two bins
+     - 3
+
+Every macro sits behind a wrapper of its type. The wrapper holds the BIST mux on every
+macro input, the select register ``bist_select_q`` beside the macro, and a comparator
+that checks read data against the background of the address read. Functional inputs come
+from flops beside the macro, and read data goes through at most a mux into a flop.
+
+A reference beat is eight pixels of one row. It writes its four even pixels into one
+bank and its four odd pixels into the other bank of the row's parity. The four pixels of
+a bilinear neighbourhood always lie in four different banks, so the sampler reads them
+in one cycle.
+
+Moment accumulator
+~~~~~~~~~~~~~~~~~~
+
+The three moment macros act as one 768-bit word per cell slot and bin (690 bits used).
+The port is single, so with ``STATS_CYCLES = 2`` reads take even edges and writes odd
+edges. For sample n the macro reads at edge E0, ``rd_q`` loads at E1, the write register
+at E2, and the macro writes at E3. The read of sample n + 1 at E2 comes before that
+write, so when n + 1 hits the same cell and bin, the adders take the write register
+instead of ``rd_q``. Sample n + 2 reads at E4 and sees the macro. The add-and-forward
+stage, from ``rd_q`` or the write register through the 35-bit adders to the write
+register, is one cycle.
+
+Valid bits for the 64 words are flops. The four bits of a slot clear when the slot
+opens, the first sample of a bin then writes instead of adding, and a word whose bit is
+clear reads as zero sums.
+
+Clocks, resets and test
+-----------------------
+
+There is one clock, ``clk``. ``rst_n`` passes a two-stage synchronizer of plain flops,
+then a registered fan-out stage in each unit. Every other flop has a synchronous reset
+or none, since no ASAP7 scan flop has an asynchronous reset. ``src_tready`` and
+``mem_rready`` are gated by the synchronizer's output, so they fall a cycle before the
+logic behind them enters reset.
+
+Unit clock gates are explicit ``porgy_clock_gate`` instances of the kit's ICG cell, and
+register banks with enables get ICGs from synthesis. Every gate takes ``scan_en`` on its
+test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Held
+   * - ``func``
+     - 841.7 ps
+     - ``scan_en`` 0, every ``bist_select_q`` 0
+   * - ``mbist``
+     - 841.7 ps
+     - ``scan_en`` 0, every ``bist_select_q`` 1
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` 1
+
+Scan flops are swapped in after synthesis and stitched by location into 16 chains within
+10% of each other in length, with ``scan_in`` and ``scan_out`` on the south edge.

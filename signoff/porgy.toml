@@ -1,0 +1,61 @@
+include = "signoff/porgy.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/porgy/results/1_synth.v"
+odb = "build/porgy/results/6_final.odb"
+gds = "build/porgy/results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/porgy_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/porgy_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/porgy_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asynchronous to clk and passes the two-stage reset synchronizer"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
