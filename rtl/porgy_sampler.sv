@@ -1,0 +1,673 @@
+// Stats sampler: source and reference tile memories, warp positions and bilinear reference samples.
+module porgy_sampler
+  import porgy_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n_sync,
+  input  logic             scan_en,
+  input  logic             restart,
+  input  logic             stats_start,
+  input  cfg_t             cfg_stats,
+  input  logic             stats_abandon,
+
+  // MESH READS
+  output logic             mesh_req,
+  output logic [7:0]       mesh_addr,
+  input  logic             mesh_gnt,
+  input  logic             mesh_rvalid,
+  input  logic [31:0]      mesh_rdata,
+
+  // TILES AND BEATS FROM FETCH
+  input  logic             tile_valid,
+  output logic             tile_ready,
+  input  tile_t            tile,
+  input  logic             beat_valid,
+  output logic             beat_ready,
+  input  logic             beat_ref,
+  input  logic             beat_row_odd,
+  input  logic [4:0]       beat_slot,
+  input  logic [2:0]       beat_index,
+  input  logic             beat_last,
+  input  logic [255:0]     beat_data,
+  output logic             src_row_free,
+  output logic             ref_slots_free,
+  output logic [4:0]       ref_slots_count,
+
+  // PAIRS TO MOMENTS
+  output logic             pair_valid,
+  input  logic             pair_ready,
+  output logic [6:0]       pair_cell,
+  output logic             pair_first,
+  output logic             pair_last,
+  output logic             pair_inside,
+  output logic [29:0]      pair_src,
+  output logic [29:0]      pair_ref,
+
+  // STATUS
+  input  logic             status_sent,
+  output logic [15:0]      outside_samples,
+
+  // MEMORY BIST
+  input  bist_req_t [1:0]  src_bist_req,
+  output logic [1:0]       src_bist_error,
+  input  bist_req_t [3:0]  ref_bist_req,
+  output logic [3:0]       ref_bist_error
+);
+
+  // The datapath runs in two groups. The front (position generator, address stage, SRAM input registers)
+  // moves on front_advance, which is the back's advance one cycle early, so that a held read repeats into
+  // the macro's output register while the back (capture, bilinear, output queue) holds.
+
+  // RESET
+  logic reset_q;
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    reset_q <= !reset_n_sync;
+  end
+
+  assign clear = reset_q || restart || stats_start || stats_abandon;
+
+  // TILE QUEUE
+  typedef struct packed {
+    logic [6:0] cell_index;
+    logic       first_of_cell;
+    logic       last_of_cell;
+    logic       window;
+    logic [7:0] xbase_beat;                   // xbase / 8
+    logic [5:0] xspan;                        // xlast - xbase
+    logic [9:0] ybase_pair;                   // ybase / 2
+    logic [4:0] yspan;                        // ylast - ybase
+    logic [4:0] ref_slot;
+    logic [4:0] src_slot;
+  } tile_info_t;
+
+  tile_info_t queue [4];
+  logic [2:0] queue_write;
+  logic [2:0] queue_issue;
+  logic [2:0] queue_out;
+  logic       queue_space;
+  logic       warp_tile_ready;
+  logic       tile_push;
+
+  assign queue_space = 3'(queue_write - queue_out) != 3'd4;
+  assign tile_ready = warp_tile_ready && queue_space;
+  assign tile_push = tile_valid && tile_ready;
+
+  always_ff @(posedge clk) begin
+    if (tile_push) begin
+      queue[queue_write[1:0]] <= '{
+        cell_index: tile.cell_index,
+        first_of_cell: tile.first_of_cell,
+        last_of_cell: tile.last_of_cell,
+        window: tile.window,
+        xbase_beat: tile.xbase[10:3],
+        xspan: 6'(tile.xlast - tile.xbase),
+        ybase_pair: tile.ybase[10:1],
+        yspan: 5'(tile.ylast - tile.ybase),
+        ref_slot: tile.ref_slot,
+        src_slot: tile.src_slot
+      };
+    end
+  end
+
+  // ADVANCE
+  logic front_advance;
+  logic back_advance;
+
+  // POSITION GENERATOR
+  logic               sample_ready;
+  logic               sample_row_first;
+  logic               sample_tile_first;
+  logic               sample_tile_last;
+  logic               sample_go;
+  logic               position_valid;
+  logic signed [13:0] position_xi;
+  logic signed [13:0] position_yi;
+  logic [5:0]         position_ax;
+  logic [5:0]         position_ay;
+
+  porgy_warp u_warp (
+    .clk               (clk),
+    .clear             (clear),
+    .advance           (front_advance),
+    .tiles_x           (cfg_stats.tiles_x),
+    .tiles_y           (cfg_stats.tiles_y),
+    .tile_valid        (tile_valid && queue_space),
+    .tile_ready        (warp_tile_ready),
+    .tile_sx           (tile.sx),
+    .tile_sy           (tile.sy),
+    .mesh_req          (mesh_req),
+    .mesh_addr         (mesh_addr),
+    .mesh_gnt          (mesh_gnt),
+    .mesh_rvalid       (mesh_rvalid),
+    .mesh_rdata        (mesh_rdata),
+    .sample_ready      (sample_ready),
+    .sample_row_first  (sample_row_first),
+    .sample_tile_first (sample_tile_first),
+    .sample_tile_last  (sample_tile_last),
+    .sample_go         (sample_go),
+    .position_valid    (position_valid),
+    .position_xi       (position_xi),
+    .position_yi       (position_yi),
+    .position_ax       (position_ax),
+    .position_ay       (position_ay)
+  );
+
+  // ROWS RECEIVED
+  // A tile's first sample waits for its whole reference window, a row's first sample for its source row.
+  logic [6:0] ref_rows_ready;
+  logic [5:0] src_rows_ready;
+  logic       ref_row_done;
+  logic       src_row_done;
+  logic [5:0] issue_rows;
+  logic       window_ready;
+  logic       row_ready;
+  logic       issue;
+
+  assign issue_rows = queue[queue_issue[1:0]].window ? 6'(queue[queue_issue[1:0]].yspan) + 6'd1 : 6'd0;
+  assign window_ready = ref_rows_ready >= 7'(issue_rows);
+  assign row_ready = src_rows_ready != 6'd0;
+  assign sample_go = (!sample_tile_first || window_ready) && (!sample_row_first || row_ready);
+  assign issue = sample_ready && sample_go && front_advance;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      ref_rows_ready <= '0;
+      src_rows_ready <= '0;
+      queue_issue <= '0;
+    end else begin
+      ref_rows_ready <= ref_rows_ready + 7'(ref_row_done) - ((issue && sample_tile_first) ? 7'(issue_rows) : 7'd0);
+      src_rows_ready <= src_rows_ready + 6'(src_row_done) - 6'(issue && sample_row_first);
+      if (issue && sample_tile_last) begin
+        queue_issue <= queue_issue + 3'd1;
+      end
+    end
+  end
+
+  // ADDRESS STAGE
+  tile_info_t         out_tile;
+  logic [3:0]         out_col;
+  logic [3:0]         out_row;
+  logic               take;
+  logic               out_tile_last;
+  logic signed [14:0] dx;
+  logic signed [14:0] dy;
+  logic               in_window;
+  logic [6:0]         offset_x [2];
+  logic [5:0]         offset_y [2];
+  logic [2:0]         ref_word [2];
+  logic [1:0]         ref_lane [2];
+  logic [4:0]         ref_pair_slot [2];
+  logic [4:0]         src_row_slot;
+
+  assign out_tile = queue[queue_out[1:0]];
+  assign take = position_valid && front_advance;
+  assign out_tile_last = out_col == 4'd15 && out_row == 4'd14;
+  assign dx = 15'(position_xi) - 15'({out_tile.xbase_beat, 3'b000});
+  assign dy = 15'(position_yi) - 15'({out_tile.ybase_pair, 1'b0});
+  assign in_window = out_tile.window && dx >= 0 && dx < 15'(out_tile.xspan) && dy >= 0 && dy < 15'(out_tile.yspan);
+  assign src_row_slot = out_tile.src_slot + 5'(out_row);
+
+  // Bank {q, p} holds the neighbour with y parity q and x parity p, in the row pair and beat word of that pixel.
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      offset_x[parity] = dx[6:0] + 7'(dx[0] != 1'(parity));
+      offset_y[parity] = dy[5:0] + 6'(dy[0] != 1'(parity));
+      ref_word[parity] = offset_x[parity][5:3];
+      ref_lane[parity] = offset_x[parity][2:1];
+      ref_pair_slot[parity] = out_tile.ref_slot + offset_y[parity][5:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_write <= '0;
+      queue_out <= '0;
+      out_col <= '0;
+      out_row <= '0;
+    end else begin
+      if (tile_push) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (take) begin
+        out_col <= out_col + 4'd1;
+        if (out_col == 4'd15) begin
+          out_row <= (out_row == 4'd14) ? 4'd0 : out_row + 4'd1;
+        end
+        if (out_tile_last) begin
+          queue_out <= queue_out + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Row credits go back once the last read of the row or window is in the SRAM input registers.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      src_row_free <= 1'b0;
+      ref_slots_free <= 1'b0;
+    end else begin
+      src_row_free <= take && out_col == 4'd15 && !clear;
+      ref_slots_free <= take && out_tile_last && out_tile.window && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ref_slots_count <= 5'(out_tile.yspan[4:1]) + 5'd1;
+  end
+
+  // OUTSIDE SAMPLES
+  always_ff @(posedge clk) begin
+    if (reset_q || restart) begin
+      outside_samples <= '0;
+    end else if (status_sent) begin
+      outside_samples <= 16'(take && !in_window);
+    end else if (take && !in_window && outside_samples != 16'hFFFF) begin
+      outside_samples <= outside_samples + 16'd1;
+    end
+  end
+
+  // SRAM INPUT REGISTERS
+  // Reads take every sample slot, beats are written in the cycles between. A source beat takes two writes.
+  logic [3:0]   ref_ce;
+  logic [3:0]   ref_we;
+  logic [7:0]   ref_addr [4];
+  logic [127:0] ref_wdata_even;                // banks 0 and 2
+  logic [127:0] ref_wdata_odd;                 // banks 1 and 3
+  logic [1:0]   src_ce;
+  logic         src_we;
+  logic [6:0]   src_addr;
+  logic [63:0]  src_wdata [2];
+  logic         src_half;
+  logic         write_ref;
+  logic         write_src;
+
+  assign write_ref = front_advance && !take && beat_valid && beat_ref;
+  assign write_src = front_advance && !take && beat_valid && !beat_ref;
+  assign beat_ready = front_advance && !take && (beat_ref || src_half);
+  assign ref_row_done = write_ref && beat_last;
+  assign src_row_done = write_src && src_half && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      ref_ce <= '0;
+      src_ce <= '0;
+      src_half <= 1'b0;
+    end else if (front_advance) begin
+      if (take) begin
+        ref_ce <= 4'b1111;
+        src_ce <= {out_col[1], !out_col[1]};
+      end else begin
+        ref_ce <= write_ref ? (beat_row_odd ? 4'b1100 : 4'b0011) : 4'b0000;
+        src_ce <= write_src ? 2'b11 : 2'b00;
+        if (write_src) begin
+          src_half <= !src_half;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_advance) begin
+      if (take) begin
+        ref_we <= '0;
+        src_we <= 1'b0;
+        for (int bank = 0; bank < 4; bank++) begin
+          ref_addr[bank] <= {ref_pair_slot[bank / 2], ref_word[bank % 2]};
+        end
+        src_addr <= {src_row_slot, out_col[3:2]};
+      end else begin
+        ref_we <= 4'b1111;
+        src_we <= 1'b1;
+        for (int bank = 0; bank < 4; bank++) begin
+          ref_addr[bank] <= {beat_slot, beat_index};
+        end
+        src_addr <= {beat_slot, beat_index[0], src_half};
+        for (int lane = 0; lane < 4; lane++) begin
+          ref_wdata_even[30 * lane +: 30] <= beat_data[64 * lane +: 30];
+          ref_wdata_odd[30 * lane +: 30] <= beat_data[64 * lane + 32 +: 30];
+        end
+        for (int macro = 0; macro < 2; macro++) begin
+          src_wdata[macro][29:0] <= beat_data[128 * src_half + 64 * macro +: 30];
+          src_wdata[macro][59:30] <= beat_data[128 * src_half + 64 * macro + 32 +: 30];
+        end
+      end
+    end
+  end
+
+  assign ref_wdata_even[127:120] = '0;
+  assign ref_wdata_odd[127:120] = '0;
+  assign src_wdata[0][63:60] = '0;
+  assign src_wdata[1][63:60] = '0;
+
+  // MACROS
+  logic [127:0] ref_rdata [4];
+  logic [63:0]  src_rdata [2];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ref
+    porgy_sram_256x128 u_ref (
+      .clk        (clk),
+      .reset      (reset_q),
+      .ce         (ref_ce[bank]),
+      .we         (ref_we[bank]),
+      .addr       (ref_addr[bank]),
+      .wdata      ((bank % 2 == 0) ? ref_wdata_even : ref_wdata_odd),
+      .rdata      (ref_rdata[bank]),
+      .bist_req   (ref_bist_req[bank]),
+      .bist_error (ref_bist_error[bank])
+    );
+  end
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_source
+    porgy_sram_128x64 u_source (
+      .clk        (clk),
+      .reset      (reset_q),
+      .ce         (src_ce[macro]),
+      .we         (src_we),
+      .addr       (src_addr),
+      .wdata      (src_wdata[macro]),
+      .rdata      (src_rdata[macro]),
+      .bist_req   (src_bist_req[macro]),
+      .bist_error (src_bist_error[macro])
+    );
+  end
+
+  // SAMPLE META THROUGH THE SRAM STAGE
+  typedef struct packed {
+    logic       in_window;
+    logic [6:0] cell_index;
+    logic       first;
+    logic       last;
+    logic [5:0] ax;
+    logic [5:0] ay;
+    logic       odd_x;
+    logic       odd_y;
+    logic [1:0] lane_even;
+    logic [1:0] lane_odd;
+    logic       src_macro;
+    logic       src_pixel;
+  } meta_t;
+
+  meta_t read_meta;
+  meta_t hold_meta;
+  logic  read_valid;
+  logic  hold_valid;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read_valid <= 1'b0;
+    end else if (front_advance) begin
+      read_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      read_meta <= '{
+        in_window: in_window,
+        cell_index: out_tile.cell_index,
+        first: out_tile.first_of_cell && out_col == 4'd0 && out_row == 4'd0,
+        last: out_tile.last_of_cell && out_tile_last,
+        ax: position_ax,
+        ay: position_ay,
+        odd_x: dx[0],
+        odd_y: dy[0],
+        lane_even: ref_lane[0],
+        lane_odd: ref_lane[1],
+        src_macro: out_col[1],
+        src_pixel: out_col[0]
+      };
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      hold_valid <= 1'b0;
+    end else if (back_advance) begin
+      hold_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance) begin
+      hold_meta <= read_meta;
+    end
+  end
+
+  // CAPTURE
+  typedef struct packed {
+    logic       in_window;
+    logic [6:0] cell_index;
+    logic       first;
+    logic       last;
+    logic [29:0] src;
+  } pair_meta_t;
+
+  logic [29:0]  capture_ref [4];
+  logic         capture_valid;
+  logic [5:0]   capture_ax;
+  logic [5:0]   capture_ay;
+  logic         capture_odd_x;
+  logic         capture_odd_y;
+  pair_meta_t   capture_meta;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      capture_valid <= 1'b0;
+    end else if (back_advance) begin
+      capture_valid <= hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance && hold_valid) begin
+      for (int bank = 0; bank < 4; bank += 2) begin
+        capture_ref[bank] <= ref_rdata[bank][30 * hold_meta.lane_even +: 30];
+        capture_ref[bank + 1] <= ref_rdata[bank + 1][30 * hold_meta.lane_odd +: 30];
+      end
+      capture_meta.src <= src_rdata[hold_meta.src_macro][30 * hold_meta.src_pixel +: 30];
+      capture_meta.in_window <= hold_meta.in_window;
+      capture_meta.cell_index <= hold_meta.cell_index;
+      capture_meta.first <= hold_meta.first;
+      capture_meta.last <= hold_meta.last;
+      capture_ax <= hold_meta.ax;
+      capture_ay <= hold_meta.ay;
+      capture_odd_x <= hold_meta.odd_x;
+      capture_odd_y <= hold_meta.odd_y;
+    end
+  end
+
+  // BILINEAR 1: NEIGHBOURS AND ROW DIFFERENCES
+  logic [9:0]         neighbour [4][3];       // p00 p10 p01 p11, channel R G B
+  logic               b1_valid;
+  logic [9:0]         b1_p00 [3];
+  logic [9:0]         b1_p01 [3];
+  logic signed [10:0] b1_d0 [3];
+  logic signed [10:0] b1_d1 [3];
+  logic [5:0]         b1_ax;
+  logic [5:0]         b1_ay;
+  pair_meta_t         b1_meta;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        neighbour[k][channel] = capture_ref[{capture_odd_y ^ k[1], capture_odd_x ^ k[0]}][20 - 10 * channel +: 10];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      b1_valid <= 1'b0;
+    end else if (back_advance) begin
+      b1_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance && capture_valid) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        b1_p00[channel] <= neighbour[0][channel];
+        b1_p01[channel] <= neighbour[2][channel];
+        b1_d0[channel] <= 11'(neighbour[1][channel]) - 11'(neighbour[0][channel]);
+        b1_d1[channel] <= 11'(neighbour[3][channel]) - 11'(neighbour[2][channel]);
+      end
+      b1_ax <= capture_ax;
+      b1_ay <= capture_ay;
+      b1_meta <= capture_meta;
+    end
+  end
+
+  // BILINEAR 2: HORIZONTAL
+  logic               b2_valid;
+  logic signed [17:0] b2_h0 [3];
+  logic signed [17:0] b2_h1 [3];
+  logic [5:0]         b2_ay;
+  pair_meta_t         b2_meta;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      b2_valid <= 1'b0;
+    end else if (back_advance) begin
+      b2_valid <= b1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance && b1_valid) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        b2_h0[channel] <= $signed({2'b00, b1_p00[channel], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d0[channel];
+        b2_h1[channel] <= $signed({2'b00, b1_p01[channel], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d1[channel];
+      end
+      b2_ay <= b1_ay;
+      b2_meta <= b1_meta;
+    end
+  end
+
+  // BILINEAR 3: VERTICAL DIFFERENCE
+  logic               b3_valid;
+  logic signed [17:0] b3_h0 [3];
+  logic signed [17:0] b3_dh [3];
+  logic [5:0]         b3_ay;
+  pair_meta_t         b3_meta;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      b3_valid <= 1'b0;
+    end else if (back_advance) begin
+      b3_valid <= b2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance && b2_valid) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        b3_h0[channel] <= b2_h0[channel];
+        b3_dh[channel] <= b2_h1[channel] - b2_h0[channel];
+      end
+      b3_ay <= b2_ay;
+      b3_meta <= b2_meta;
+    end
+  end
+
+  // BILINEAR 4: VERTICAL
+  logic signed [24:0] vertical [3];
+  logic [29:0]        sample;
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      vertical[channel] = (25'(b3_h0[channel]) <<< 6) + $signed({1'b0, b3_ay}) * b3_dh[channel] + 25'sd2048;
+      sample[20 - 10 * channel +: 10] = vertical[channel][21:12];
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Three entries cover the two cycles between the advance decision and the back's last push.
+  typedef struct packed {
+    logic [6:0]  cell_index;
+    logic        first;
+    logic        last;
+    logic        in_window;
+    logic [29:0] src;
+    logic [29:0] ref_sample;
+  } pair_t;
+
+  localparam int GAP_W = (STATS_CYCLES > 2) ? 2 : 1;
+
+  pair_t              out_queue [3];
+  logic [1:0]         out_head;
+  logic [1:0]         out_tail;
+  logic [1:0]         out_count;
+  logic [1:0]         out_count_next;
+  logic               out_push;
+  logic               out_pop;
+  logic [GAP_W-1:0]   gap;
+  logic               advance_early;
+  logic               advance_late;
+
+  assign out_push = back_advance && b3_valid;
+  assign out_pop = pair_valid && pair_ready;
+  assign out_count_next = out_count + 2'(out_push) - 2'(out_pop);
+  assign front_advance = advance_early;
+  assign back_advance = advance_late;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      out_head <= '0;
+      out_tail <= '0;
+      out_count <= '0;
+      gap <= '0;
+      advance_early <= 1'b1;
+      advance_late <= 1'b1;
+    end else begin
+      out_count <= out_count_next;
+      advance_early <= (out_count_next <= 2'd1);
+      advance_late <= advance_early;
+      if (out_push) begin
+        out_tail <= (out_tail == 2'd2) ? 2'd0 : out_tail + 2'd1;
+      end
+      if (out_pop) begin
+        out_head <= (out_head == 2'd2) ? 2'd0 : out_head + 2'd1;
+        gap <= GAP_W'(STATS_CYCLES - 1);
+      end else if (gap != '0) begin
+        gap <= gap - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_push) begin
+      out_queue[out_tail] <= '{
+        cell_index: b3_meta.cell_index,
+        first: b3_meta.first,
+        last: b3_meta.last,
+        in_window: b3_meta.in_window,
+        src: b3_meta.src,
+        ref_sample: sample
+      };
+    end
+  end
+
+  assign pair_valid = out_count != 2'd0 && gap == '0;
+  assign pair_cell = out_queue[out_head].cell_index;
+  assign pair_first = out_queue[out_head].first;
+  assign pair_last = out_queue[out_head].last;
+  assign pair_inside = out_queue[out_head].in_window;
+  assign pair_src = out_queue[out_head].src;
+  assign pair_ref = out_queue[out_head].ref_sample;
+
+  // Unit clock gating is left to synthesis, so scan_en has no load here.
+  logic unused;
+
+  assign unused = scan_en;
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      assert (!(out_push && out_count == 2'd3 && !out_pop))
+        else $error("sampler output queue overflow");
+    end
+  end
+
+endmodule
