@@ -1,0 +1,188 @@
+Porgy verification
+==================
+
+We check the block at its ports against a bit-accurate reference model written from the
+Porgy interface and the Porgy plan. The model is a Python package (``model/porgy``). The
+testbench (``tb/porgy_tb.sv``) drives the source stream, serves the fabric port, and
+compares every corrected pixel and every status packet with what the model expects. It
+sees nothing inside the block.
+
+Reference model
+---------------
+
+The model follows the plan's arithmetic step by step, in integers:
+
+- ``stats.py``: warp position of each sample, the reference window of each tile with its
+  truncation, the inside rule, the bilinear sample, the luma bin and the moment sums of
+  each cell and bin, and the row bursts of a window split at 4 KB
+- ``solver.py``: the fit and the temporal filter of one bin, in the solver's own
+  fixed-point steps
+- ``grid.py``: the next grid of a stats frame against the applied grid, kept bins, and the
+  packing of grid words
+- ``apply.py``: line coefficients (vertical interpolation and ramp), row words, and the
+  pixel transform
+- ``events.py``: configuration packets, shadow and active registers, the mesh swap, stats
+  frame start and grid swap, line 0, early first words, dropped words and packets, the
+  memory test, restart, and the status packets
+- ``cases.py``: the runs below, written into ``tests/cases``
+- ``checks.py``: checks of the formulas (identity mesh gives an identity fit, window
+  truncation and clamping, 4 KB splits, ramp held at one half, event order)
+
+The model has no clock. Which grid a frame uses depends on when the stats frame ends, so
+the model gives each frame its output for every grid that the frame may use, and the
+bench picks the one named by the grid count of the status packet before the frame. The
+grid sequence itself is the model's: grid n of a run is the model's n-th grid, because a
+frame that used any other grid fails its comparison.
+
+Testbench
+---------
+
+One clocked process holds the whole bench, so the order of its checks within a cycle is
+fixed.
+
+- The source driver runs the command list of the run (configuration words, frames, waits,
+  resets, loops that send frames until a grid is applied). It can leave random gaps
+  between words.
+- The monitor takes the corrected stream, with random stalls of ``cor_tready`` where the
+  run asks for them. It checks each pixel, its ``tuser[0]`` and ``tlast``, that a word
+  holds while it waits, and every field of each status packet.
+- The fabric model is an in-order AXI4 read slave with one ID. A burst is due after a
+  random latency between half and one and a half times the run's mean, and a due beat is
+  offered with a set probability in each cycle (one in four in the workload). It is reset
+  by ``rst_n`` as ARESETn and then drops every outstanding read. It fails the run on a
+  burst longer than 8 beats, unaligned, across a 4 KB boundary, outside the source or
+  reference buffer, or leaving its frame row. One run answers one burst with SLVERR.
+- The clock period comes from ``+period_ns`` (0.8417 ns by default). A watchdog ends a
+  run that exceeds its cycle budget or moves no stream word for 60,000 cycles.
+
+Checks made in every run:
+
+- every corrected pixel equals the model's for the grid that the status packets name,
+  with the same ``tuser[0]`` and ``tlast``, and every accepted pixel leaves
+- the latency from acceptance on ``src_*`` to the transfer on ``cor_*`` is one constant,
+  at most 18 cycles, for every pixel that saw ``cor_tready`` high from 64 cycles before
+  its acceptance until it left (64 cycles drain a full output buffer)
+- status packets: three words with ``tuser = 3'b100`` and ``tlast`` on the third, frame
+  count, grid count moving by at most one a frame, dropped packets, frame restart flag,
+  mesh valid, stats running (on frames outside the loops that wait for a grid), fabric
+  error and abandon flags, memory test bits
+- outside samples and kept bins, summed over the packets of a stats frame, equal the
+  model's at the packet where its grid is applied (the block spreads them over the packets
+  sent while it runs)
+- the first word of a frame is accepted only after the previous frame's status packet
+- in reset, ``src_tready`` and ``mem_rready`` are low from the third edge at which
+  ``rst_n`` is low, and ``cor_tvalid`` and ``mem_arvalid`` from the fourth, until two
+  edges after the release
+
+Runs
+----
+
+Each run except ``tiles`` uses one tile per cell, so a stats frame is 192 by 120 samples
+and takes about 46,000 cycles. Live frames are 96 by 16 pixels unless noted. Together the
+runs take about 15 seconds. The review cases are those of the Porgy design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Figure
+     - Review case
+   * - ``workload``
+     - sustained traffic, source always valid and ``cor_tready`` always high, fabric at one
+       beat per four cycles and 500 cycles mean latency, every pixel across two grid swaps;
+       gives the activity for power
+     - ``apply_cycles_per_pixel``, ``stats_cycles_per_pair``
+     - O1, O4, O5
+   * - ``config``
+     - a ``RAMP`` write before a first word and a ``LIVE_SIZE`` write after it in the
+       middle of a line, ``RAMP`` and ``LIVE_SIZE`` written between the last line and the
+       first word (line 0 prepared again), 128 by 12 and 112 by 10 frames, apply disabled,
+       dropped status and reserved packets, an empty packet and an unlisted address
+     -
+     - O5
+   * - ``backpressure``
+     - random gaps on ``src_*`` and random stalls of ``cor_tready``, slow address
+       acceptance on the fabric, a size change between frames
+     -
+     -
+   * - ``reset``
+     - reset 900 cycles into a frame with fabric reads outstanding (the run fails if none
+       are), no transfer in reset or at its edges, a source word waiting across the release, the rest of that frame
+       dropped and flagged, a truncated frame (early first word), then a whole grid
+     -
+     - E1, E2, E6
+   * - ``mbist``
+     - memory test requested in the middle of a frame while a stats frame runs after a
+       grid swap: abandon flag, all groups pass, frames after it use the identity grid, the
+       mesh reloaded and stats started again
+     - ``mbist_cycles``
+     - E2
+   * - ``mbist_fault``
+     - ``+ram_fault=u_mesh1`` makes one mesh macro fail, and the packet names group 0
+     - ``mbist_cycles``
+     -
+   * - ``fabric_error``
+     - SLVERR on one burst: the flag is reported and the stats frame's grid is dropped
+       (grid count stays 0 when the stats frame ends)
+     -
+     -
+   * - ``grid``
+     - two grid swaps with the ramp held at one half and a constant fit, so the applied
+       coefficients are I + (c - I) / 2 of the unscaled grid, line 0 and line 1 after each
+       swap
+     -
+     - O2, O5
+   * - ``edges``
+     - a mesh 6% larger than the frame, so windows clamp at all four edges, a source buffer
+       whose rows cross 4 KB, lambda 0 (a flat cell has no solution)
+     -
+     - E4
+   * - ``scale4``
+     - a mesh at four times the scale, so windows are truncated to 8 beats by 32 rows and
+       most tiles have none
+     -
+     - E4
+   * - ``overrun``
+     - a stats frame running across many live frames while a new mesh, new buffer
+       addresses and new fit and filter fields are written: the first grid uses the old
+       ones, the second the new ones
+     -
+     -
+   * - ``tiles``
+     - two by two tiles a cell (a 384 by 240 stats frame), so positions use the
+       reciprocal of 24 and cells open and close across several tiles, filter weight 256
+       and 128 by 12 live frames
+     -
+     -
+
+Every run's source frame has cells with samples in every bin, in one bin only, and in two
+bins alternating sample by sample (review case O3), and cells 16 to 31, which reuse the
+moment slots of cells 0 to 15, leave bins 0 and 3 empty (review case E3).
+
+Figures
+-------
+
+- ``apply_cycles_per_pixel``: within each frame, the cycles from the first to the last
+  accepted pixel over the number of pixels less one, summed over the workload's frames
+  (line ends included, frame gaps excluded).
+- ``stats_cycles_per_pair``: the cycles between the source beats that end the first and
+  the third quarter of each stats frame (2,880 source beats a stats frame), over the 11,520
+  samples those beats carry. The fetch can run ahead of the sampler only by its source
+  ring, so in the middle of a stats frame the source beat rate is the sampling rate.
+- ``mbist_cycles``: from the last sign of activity before the test (the request, the
+  status packet of the frame in progress or the last outstanding fabric beat, whichever is
+  latest) to the memory test packet. The bench fails it above 20,000.
+- ``latency_cycles``: the constant pixel latency. ``cycles``: the length of the run.
+
+Running
+-------
+
+From the project root::
+
+  PYTHONPATH=model python3 -m porgy.checks    # model checks
+  PYTHONPATH=model python3 -m porgy.cases     # regenerate tests/cases
+  tests/run_bench.sh [NAME]                   # build and run every run, or those matching NAME
+
+The script builds with Verilator in ``build/bench`` and prints each run's verdict, its
+figures and its first failures. ``+verbose`` prints every frame and status packet.
