@@ -300,8 +300,11 @@ So all 96 cells of a grid use one mesh, one frame pair and one set of fields, an
 line of a frame uses one grid and one ramp.
 
 A first word of a frame that arrives before the last line has ended ends the frame in
-progress: the frame-end events run first (step 3 and 4), the status packet is sent, and
-the word is accepted after them. The frame restart flag is set.
+progress. Because ``src_tready`` comes from a flop, the word is taken into the input
+register and waits there, with ``src_tready`` low, while the frame-end events run (steps
+3 and 4) and the status packet is sent. It enters the block after them, as the first
+word of the new frame, and leaves after the status packet. Its latency is the constant
+plus that wait. The frame restart flag is set.
 
 Pixel words that arrive after the last line of a frame has ended and before the next
 first word are dropped, and the frame restart flag is set.
@@ -340,7 +343,11 @@ Latency and throughput
 The latency from the cycle in which a pixel word is accepted on ``src_*`` to the cycle
 in which it is first offered on ``cor_*`` is a constant of at most 18 cycles while
 ``cor_tready`` is high. Porgy accepts a pixel word at most every second cycle and
-sustains that rate across line ends. Configuration words are accepted in every cycle.
+sustains that rate across line ends. ``src_tready`` is registered, so it can't depend on
+the word offered in the same cycle. It is low in the cycle after a pixel word is
+accepted, at a line's first word until that line's coefficients are ready, and between
+frames until the status packet has been sent and line 0 is ready. Otherwise
+configuration words are accepted in consecutive cycles.
 
 Stats read both half-resolution frames at one sample pair per ``STATS_CYCLES`` cycles
 when the fabric delivers one beat per four cycles on average with a mean read latency up

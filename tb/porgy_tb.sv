@@ -263,6 +263,8 @@ module porgy_tb;
   longint mbist_request_cycle = 0;
   longint mbist_start = 0;                    // last sign of the block still busy before its memory test
   longint accept_cycle [$];
+  bit accept_early [$];                       // first word that ended its frame early
+  bit early_word = 1'b0;                      // the word on src_* ended the open frame early
   int current_grid = 0;
   bit last_running = 1'b0;
 
@@ -393,6 +395,8 @@ module porgy_tb;
     frame_packets = 0;
     end_flags.delete();
     accept_cycle.delete();
+    accept_early.delete();
+    early_word = 1'b0;
     current_grid = 0;
     last_running = 1'b0;
     dropped_count = 0;
@@ -530,6 +534,7 @@ module porgy_tb;
         if (word_user == 3'b001 && frame_open) begin
           end_frame(slot_flags[open_slot]);
           restart_expected = 1'b1;
+          early_word = 1'b1;
         end
         src_tvalid <= 1'b1;
         src_tdata <= word_data;
@@ -552,7 +557,8 @@ module porgy_tb;
       return;
     end
     if (src_tuser[0]) begin
-      if (packets_received != frames_ended) begin
+      // An early first word is taken into the input register and waits there for the status packet.
+      if (packets_received != frames_ended && !early_word) begin
         fail("first word of a frame accepted before the status packet of the frame before it was sent");
       end
       frame_open = 1'b1;
@@ -573,6 +579,8 @@ module porgy_tb;
     end
     slot_pixels[open_slot]++;
     accept_cycle.push_back(cycle);
+    accept_early.push_back(early_word && src_tuser[0]);
+    early_word = 1'b0;
     frame_last_accept = cycle;
     if (src_tlast) begin
       open_lines++;
@@ -696,7 +704,11 @@ module porgy_tb;
       return;
     end
     accepted = accept_cycle.pop_front();
-    if (last_stall < accepted - STALL_GUARD) begin
+    if (accept_early.pop_front()) begin
+      if (latency >= 0 && cycle - accepted < latency)
+        fail($sformatf("frame %0d early first word left after %0d cycles, before the constant %0d",
+                       frames_output - 1, cycle - accepted, latency));
+    end else if (last_stall < accepted - STALL_GUARD) begin
       if (latency < 0) begin
         latency = int'(cycle - accepted);
         $display("BENCH pixel latency %0d cycles", latency);
