@@ -21,16 +21,34 @@
     "rtl/porgy_apply.sv",
     "rtl/porgy_egress.sv",
     "rtl/porgy_mbist.sv",
+    "rtl/porgy_warp.sv",
+    "rtl/porgy_carry_save.sv",
+    "rtl/porgy_solver_divider.sv",
+    "rtl/porgy_solver_mac.sv",
     "rtl/porgy.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8417, "target_ns": 0.8417}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8417,
+      "target_ns": 0.8417
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "porgy_tb",
-    "files": ["tb/porgy_tb.sv"],
+    "files": [
+      "tb/porgy_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -49,9 +67,26 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/porgy",
-  "macros": ["fakeram7_256x32", "fakeram7_128x64", "fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/porgy_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/porgy_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

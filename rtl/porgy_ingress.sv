@@ -311,7 +311,7 @@ module porgy_ingress
       end
 
       if (status_sent) begin
-        dropped_packets <= '0;
+        dropped_packets <= 8'(skip_first);
       end else if (skip_first & (dropped_packets != 8'hFF)) begin
         dropped_packets <= dropped_packets + 8'd1;
       end

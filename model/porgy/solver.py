@@ -1,5 +1,3 @@
-"""Bit-exact fit and temporal filter of one cell bin, as the solver computes them."""
-
 WORD = 36                       # register width of the solver datapath
 COEFF = 16                      # coefficient width
 RECIP_BITS = 26                 # quotient bits of the serial divider
