@@ -155,8 +155,78 @@ and ``lambda`` from ``FIT``::
 
 The matrix row ``m_k`` and offset ``o_k`` form the bin's coefficients. A bin keeps the
 applied grid's coefficients when ``count`` is below the minimum count, or when the
-fixed-point elimination meets a pivot that is not positive. The fixed-point steps are
-defined by the reference model, Porgy model, solver.
+fixed-point elimination meets a pivot that is not positive.
+
+Solver fixed point
+^^^^^^^^^^^^^^^^^^
+
+The solver works on signed 36-bit registers. Every step is one multiplier operation or a
+short chain of them, of the form::
+
+  mac(terms, sh, c, csh) = sat36((c * 2^csh + sum(a * b) + rnd) >> sh)
+
+with ``rnd = 2^(sh - 1)`` where the step rounds and 0 elsewhere. ``>>`` is a floor shift and
+``sat36`` clamps to the signed 36-bit range. The steps that produce coefficients clamp to
+the signed 16-bit range instead. The serial divider returns the normalized reciprocal of a
+positive value ``x < 2^36``::
+
+  s = 36 - bitlength(x)
+  q = (2^61 - 1) // (x << s)
+
+so ``q`` has 26 bits and ``1 / x = q * 2^(s - 61)`` to within one part in ``2^25``.
+
+A bin keeps the applied coefficients when ``count`` is 0 or below the minimum count.
+With ``n = count``, ``S`` the six sums, ``P`` the fifteen products and ``lambda`` the raw
+Q12.4 field, the normal equations are formed from exact integer terms, scaled by ``n^2``:
+
+- ``cs = max(0, 2 * bitlength(n) - 16) + 4`` and ``n2 = n * n``
+- ``A[i][j] = mac(16n * P_ss[i][j] - 16 S[i] * S[j] + lambda * n2 * (i == j), cs)``
+  for the six source pairs
+- ``B[i][k] = mac(16n * P_st[i][k] - 16 S[i] * S[3 + k] + lambda * n2 * (i == k), cs)``
+
+These are ``(covariance + lambda) * n^2 * 16 / 2^cs``, below ``2^35`` for any 10-bit data,
+with a resolution better than ``2^-14`` squared codes. The common scale does not change the
+solution, so no reciprocal of the count is needed before the solve.
+
+Gaussian elimination then runs with ratios and solutions in Q11.24 (``F = 24``).
+``r(v, p) = mac(v * q_p, 37 - s_p)`` divides by the pivot ``p``, and
+``u(c, a, b) = mac(-a * b, 24, c, 24)`` subtracts a scaled product. A pivot that is not
+positive keeps the bin.
+
+#. ``p0 = A[0][0]``, ``f1 = r(A[0][1], p0)``, ``f2 = r(A[0][2], p0)``, ``y0[k] = r(B[0][k], p0)``
+#. ``A11 = u(A[1][1], f1, A[0][1])``, ``A12 = u(A[1][2], f1, A[0][2])``,
+   ``A22 = u(A[2][2], f2, A[0][2])``, ``B1[k] = u(B[1][k], f1, B[0][k])``,
+   ``B2[k] = u(B[2][k], f2, B[0][k])``
+#. ``p1 = A11``, ``g = r(A12, p1)``, ``y1[k] = r(B1[k], p1)``, ``A22 = u(A22, g, A12)``,
+   ``B2[k] = u(B2[k], g, B1[k])``
+#. ``p2 = A22``, ``x2[k] = r(B2[k], p2)``, ``x1[k] = u(y1[k], g, x2[k])``,
+   ``y0[k] = u(y0[k], f2, x2[k])``
+
+The coefficients are rounded from the exact products of the last step of each row, not
+from the registers, so that each is rounded once:
+
+- ``m2[k] = sat16((B2[k] * q2 + rnd) >> (49 - s2))``
+- ``m1[k] = sat16((y1[k] * 2^24 - g * x2[k] + rnd) >> 36)``
+- ``m0[k] = sat16((y0[k] * 2^24 - f1 * x1[k] + rnd) >> 36)``
+
+``mi[k]`` is the coefficient of source channel i in output channel k, stored as
+coefficient ``3k + i``. The offsets use the rounded coefficients, so that the clamped
+transform is exact at the bin's mean, and the one reciprocal of the count,
+``(qn, sn)``:
+
+- ``w[k] = mac(-m0[k] * S[0] - m1[k] * S[1] - m2[k] * S[2], 7, S[3 + k], 12)``
+- ``o[k] = sat16((w[k] * qn + rnd) >> (62 - sn))``
+
+which is ``(St[k] - m[k] . Ss) / n`` in Q11.4. The filter then gives
+``next = applied + ((weight * (fit - applied) + 128) >> 8)`` for each of the 12
+coefficients, and ``next = applied`` for a kept bin.
+
+On synthetic 10-bit data with a known transform, at least 2,000 samples with a spread of
+20 codes and ``lambda`` below one squared code, the fit recovers the matrix within 0.34/256
+and the offsets within 1.2 codes. Against the exact rational solution of the same
+equations the matrix is within 0.6 LSB and the offsets within 3 LSB (0.2 codes) for bins
+of more than 16 samples.
+
 
 The temporal filter then mixes each coefficient with the applied grid's::
 

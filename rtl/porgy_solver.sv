@@ -882,7 +882,12 @@ module porgy_solver
     if ((word_state == WORD_WAIT) & grid_rvalid) begin
       word <= grid_rdata;
     end else if (filter_valid[1]) begin
-      word[position_q[1] +: 16] <= applied_q[1] + 16'(filtered >>> 8);
+      // Decoded per coefficient: Yosys's slang reader drops the write of a variable part-select here.
+      for (int k = 0; k < 2 * COEFFS; k++) begin
+        if (position_q[1] == 9'(16 * k)) begin
+          word[16 * k +: 16] <= applied_q[1] + 16'(filtered >>> 8);
+        end
+      end
     end
   end
 
