@@ -2,7 +2,7 @@
 package porgy_pkg;
 
   // SIZING
-  localparam int STATS_CYCLES = 2;            // cycles per stats sample pair (2, 3 or 4)
+  localparam int STATS_CYCLES = 3;            // cycles per stats sample pair (2, 3 or 4)
 
   // STATS FRAME GEOMETRY
   localparam int CELLS_X = 12;

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD=build/bench
+BUILD="${BENCH_BUILD:-build/bench}"
 PERIOD_NS=0.8417
 FILTER="${1:-}"
 mkdir -p "$BUILD/logs"
