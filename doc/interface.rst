@@ -334,7 +334,10 @@ Writing 1 to ``COMMAND`` bit 0 requests the memory test. The request waits for t
 of the frame in progress (at once between frames), stops new fabric reads, and waits
 for every outstanding read to return. A stats frame in progress is abandoned and
 flagged. The four controllers then test all 21 macros at the clock rate, with
-``src_tready`` low, in at most 20,000 cycles. The result is sent in a status packet,
+``src_tready`` low. Each runs March C- with a solid and a checkerboard background, one
+operation a cycle, over its deepest macro, so the test takes 20 x 256 + 9 = 5,129 cycles,
+and the status packet follows within 5,200 cycles of the last read's return (the 20,000
+cycles of the requirements are the bound). The result is sent in a status packet,
 and the restart sequence follows.
 
 Latency and throughput

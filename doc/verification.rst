@@ -174,7 +174,8 @@ Figures
   ring, so in the middle of a stats frame the source beat rate is the sampling rate.
 - ``mbist_cycles``: from the last sign of activity before the test (the request, the
   status packet of the frame in progress or the last outstanding fabric beat, whichever is
-  latest) to the memory test packet. The bench fails it above 20,000.
+  latest) to the memory test packet. The bench fails it outside 5,129 (the march) to 5,200,
+  and above 20,000.
 - ``latency_cycles``: the constant pixel latency. ``cycles``: the length of the run.
 
 Running

@@ -43,6 +43,8 @@ module porgy_tb;
 
   localparam int LATENCY_LIMIT = 18;
   localparam int MBIST_LIMIT = 20000;
+  localparam int MBIST_MARCH = 20 * 256 + 9;  // March C- with two backgrounds over the deepest macro
+  localparam int MBIST_SEQUENCE = 71;         // most cycles that the sequencing may add to the march
   localparam int STALL_GUARD = 64;            // cycles of cor_tready high before a pixel counts as unstalled
   localparam int PROGRESS_LIMIT = 60000;      // cycles without any stream transfer
   localparam int SOURCE_BEATS_PER_STATS = 2880;
@@ -742,6 +744,9 @@ module porgy_tb;
       $display("BENCH memory test packet at cycle %0d, %0d cycles after the request, word 2 %h", cycle,
                cycle - mbist_request_cycle, status_word[2]);
       if (mbist_cycles > MBIST_LIMIT) fail($sformatf("memory test took %0d cycles", mbist_cycles));
+      if (mbist_cycles < MBIST_MARCH || mbist_cycles > MBIST_MARCH + MBIST_SEQUENCE)
+        fail($sformatf("memory test took %0d cycles, expected %0d to %0d", mbist_cycles, MBIST_MARCH,
+                       MBIST_MARCH + MBIST_SEQUENCE));
       mbist_pending = 1'b0;
       current_grid = 0;
       last_running = 1'b0;
