@@ -478,13 +478,39 @@ module porgy_sampler
     end
   end
 
+  // BILINEAR PASSES
+  // The three channels share LANES lanes, one pass a cycle, so a sample takes PASSES cycles of the
+  // STATS_CYCLES between samples. The capture registers hold until the next sample arrives.
+  localparam int LANES = (3 + STATS_CYCLES - 1) / STATS_CYCLES;
+  localparam int PASSES = (3 + LANES - 1) / LANES;
+
+  logic [1:0] pass_count;
+  logic       pass_on;
+  logic [1:0] pass;
+  logic       pass_last;
+
+  assign pass_on = capture_valid || pass_count != 2'd0;
+  assign pass = capture_valid ? 2'd0 : pass_count;
+  assign pass_last = pass == 2'(PASSES - 1);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pass_count <= '0;
+    end else if (back_advance) begin
+      pass_count <= (pass_on && !pass_last) ? pass + 2'd1 : 2'd0;
+    end
+  end
+
   // BILINEAR 1: NEIGHBOURS AND ROW DIFFERENCES
   logic [9:0]         neighbour [4][3];       // p00 p10 p01 p11, channel R G B
+  logic [1:0]         lane_channel [LANES];
   logic               b1_valid;
-  logic [9:0]         b1_p00 [3];
-  logic [9:0]         b1_p01 [3];
-  logic signed [10:0] b1_d0 [3];
-  logic signed [10:0] b1_d1 [3];
+  logic               b1_last;
+  logic [1:0]         b1_channel [LANES];
+  logic [9:0]         b1_p00 [LANES];
+  logic [9:0]         b1_p01 [LANES];
+  logic signed [10:0] b1_d0 [LANES];
+  logic signed [10:0] b1_d1 [LANES];
   logic [5:0]         b1_ax;
   logic [5:0]         b1_ay;
   pair_meta_t         b1_meta;
@@ -495,23 +521,28 @@ module porgy_sampler
         neighbour[k][channel] = capture_ref[{capture_odd_y ^ k[1], capture_odd_x ^ k[0]}][20 - 10 * channel +: 10];
       end
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_channel[lane] = 2'(pass * 2'(LANES) + 2'(lane));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       b1_valid <= 1'b0;
     end else if (back_advance) begin
-      b1_valid <= capture_valid;
+      b1_valid <= pass_on;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (back_advance && capture_valid) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        b1_p00[channel] <= neighbour[0][channel];
-        b1_p01[channel] <= neighbour[2][channel];
-        b1_d0[channel] <= 11'(neighbour[1][channel]) - 11'(neighbour[0][channel]);
-        b1_d1[channel] <= 11'(neighbour[3][channel]) - 11'(neighbour[2][channel]);
+    if (back_advance && pass_on) begin
+      b1_last <= pass_last;
+      for (int lane = 0; lane < LANES; lane++) begin
+        b1_channel[lane] <= lane_channel[lane];
+        b1_p00[lane] <= neighbour[0][lane_channel[lane]];
+        b1_p01[lane] <= neighbour[2][lane_channel[lane]];
+        b1_d0[lane] <= 11'(neighbour[1][lane_channel[lane]]) - 11'(neighbour[0][lane_channel[lane]]);
+        b1_d1[lane] <= 11'(neighbour[3][lane_channel[lane]]) - 11'(neighbour[2][lane_channel[lane]]);
       end
       b1_ax <= capture_ax;
       b1_ay <= capture_ay;
@@ -521,8 +552,10 @@ module porgy_sampler
 
   // BILINEAR 2: HORIZONTAL
   logic               b2_valid;
-  logic signed [17:0] b2_h0 [3];
-  logic signed [17:0] b2_h1 [3];
+  logic               b2_last;
+  logic [1:0]         b2_channel [LANES];
+  logic signed [17:0] b2_h0 [LANES];
+  logic signed [17:0] b2_h1 [LANES];
   logic [5:0]         b2_ay;
   pair_meta_t         b2_meta;
 
@@ -536,9 +569,11 @@ module porgy_sampler
 
   always_ff @(posedge clk) begin
     if (back_advance && b1_valid) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        b2_h0[channel] <= $signed({2'b00, b1_p00[channel], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d0[channel];
-        b2_h1[channel] <= $signed({2'b00, b1_p01[channel], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d1[channel];
+      b2_last <= b1_last;
+      b2_channel <= b1_channel;
+      for (int lane = 0; lane < LANES; lane++) begin
+        b2_h0[lane] <= $signed({2'b00, b1_p00[lane], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d0[lane];
+        b2_h1[lane] <= $signed({2'b00, b1_p01[lane], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d1[lane];
       end
       b2_ay <= b1_ay;
       b2_meta <= b1_meta;
@@ -547,8 +582,10 @@ module porgy_sampler
 
   // BILINEAR 3: VERTICAL DIFFERENCE
   logic               b3_valid;
-  logic signed [17:0] b3_h0 [3];
-  logic signed [17:0] b3_dh [3];
+  logic               b3_last;
+  logic [1:0]         b3_channel [LANES];
+  logic signed [17:0] b3_h0 [LANES];
+  logic signed [17:0] b3_dh [LANES];
   logic [5:0]         b3_ay;
   pair_meta_t         b3_meta;
 
@@ -562,23 +599,67 @@ module porgy_sampler
 
   always_ff @(posedge clk) begin
     if (back_advance && b2_valid) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        b3_h0[channel] <= b2_h0[channel];
-        b3_dh[channel] <= b2_h1[channel] - b2_h0[channel];
+      b3_last <= b2_last;
+      b3_channel <= b2_channel;
+      for (int lane = 0; lane < LANES; lane++) begin
+        b3_h0[lane] <= b2_h0[lane];
+        b3_dh[lane] <= b2_h1[lane] - b2_h0[lane];
       end
       b3_ay <= b2_ay;
       b3_meta <= b2_meta;
     end
   end
 
-  // BILINEAR 4: VERTICAL
-  logic signed [24:0] vertical [3];
+  // BILINEAR 4: VERTICAL PARTIAL PRODUCTS
+  logic               b4_valid;
+  logic               b4_last;
+  logic [1:0]         b4_channel [LANES];
+  logic signed [17:0] b4_h0 [LANES];
+  logic signed [20:0] b4_low [LANES];        // ay[2:0] * dh
+  logic signed [20:0] b4_high [LANES];       // ay[5:3] * dh
+  pair_meta_t         b4_meta;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      b4_valid <= 1'b0;
+    end else if (back_advance) begin
+      b4_valid <= b3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance && b3_valid) begin
+      b4_last <= b3_last;
+      b4_channel <= b3_channel;
+      for (int lane = 0; lane < LANES; lane++) begin
+        b4_h0[lane] <= b3_h0[lane];
+        b4_low[lane] <= $signed({1'b0, b3_ay[2:0]}) * b3_dh[lane];
+        b4_high[lane] <= $signed({1'b0, b3_ay[5:3]}) * b3_dh[lane];
+      end
+      b4_meta <= b3_meta;
+    end
+  end
+
+  // BILINEAR 5: VERTICAL SUM
+  logic signed [24:0] vertical [LANES];
+  logic [29:0]        sample_early;          // channels of the passes before the last
   logic [29:0]        sample;
 
   always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      vertical[channel] = (25'(b3_h0[channel]) <<< 6) + $signed({1'b0, b3_ay}) * b3_dh[channel] + 25'sd2048;
-      sample[20 - 10 * channel +: 10] = vertical[channel][21:12];
+    sample = sample_early;
+    for (int lane = 0; lane < LANES; lane++) begin
+      vertical[lane] = (25'(b4_h0[lane]) <<< 6) + (25'(b4_high[lane]) <<< 3) + 25'(b4_low[lane]) + 25'sd2048;
+      for (int channel = 0; channel < 3; channel++) begin
+        if (b4_channel[lane] == 2'(channel)) begin
+          sample[20 - 10 * channel +: 10] = vertical[lane][21:12];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_advance && b4_valid) begin
+      sample_early <= sample;
     end
   end
 
@@ -606,7 +687,7 @@ module porgy_sampler
   logic               advance_early;
   logic               advance_late;
 
-  assign out_push = back_advance && b3_valid;
+  assign out_push = back_advance && b4_valid && b4_last;
   assign out_pop = pair_valid && pair_ready;
   assign out_count_next = out_count + 2'(out_push) - 2'(out_pop);
   assign front_advance = advance_early;
@@ -639,11 +720,11 @@ module porgy_sampler
   always_ff @(posedge clk) begin
     if (out_push) begin
       out_queue[out_tail] <= '{
-        cell_index: b3_meta.cell_index,
-        first: b3_meta.first,
-        last: b3_meta.last,
-        in_window: b3_meta.in_window,
-        src: b3_meta.src,
+        cell_index: b4_meta.cell_index,
+        first: b4_meta.first,
+        last: b4_meta.last,
+        in_window: b4_meta.in_window,
+        src: b4_meta.src,
         ref_sample: sample
       };
     end

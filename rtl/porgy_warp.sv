@@ -4,7 +4,7 @@ module porgy_warp
 (
   input  logic               clk,
   input  logic               clear,              // synchronous, drops every tile
-  input  logic               advance,            // datapath enable, everything holds while low
+  input  logic               advance,            // sample walk enable, the walk holds while low
   input  logic [3:0]         tiles_x,
   input  logic [3:0]         tiles_y,
 
@@ -36,13 +36,12 @@ module porgy_warp
   output logic [5:0]         position_ay
 );
 
-  // Six terms per sample (fx * b, fy * c, fxy * d for x, then for y) share LANES multipliers.
-  localparam int LANES = (6 + STATS_CYCLES - 1) / STATS_CYCLES;
-  localparam int PHASES = (6 + LANES - 1) / LANES;
-  localparam int FIRST_X = 0;
-  localparam int LAST_X = 2 / LANES;
-  localparam int FIRST_Y = 3 / LANES;
-  localparam int LAST_Y = 5 / LANES;
+  // A row of a tile crosses at most one node column, so it is one or two segments of one mesh cell each.
+  // The setup evaluates the plan's formula at each segment's first sample and also the two possible
+  // steps to the next sample. Within a cell fxy grows by q or q + 1 per sample (q = (RECIP * fy) >> 16),
+  // so the walk adds D0 = RECIP * b + q * d, or D1 = D0 + d when the low half of fx * fy carries.
+  // The sums are kept modulo 2^34, which is all that the position bits need.
+
   localparam int PHASE_W = (STATS_CYCLES > 2) ? 2 : 1;
 
   function automatic logic [12:0] recip(input logic [3:0] tiles);
@@ -71,20 +70,19 @@ module porgy_warp
   assign recip_x = recip(tiles_x);
   assign recip_y = recip(tiles_y);
 
-  // NODE BANKS
-  // Each bank holds the 3x3 nodes around one tile and the tile's start state, so the next tile loads while
-  // the current one runs.
-  logic [31:0] nodes [2][9];
-  logic [1:0]  bank_full;
-  logic [6:0]  bank_i [2];
-  logic [6:0]  bank_j [2];
-  logic [15:0] bank_fx [2];
-  logic [15:0] bank_fy [2];
+  // NODE BANK
+  // The 3x3 nodes around one tile, held until the setup has finished the tile's last row.
+  logic [31:0] nodes [9];
+  logic        bank_full;
+  logic        bank_release;
+  logic [15:0] bank_fx;                        // fx of the tile's first column
+  logic [4:0]  bank_cross;                     // first column in the next node column, 16 for none
 
   // TILE LOADER
-  logic        fill_bank;
   logic        load_busy;
   logic [3:0]  load_step;
+  logic        load_wait;
+  logic        load_done;
   logic [10:0] rem_x;
   logic [10:0] rem_y;
   logic [3:0]  node_c;
@@ -99,15 +97,18 @@ module porgy_warp
   logic [2:0]  mult_bit;
   logic        dividing;
   logic [3:0]  next_read;
-  logic [3:0]  read_row;
-  logic [3:0]  read_col;
+  logic [6:0]  first_span;
 
-  assign tile_ready = !load_busy && !bank_full[fill_bank];
+  assign tile_ready = !load_busy;
   assign divide_bit = 2'(3 - load_step[1:0]);
   assign mult_bit = 3'(4'd10 - load_step);
   assign dividing = load_step < 4'd4;
   assign trial_x = 11'(spacing_x) << divide_bit;
   assign trial_y = 11'(spacing_y) << divide_bit;
+  assign load_wait = load_step == 4'd4 && bank_full;
+  assign load_done = load_busy && load_step == 4'd11 && return_count == 4'd9;
+  assign next_read = read_count + 4'd1;
+  assign first_span = spacing_x - rem_x[6:0];
 
   // Node k of the 3x3 block, clamped to the mesh. A clamped node is never used by a sample.
   function automatic logic [7:0] node_address(input logic [3:0] row0, input logic [3:0] col0,
@@ -121,17 +122,12 @@ module porgy_warp
     node_address = 8'({row, 4'b0000}) + 8'(row) + 8'(col);
   endfunction
 
-  assign next_read = read_count + 4'd1;
-  assign read_row = node_r;
-  assign read_col = node_c;
-
   always_ff @(posedge clk) begin
     if (clear) begin
       load_busy <= 1'b0;
       mesh_req <= 1'b0;
-      fill_bank <= 1'b0;
     end else if (!load_busy) begin
-      if (tile_valid && tile_ready) begin
+      if (tile_valid) begin
         load_busy <= 1'b1;
         load_step <= '0;
         rem_x <= tile_sx;
@@ -143,7 +139,7 @@ module porgy_warp
         read_count <= '0;
         return_count <= '0;
       end
-    end else begin
+    end else if (!load_wait) begin
       // Divide by the node spacing, one quotient bit a step, then multiply the remainders by RECIP.
       if (load_step != 4'd11) begin
         load_step <= load_step + 4'd1;
@@ -162,73 +158,370 @@ module porgy_warp
         acc_fy <= (acc_fy << 1) + (rem_y[4'(mult_bit)] ? 16'(recip_y) : 16'd0);
       end
 
-      // Node reads
+      // Node reads, once the bank is free
       if (load_step == 4'd4) begin
         mesh_req <= 1'b1;
-        mesh_addr <= node_address(read_row, read_col, 4'd0);
+        mesh_addr <= node_address(node_r, node_c, 4'd0);
       end else if (mesh_req && mesh_gnt) begin
         read_count <= next_read;
         mesh_req <= next_read != 4'd9;
-        mesh_addr <= node_address(read_row, read_col, next_read);
+        mesh_addr <= node_address(node_r, node_c, next_read);
       end
       if (mesh_rvalid) begin
-        nodes[fill_bank][return_count] <= mesh_rdata;
         return_count <= return_count + 4'd1;
       end
 
-      // Bank complete
-      if (load_step == 4'd11 && return_count == 4'd9) begin
+      if (load_done) begin
         load_busy <= 1'b0;
-        fill_bank <= !fill_bank;
-        bank_i[fill_bank] <= rem_x[6:0];
-        bank_j[fill_bank] <= rem_y[6:0];
-        bank_fx[fill_bank] <= acc_fx;
-        bank_fy[fill_bank] <= acc_fy;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_busy && mesh_rvalid) begin
+      for (int k = 0; k < 9; k++) begin
+        if (return_count == 4'(k)) begin
+          nodes[k] <= mesh_rdata;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      bank_full <= 1'b0;
+    end else if (load_done) begin
+      bank_full <= 1'b1;
+    end else if (bank_release) begin
+      bank_full <= 1'b0;
+    end
+  end
+
+  // SETUP SEQUENCE
+  typedef enum logic [1:0] {
+    KIND_FY,
+    KIND_B,
+    KIND_C,
+    KIND_D
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    MUL_RECIP,
+    MUL_FY,
+    MUL_FX0,
+    MUL_FXY0,
+    MUL_Q,
+    MUL_ONE
+  } multiplier_t;
+
+  typedef enum logic [1:0] {
+    BASE_ACC,
+    BASE_ZERO,
+    BASE_A
+  } base_t;
+
+  typedef enum logic [3:0] {
+    DEST_NONE,
+    DEST_G,
+    DEST_P,
+    DEST_START_X,
+    DEST_START_Y,
+    DEST_STEP0_X,
+    DEST_STEP1_X,
+    DEST_STEP0_Y,
+    DEST_STEP1_Y
+  } dest_t;
+
+  typedef struct packed {
+    multiplier_t multiplier;
+    kind_t       kind;
+    logic        axis;
+    logic        column;                       // node column of the segment
+    base_t       base;
+    dest_t       dest;
+  } step_t;
+
+  localparam int STEPS = 22;
+
+  function automatic step_t decode(input logic [4:0] number);
+    decode = '{MUL_ONE, KIND_FY, 1'b0, 1'b0, BASE_ACC, DEST_NONE};
+    case (number)
+      5'd0:  decode = '{MUL_RECIP, KIND_FY, 1'b0, 1'b0, BASE_ZERO, DEST_G};
+      5'd1:  decode = '{MUL_FX0, KIND_FY, 1'b0, 1'b0, BASE_ZERO, DEST_P};
+      5'd2:  decode = '{MUL_FX0, KIND_B, 1'b0, 1'b0, BASE_A, DEST_NONE};
+      5'd3:  decode = '{MUL_FY, KIND_C, 1'b0, 1'b0, BASE_ACC, DEST_NONE};
+      5'd4:  decode = '{MUL_FXY0, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_START_X};
+      5'd5:  decode = '{MUL_FX0, KIND_B, 1'b1, 1'b0, BASE_A, DEST_NONE};
+      5'd6:  decode = '{MUL_FY, KIND_C, 1'b1, 1'b0, BASE_ACC, DEST_NONE};
+      5'd7:  decode = '{MUL_FXY0, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_START_Y};
+      5'd8:  decode = '{MUL_RECIP, KIND_B, 1'b0, 1'b0, BASE_ZERO, DEST_NONE};
+      5'd9:  decode = '{MUL_Q, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_STEP0_X};
+      5'd10: decode = '{MUL_ONE, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_STEP1_X};
+      5'd11: decode = '{MUL_RECIP, KIND_B, 1'b1, 1'b0, BASE_ZERO, DEST_NONE};
+      5'd12: decode = '{MUL_Q, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_STEP0_Y};
+      5'd13: decode = '{MUL_ONE, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_STEP1_Y};
+      5'd14: decode = '{MUL_FY, KIND_C, 1'b0, 1'b1, BASE_A, DEST_START_X};
+      5'd15: decode = '{MUL_FY, KIND_C, 1'b1, 1'b1, BASE_A, DEST_START_Y};
+      5'd16: decode = '{MUL_RECIP, KIND_B, 1'b0, 1'b1, BASE_ZERO, DEST_NONE};
+      5'd17: decode = '{MUL_Q, KIND_D, 1'b0, 1'b1, BASE_ACC, DEST_STEP0_X};
+      5'd18: decode = '{MUL_ONE, KIND_D, 1'b0, 1'b1, BASE_ACC, DEST_STEP1_X};
+      5'd19: decode = '{MUL_RECIP, KIND_B, 1'b1, 1'b1, BASE_ZERO, DEST_NONE};
+      5'd20: decode = '{MUL_Q, KIND_D, 1'b1, 1'b1, BASE_ACC, DEST_STEP0_Y};
+      5'd21: decode = '{MUL_ONE, KIND_D, 1'b1, 1'b1, BASE_ACC, DEST_STEP1_Y};
+      default: ;
+    endcase
+  endfunction
+
+  // Row state of the setup
+  logic        setup_active;
+  logic [4:0]  setup_step;
+  logic [3:0]  setup_row;
+  logic [6:0]  setup_j;
+  logic [15:0] setup_fy;
+  logic        setup_dr;
+  logic        setup_entry;
+  logic        setup_start;
+  logic        setup_end;
+  logic [1:0]  entry_busy;
+  logic [1:0]  entry_valid;
+  logic        walk_entry;
+  logic        walk_pop;
+  logic [12:0] setup_q;
+  logic [15:0] setup_fxy0;
+  step_t       current_step;
+
+  assign setup_start = !setup_active && bank_full && !entry_busy[setup_entry];
+  assign setup_end = setup_active && setup_step == 5'(STEPS - 1);
+  assign bank_release = setup_end && setup_row == 4'd14;
+  assign current_step = decode(setup_step);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      setup_active <= 1'b0;
+      setup_entry <= 1'b0;
+      setup_row <= '0;
+    end else begin
+      if (setup_start) begin
+        setup_active <= 1'b1;
+        setup_step <= '0;
+      end else if (setup_active) begin
+        setup_step <= setup_step + 5'd1;
+      end
+      if (setup_end) begin
+        setup_active <= 1'b0;
+        setup_entry <= !setup_entry;
+        setup_row <= (setup_row == 4'd14) ? 4'd0 : setup_row + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_done) begin
+      setup_j <= rem_y[6:0];
+      setup_fy <= acc_fy;
+      setup_dr <= 1'b0;
+      bank_fx <= acc_fx;
+      bank_cross <= (first_span < 7'd16) ? 5'(first_span) : 5'd16;
+    end else if (setup_end) begin
+      if (7'(setup_j + 7'd1) == spacing_y) begin
+        setup_j <= '0;
+        setup_fy <= '0;
+        setup_dr <= 1'b1;
+      end else begin
+        setup_j <= setup_j + 7'd1;
+        setup_fy <= setup_fy + 16'(recip_y);
+      end
+    end
+  end
+
+  // STAGE 0: OPERANDS
+  // b = P10 - P00, c = P01 - P00 and d = (P11 - P10) - (P01 - P00), all as (u - v) - (w - z).
+  logic [3:0]         corner;                  // P00 in the bank
+  logic [3:0]         u_index;
+  logic [3:0]         v_index;
+  logic [15:0]        node_axis [9];
+  logic signed [16:0] u_value;
+  logic signed [16:0] v_value;
+  logic signed [16:0] w_value;
+  logic signed [16:0] z_value;
+  logic signed [17:0] difference;
+  logic [15:0]        multiplier;
+  logic               s0_valid;
+  logic               s0_entry;
+  step_t              s0_step;
+  logic [15:0]        s0_a;
+  logic [15:0]        s0_multiplier;
+  logic signed [17:0] s0_multiplicand;
+
+  always_comb begin
+    corner = 4'(setup_dr ? 3 : 0) + 4'(current_step.column);
+    u_index = corner + ((current_step.kind == KIND_B) ? 4'd1 : (current_step.kind == KIND_C) ? 4'd3 : 4'd4);
+    v_index = corner + ((current_step.kind == KIND_D) ? 4'd1 : 4'd0);
+    for (int k = 0; k < 9; k++) begin
+      node_axis[k] = current_step.axis ? nodes[k][31:16] : nodes[k][15:0];
+    end
+    u_value = 17'($signed(node_axis[u_index]));
+    v_value = 17'($signed(node_axis[v_index]));
+    w_value = (current_step.kind == KIND_D) ? 17'($signed(node_axis[corner + 4'd3])) : 17'sd0;
+    z_value = (current_step.kind == KIND_D) ? 17'($signed(node_axis[corner])) : 17'sd0;
+    difference = 18'(u_value - v_value) - 18'(w_value - z_value);
+    case (current_step.multiplier)
+      MUL_RECIP: multiplier = 16'(recip_x);
+      MUL_FY:    multiplier = setup_fy;
+      MUL_FX0:   multiplier = bank_fx;
+      MUL_FXY0:  multiplier = setup_fxy0;
+      MUL_Q:     multiplier = 16'(setup_q);
+      default:   multiplier = 16'd1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= setup_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_active) begin
+      s0_entry <= setup_entry;
+      s0_step <= current_step;
+      s0_a <= node_axis[corner];
+      s0_multiplier <= multiplier;
+      s0_multiplicand <= (current_step.kind == KIND_FY) ? $signed({2'b00, setup_fy}) : difference;
+    end
+  end
+
+  // STAGE 1: HALF PRODUCTS
+  logic               s1_valid;
+  logic               s1_entry;
+  step_t              s1_step;
+  logic [15:0]        s1_a;
+  logic signed [25:0] s1_low;
+  logic signed [25:0] s1_high;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      s1_entry <= s0_entry;
+      s1_step <= s0_step;
+      s1_a <= s0_a;
+      s1_low <= $signed({1'b0, s0_multiplier[7:0]}) * s0_multiplicand;
+      s1_high <= $signed({1'b0, s0_multiplier[15:8]}) * s0_multiplicand;
+    end
+  end
+
+  // STAGE 2: ACCUMULATE
+  logic [33:0] accumulator;
+  logic [33:0] base;
+  logic [33:0] total;
+
+  always_comb begin
+    case (s1_step.base)
+      BASE_ZERO: base = '0;
+      BASE_A:    base = {{2{s1_a[15]}}, s1_a, 16'd8192};
+      default:   base = accumulator;
+    endcase
+    total = base + (34'(s1_high) << 8) + 34'(s1_low);
+  end
+
+  // ROW TABLE
+  // Two rows: the walk reads one while the setup fills the other.
+  logic [33:0] row_start [2][2][2];             // entry, segment, axis
+  logic [31:0] row_step0 [2][2][2];
+  logic [31:0] row_step1 [2][2][2];
+  logic [15:0] row_fraction [2];                // low half of fx * fy at the first sample
+  logic [15:0] row_increment [2];               // low half of RECIP * fy
+  logic [4:0]  row_cross [2];
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      accumulator <= total;
+      if (s1_step.dest == DEST_G) begin
+        setup_q <= total[28:16];
+      end
+      if (s1_step.dest == DEST_P) begin
+        setup_fxy0 <= total[31:16];
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (s1_entry == 1'(e)) begin
+          if (s1_step.dest == DEST_G) begin
+            row_increment[e] <= total[15:0];
+            row_cross[e] <= bank_cross;
+          end
+          if (s1_step.dest == DEST_P) begin
+            row_fraction[e] <= total[15:0];
+          end
+          for (int s = 0; s < 2; s++) begin
+            if (s1_step.column == 1'(s)) begin
+              if (s1_step.dest == DEST_START_X) row_start[e][s][0] <= total;
+              if (s1_step.dest == DEST_START_Y) row_start[e][s][1] <= total;
+              if (s1_step.dest == DEST_STEP0_X) row_step0[e][s][0] <= total[31:0];
+              if (s1_step.dest == DEST_STEP0_Y) row_step0[e][s][1] <= total[31:0];
+              if (s1_step.dest == DEST_STEP1_X) row_step1[e][s][0] <= total[31:0];
+              if (s1_step.dest == DEST_STEP1_Y) row_step1[e][s][1] <= total[31:0];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      entry_busy <= '0;
+      entry_valid <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (setup_start && setup_entry == 1'(e)) begin
+          entry_busy[e] <= 1'b1;
+        end else if (walk_pop && walk_entry == 1'(e)) begin
+          entry_busy[e] <= 1'b0;
+        end
+        if (s1_valid && s1_entry == 1'(e) && s1_step.dest == DEST_STEP1_Y && s1_step.column) begin
+          entry_valid[e] <= 1'b1;
+        end else if (walk_pop && walk_entry == 1'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
       end
     end
   end
 
   // SAMPLE WALK
-  logic                    run_bank;
-  logic [3:0]              col;
-  logic [3:0]              row;
-  logic                    walk_dc;
-  logic [6:0]              walk_i;
-  logic [15:0]             walk_fx;
-  logic                    walk_dr;
-  logic [6:0]              walk_j;
-  logic [15:0]             walk_fy;
-  logic [PHASE_W-1:0]      phase;
-  logic                    issue;
-  logic                    tile_first;
-  logic                    row_first;
-  logic                    tile_last;
-  logic                    use_dc;
-  logic [6:0]              use_i;
-  logic [15:0]             use_fx;
-  logic                    use_dr;
-  logic [6:0]              use_j;
-  logic [15:0]             use_fy;
+  logic [3:0]         col;
+  logic [3:0]         row;
+  logic [PHASE_W-1:0] phase;
+  logic               issue;
+  logic               tile_first;
+  logic               row_first;
+  logic               tile_last;
+  logic               segment;
+  logic [15:0]        fraction;                // low half of fx * fy at the next sample
+  logic               carry;
+  logic [31:0]        increment [2];
+  logic [33:0]        position [2];
 
   assign row_first = col == 4'd0;
   assign tile_first = row_first && row == 4'd0;
   assign tile_last = col == 4'd15 && row == 4'd14;
-  assign sample_ready = bank_full[run_bank] && phase == '0;
+  assign sample_ready = entry_valid[walk_entry] && phase == '0;
   assign sample_row_first = row_first;
   assign sample_tile_first = tile_first;
   assign sample_tile_last = tile_last;
   assign issue = sample_ready && sample_go && advance;
-
-  assign use_dc = row_first ? 1'b0 : walk_dc;
-  assign use_i = row_first ? bank_i[run_bank] : walk_i;
-  assign use_fx = row_first ? bank_fx[run_bank] : walk_fx;
-  assign use_dr = tile_first ? 1'b0 : walk_dr;
-  assign use_j = tile_first ? bank_j[run_bank] : walk_j;
-  assign use_fy = tile_first ? bank_fy[run_bank] : walk_fy;
+  assign walk_pop = issue && col == 4'd15;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      run_bank <= 1'b0;
+      walk_entry <= 1'b0;
       col <= '0;
       row <= '0;
       phase <= '0;
@@ -238,285 +531,49 @@ module porgy_warp
         col <= col + 4'd1;
         if (col == 4'd15) begin
           row <= (row == 4'd14) ? 4'd0 : row + 4'd1;
-        end
-        if (tile_last) begin
-          run_bank <= !run_bank;
+          walk_entry <= !walk_entry;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && issue) begin
-      if (7'(use_i + 7'd1) == spacing_x) begin
-        walk_dc <= 1'b1;
-        walk_i <= '0;
-        walk_fx <= '0;
-      end else begin
-        walk_dc <= use_dc;
-        walk_i <= use_i + 7'd1;
-        walk_fx <= use_fx + 16'(recip_x);
-      end
-      walk_dr <= use_dr;
-      walk_j <= use_j;
-      walk_fy <= use_fy;
-      if (col == 4'd15) begin
-        if (7'(use_j + 7'd1) == spacing_y) begin
-          walk_dr <= 1'b1;
-          walk_j <= '0;
-          walk_fy <= '0;
-        end else begin
-          walk_j <= use_j + 7'd1;
-          walk_fy <= use_fy + 16'(recip_y);
-        end
-      end
-    end
-  end
+  // The fraction is kept one step ahead, so the carry of the next step is a register and the step
+  // itself is selected in the cycle after each issue, before the next one.
+  // The row's fraction fields are copied every cycle, since a row's first issue comes at least two
+  // cycles after its entry was selected.
+  logic [15:0] walk_increment;
+  logic [15:0] walk_fraction;
+  logic [16:0] ahead_sum;
+  logic [16:0] first_sum;
 
-  // STAGE 0: ISSUED SAMPLE
-  logic        s0_valid;
-  logic        s0_last;
-  logic        s0_bank;
-  logic        s0_dc;
-  logic        s0_dr;
-  logic [15:0] s0_fx;
-  logic [15:0] s0_fy;
+  assign ahead_sum = 17'(fraction) + 17'(walk_increment);
+  assign first_sum = 17'(walk_fraction) + 17'(walk_increment);
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      s0_valid <= 1'b0;
-    end else if (advance) begin
-      s0_valid <= issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && issue) begin
-      s0_last <= tile_last;
-      s0_bank <= run_bank;
-      s0_dc <= use_dc;
-      s0_dr <= use_dr;
-      s0_fx <= use_fx;
-      s0_fy <= use_fy;
-    end
-  end
-
-  // Bank release after its last sample has taken its nodes
-  logic release_bank;
-
-  assign release_bank = advance && s0_valid && s0_last;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      bank_full <= '0;
-    end else begin
-      if (release_bank) begin
-        bank_full[s0_bank] <= 1'b0;
-      end
-      if (load_busy && load_step == 4'd11 && return_count == 4'd9) begin
-        bank_full[fill_bank] <= 1'b1;
-      end
-    end
-  end
-
-  // STAGE 1: CELL COEFFICIENTS AND FXY PARTIAL PRODUCTS
-  logic signed [15:0] corner [2][4];           // axis, then P00 P10 P01 P11
-  logic [3:0]         node_index [4];
-
-  assign node_index[0] = 4'(3 * s0_dr) + 4'(s0_dc);
-  assign node_index[1] = 4'(3 * s0_dr) + 4'(s0_dc) + 4'd1;
-  assign node_index[2] = 4'(3 * s0_dr) + 4'(s0_dc) + 4'd3;
-  assign node_index[3] = 4'(3 * s0_dr) + 4'(s0_dc) + 4'd4;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      corner[0][k] = nodes[s0_bank][node_index[k]][15:0];
-      corner[1][k] = nodes[s0_bank][node_index[k]][31:16];
-    end
-  end
-
-  logic               s1_valid;
-  logic [15:0]        s1_fx;
-  logic [15:0]        s1_fy;
-  logic signed [15:0] s1_a [2];
-  logic signed [17:0] s1_b [2];
-  logic signed [17:0] s1_c [2];
-  logic signed [17:0] s1_d [2];
-  logic [23:0]        s1_fxy_low;
-  logic [23:0]        s1_fxy_high;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      s1_valid <= 1'b0;
-    end else if (advance) begin
-      s1_valid <= s0_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && s0_valid) begin
-      s1_fx <= s0_fx;
-      s1_fy <= s0_fy;
-      for (int axis = 0; axis < 2; axis++) begin
-        s1_a[axis] <= corner[axis][0];
-        s1_b[axis] <= 18'(corner[axis][1]) - 18'(corner[axis][0]);
-        s1_c[axis] <= 18'(corner[axis][2]) - 18'(corner[axis][0]);
-        s1_d[axis] <= (18'(corner[axis][3]) - 18'(corner[axis][1])) - (18'(corner[axis][2]) - 18'(corner[axis][0]));
-      end
-      s1_fxy_low <= s0_fx[7:0] * s0_fy;
-      s1_fxy_high <= s0_fx[15:8] * s0_fy;
-    end
-  end
-
-  // STAGE 2: LANE OPERANDS
-  logic               s2_valid;
-  logic [15:0]        s2_fx;
-  logic [15:0]        s2_fy;
-  logic [15:0]        s2_fxy;
-  logic signed [15:0] s2_a [2];
-  logic signed [17:0] s2_b [2];
-  logic signed [17:0] s2_c [2];
-  logic signed [17:0] s2_d [2];
-  logic [15:0]        fxy;
-
-  assign fxy = 16'(({s1_fxy_high, 8'd0} + 32'(s1_fxy_low)) >> 16);
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      s2_valid <= 1'b0;
-    end else if (advance) begin
-      s2_valid <= s1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && s1_valid) begin
-      s2_fx <= s1_fx;
-      s2_fy <= s1_fy;
-      s2_fxy <= fxy;
-      s2_a <= s1_a;
-      s2_b <= s1_b;
-      s2_c <= s1_c;
-      s2_d <= s1_d;
-    end
-  end
-
-  // LANE PHASE
-  logic [1:0] phase_count;
-  logic       lane_on;
-  logic [1:0] lane_phase;
-
-  assign lane_on = s2_valid || phase_count != 2'd0;
-  assign lane_phase = s2_valid ? 2'd0 : phase_count;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      phase_count <= '0;
-    end else if (advance) begin
-      if (lane_on && lane_phase != 2'(PHASES - 1)) begin
-        phase_count <= lane_phase + 2'd1;
-      end else begin
-        phase_count <= '0;
-      end
-    end
-  end
-
-  // LANE OPERAND SELECT
-  logic [15:0]        lane_a [LANES];
-  logic signed [17:0] lane_b [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_a[lane] = '0;
-      lane_b[lane] = '0;
-      for (int p = 0; p < PHASES; p++) begin
-        if (lane_phase == 2'(p) && p * LANES + lane < 6) begin
-          case ((p * LANES + lane) % 3)
-            0: lane_a[lane] = s2_fx;
-            1: lane_a[lane] = s2_fy;
-            default: lane_a[lane] = s2_fxy;
-          endcase
-          case (p * LANES + lane)
-            0: lane_b[lane] = s2_b[0];
-            1: lane_b[lane] = s2_c[0];
-            2: lane_b[lane] = s2_d[0];
-            3: lane_b[lane] = s2_b[1];
-            4: lane_b[lane] = s2_c[1];
-            default: lane_b[lane] = s2_d[1];
-          endcase
-        end
-      end
-    end
-  end
-
-  // LANE MULTIPLY, TWO STAGES
-  logic signed [25:0] m1_low [LANES];
-  logic signed [25:0] m1_high [LANES];
-  logic               m1_valid;
-  logic [1:0]         m1_phase;
-  logic signed [15:0] m1_init [2];
-  logic signed [33:0] m2_product [LANES];
-  logic               m2_valid;
-  logic [1:0]         m2_phase;
-  logic signed [15:0] m2_init [2];
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      m1_valid <= 1'b0;
-      m2_valid <= 1'b0;
-    end else if (advance) begin
-      m1_valid <= lane_on;
-      m2_valid <= m1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (lane_on) begin
-        m1_phase <= lane_phase;
-        for (int lane = 0; lane < LANES; lane++) begin
-          m1_low[lane] <= $signed({1'b0, lane_a[lane][7:0]}) * lane_b[lane];
-          m1_high[lane] <= $signed({1'b0, lane_a[lane][15:8]}) * lane_b[lane];
-        end
-        if (lane_phase == 2'(FIRST_X)) begin
-          m1_init[0] <= s2_a[0];
-        end
-        if (lane_phase == 2'(FIRST_Y)) begin
-          m1_init[1] <= s2_a[1];
-        end
-      end
-      if (m1_valid) begin
-        m2_phase <= m1_phase;
-        m2_init <= m1_init;
-        for (int lane = 0; lane < LANES; lane++) begin
-          m2_product[lane] <= (34'(m1_high[lane]) <<< 8) + 34'(m1_low[lane]);
-        end
-      end
-    end
-  end
-
-  // ACCUMULATE
-  // pos = 4 * a + ((sum + 8192) >> 14) equals (sum + a * 65536 + 8192) >> 14, so a enters as the start value.
-  logic signed [36:0] partial [2];
-  logic signed [36:0] total [2];
-  logic signed [36:0] start [2];
-  logic               first [2];
-  logic               last [2];
-  logic [19:0]        position [2];
-
-  always_comb begin
-    first[0] = m2_phase == 2'(FIRST_X);
-    first[1] = m2_phase == 2'(FIRST_Y);
-    last[0] = m2_phase == 2'(LAST_X);
-    last[1] = m2_phase == 2'(LAST_Y);
+    walk_increment <= row_increment[walk_entry];
+    walk_fraction <= row_fraction[walk_entry];
     for (int axis = 0; axis < 2; axis++) begin
-      start[axis] = (37'(m2_init[axis]) <<< 16) + 37'sd8192;
-      total[axis] = first[axis] ? start[axis] : partial[axis];
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int p = 0; p < PHASES; p++) begin
-          if (m2_phase == 2'(p) && p * LANES + lane < 6 && (p * LANES + lane) / 3 == axis) begin
-            total[axis] = total[axis] + 37'(m2_product[lane]);
-          end
+      increment[axis] <= carry ? row_step1[walk_entry][segment][axis] : row_step0[walk_entry][segment][axis];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      if (row_first) begin
+        segment <= 1'b0;
+        fraction <= first_sum[15:0];
+        carry <= first_sum[16];
+        position <= row_start[walk_entry][0];
+      end else if (5'(col) == row_cross[walk_entry]) begin
+        segment <= 1'b1;
+        fraction <= walk_increment;
+        carry <= 1'b0;
+        position <= row_start[walk_entry][1];
+      end else begin
+        fraction <= ahead_sum[15:0];
+        carry <= ahead_sum[16];
+        for (int axis = 0; axis < 2; axis++) begin
+          position[axis] <= position[axis] + 34'(signed'(increment[axis]));
         end
       end
     end
@@ -526,26 +583,13 @@ module porgy_warp
     if (clear) begin
       position_valid <= 1'b0;
     end else if (advance) begin
-      position_valid <= m2_valid && last[1];
+      position_valid <= issue;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && m2_valid) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        if (m2_phase >= 2'(axis == 0 ? FIRST_X : FIRST_Y) && m2_phase <= 2'(axis == 0 ? LAST_X : LAST_Y)) begin
-          partial[axis] <= total[axis];
-          if (last[axis]) begin
-            position[axis] <= total[axis][33:14];
-          end
-        end
-      end
-    end
-  end
-
-  assign position_xi = position[0][19:6];
-  assign position_ax = position[0][5:0];
-  assign position_yi = position[1][19:6];
-  assign position_ay = position[1][5:0];
+  assign position_xi = position[0][33:20];
+  assign position_ax = position[0][19:14];
+  assign position_yi = position[1][33:20];
+  assign position_ay = position[1][19:14];
 
 endmodule
