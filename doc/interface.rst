@@ -314,9 +314,9 @@ Reset and restart
 
 ``rst_n`` must be held low for at least four cycles with the clock running. It passes a
 two-stage synchronizer. From the second rising edge of ``clk`` at which ``rst_n`` is
-low, ``src_tready`` and ``mem_rready`` are low, and so are ``cor_tvalid`` and
-``mem_arvalid`` one cycle later, so no transfer completes on any port while the block
-is in reset. Words inside the block are lost. ``rst_n`` is also the fabric port's
+low, ``src_tready``, ``mem_rready`` and ``mem_arvalid`` are low, and so is
+``cor_tvalid`` one cycle later, so no transfer completes on any port while the block is
+in reset. A read request that was waiting is withdrawn, which AXI4 allows in reset. Words inside the block are lost. ``rst_n`` is also the fabric port's
 ARESETn, so the fabric drops the reads that were outstanding.
 
 After reset, and after each memory test, a restart sequence runs before ``src_tready``

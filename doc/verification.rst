@@ -72,9 +72,9 @@ Checks made in every run:
 - the first word of a frame is accepted only after the previous frame's status packet,
   except an early first word, which waits in the input register and leaves on ``cor_*``
   after that packet, no sooner than the constant latency
-- in reset, ``src_tready`` and ``mem_rready`` are low from the third edge at which
-  ``rst_n`` is low, and ``cor_tvalid`` and ``mem_arvalid`` from the fourth, until two
-  edges after the release
+- in reset, ``src_tready``, ``mem_rready`` and ``mem_arvalid`` are low from the third edge
+  at which ``rst_n`` is low, and ``cor_tvalid`` from the fourth, until two edges after the
+  release
 
 Runs
 ----

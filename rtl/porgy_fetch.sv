@@ -444,7 +444,7 @@ module porgy_fetch
         default: issue_state <= ISSUE_IDLE;
       endcase
 
-      if (cand_valid && (!mem_arvalid || mem_arready)) begin
+      if (cand_valid && !arvalid_q) begin
         cand_valid <= 1'b0;
       end
     end
@@ -473,24 +473,37 @@ module porgy_fetch
   end
 
   // ADDRESS PORT
-  // A request on the port stays until it is accepted, also across an abandon.
+  // A request on the port stays until it is accepted, also across an abandon. Only the valid register
+  // and the accept register see mem_arready: the address loads while the port is empty, so each request
+  // leaves one idle cycle after its handshake.
   logic [7:0] outstanding;
-  logic       ar_accept;
+  logic       arvalid_q;
+  logic       ar_accept_q;
   logic       burst_done;
 
-  assign ar_accept = mem_arvalid && mem_arready;
+  assign mem_arvalid = arvalid_q && reset_n_sync;
   assign mem_arlen[7:3] = '0;
 
   always_ff @(posedge clk) begin
     if (reset_q || restart) begin
-      mem_arvalid <= 1'b0;
-    end else if (!mem_arvalid || mem_arready) begin
-      mem_arvalid <= cand_valid && !stats_abandon;
+      arvalid_q <= 1'b0;
+    end else if (arvalid_q) begin
+      arvalid_q <= !mem_arready;
+    end else begin
+      arvalid_q <= cand_valid && !stats_abandon;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!mem_arvalid || mem_arready) begin
+    if (reset_q || restart) begin
+      ar_accept_q <= 1'b0;
+    end else begin
+      ar_accept_q <= mem_arvalid && mem_arready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!arvalid_q) begin
       mem_araddr <= {cand_addr, 5'd0};
       mem_arlen[2:0] <= cand_len;
     end
@@ -500,7 +513,7 @@ module porgy_fetch
     if (reset_q || restart) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 8'(ar_accept) - 8'(burst_done);
+      outstanding <= outstanding + 8'(ar_accept_q) - 8'(burst_done);
     end
   end
 
@@ -614,7 +627,7 @@ module porgy_fetch
       end
       if (stats_abandon) begin
         dropping <= 1'b1;
-      end else if (outstanding == 8'd0 && !mem_arvalid && skid_valid == 2'b00) begin
+      end else if (outstanding == 8'd0 && !arvalid_q && !ar_accept_q && skid_valid == 2'b00) begin
         dropping <= 1'b0;
       end
       if (skid_pop && skid_error[skid_read] && !dropping) begin
@@ -623,7 +636,7 @@ module porgy_fetch
     end
   end
 
-  assign fetch_idle = !running && !dropping && outstanding == 8'd0 && !mem_arvalid;
+  assign fetch_idle = !running && !dropping && outstanding == 8'd0 && !arvalid_q && !ar_accept_q;
 
   // Unit clock gating is left to synthesis, so scan_en has no load here.
   logic unused;

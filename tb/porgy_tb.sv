@@ -355,9 +355,9 @@ module porgy_tb;
   end
 
   // RESET CHECKS
-  // Edge k counts the rising edges at which rst_n is low. From edge 3 the ready outputs must have been
-  // low since edge 2, and from edge 4 the valid outputs since edge 3, until two edges after the release.
-  // The valid outputs are not judged in the power-up reset, where the block starts from any state.
+  // Edge k counts the rising edges at which rst_n is low. From edge 3 the ready outputs and mem_arvalid
+  // must have been low since edge 2, and from edge 4 cor_tvalid since edge 3, until two edges after the
+  // release. cor_tvalid is not judged in the power-up reset, where the block starts from any state.
   task automatic reset_checks();
     if (!rst_n) begin
       low_edges++;
@@ -365,10 +365,10 @@ module porgy_tb;
       if (low_edges >= 3) begin
         if (src_tready) fail("src_tready high in reset");
         if (mem_rready) fail("mem_rready high in reset");
+        if (mem_arvalid) fail("mem_arvalid high in reset");
       end
       if (low_edges >= 4 && powered_up) begin
         if (cor_tvalid) fail("cor_tvalid high in reset");
-        if (mem_arvalid) fail("mem_arvalid high in reset");
       end
     end else begin
       if (low_edges > 0) begin
@@ -381,7 +381,7 @@ module porgy_tb;
         if (src_tready) fail("src_tready high at the reset release");
         if (mem_rready) fail("mem_rready high at the reset release");
         if (powered_up && cor_tvalid) fail("cor_tvalid high at the reset release");
-        if (powered_up && mem_arvalid) fail("mem_arvalid high at the reset release");
+        if (mem_arvalid) fail("mem_arvalid high at the reset release");
       end
       if (high_edges == 3) powered_up = 1'b1;
     end
