@@ -143,7 +143,28 @@ module porgy_fetch
     logic [10:0] ylast;
   } entry_t;
 
-  entry_t     table_entry [4];
+  // The walk and the window pass write an entry's two parts in different cycles, so they are kept apart.
+  typedef struct packed {
+    logic [6:0]  cell_index;
+    logic        first_of_cell;
+    logic        last_of_cell;
+    logic [10:0] sx;
+    logic [10:0] sy;
+  } place_t;
+
+  typedef struct packed {
+    logic        window;
+    logic [10:0] xbase;
+    logic [10:0] xlast;
+    logic [10:0] ybase;
+    logic [10:0] ylast;
+  } window_t;
+
+  place_t     table_place [4];
+  window_t    table_window [4];
+  place_t     walk_place;
+  window_t    box_window;
+  entry_t     issue_entry;
   logic [2:0] table_walk;                      // next tile into the position pass
   logic [2:0] table_box;                       // tile whose window is being found
   logic [2:0] table_issue;                     // tile whose reads are next
@@ -252,22 +273,30 @@ module porgy_fetch
     end
   end
 
+  always_comb begin
+    walk_place.cell_index = walk_cell;
+    walk_place.first_of_cell = walk_first;
+    walk_place.last_of_cell = walk_last;
+    walk_place.sx = walk_sx;
+    walk_place.sy = walk_sy;
+    box_window.window = has_window;
+    box_window.xbase = xbase;
+    box_window.xlast = (clamp_x1[10:0] < xbase_end) ? clamp_x1[10:0] : xbase_end;
+    box_window.ybase = ybase;
+    box_window.ylast = (clamp_y1[10:0] < ybase_end) ? clamp_y1[10:0] : ybase_end;
+  end
+
   always_ff @(posedge clk) begin
     if (walk_take) begin
-      table_entry[table_walk[1:0]].cell_index <= walk_cell;
-      table_entry[table_walk[1:0]].first_of_cell <= walk_first;
-      table_entry[table_walk[1:0]].last_of_cell <= walk_last;
-      table_entry[table_walk[1:0]].sx <= walk_sx;
-      table_entry[table_walk[1:0]].sy <= walk_sy;
+      table_place[table_walk[1:0]] <= walk_place;
     end
     if (clamp_done) begin
-      table_entry[table_box[1:0]].window <= has_window;
-      table_entry[table_box[1:0]].xbase <= xbase;
-      table_entry[table_box[1:0]].xlast <= (clamp_x1[10:0] < xbase_end) ? clamp_x1[10:0] : xbase_end;
-      table_entry[table_box[1:0]].ybase <= ybase;
-      table_entry[table_box[1:0]].ylast <= (clamp_y1[10:0] < ybase_end) ? clamp_y1[10:0] : ybase_end;
+      table_window[table_box[1:0]] <= box_window;
     end
   end
+
+  // entry_t holds the fields of place_t, then those of window_t
+  assign issue_entry = {table_place[table_issue[1:0]], table_window[table_issue[1:0]]};
 
   // CREDITS
   logic [5:0] src_free;                        // source row slots
@@ -305,6 +334,9 @@ module porgy_fetch
   logic [2:0]   cand_len;
   logic         cand_free;
   logic [3:0]   mult_bit;
+  logic [10:0]  ref_row;
+  logic [10:0]  src_row;
+  logic         arvalid_q;
 
   // TILE QUEUE TO SAMPLER
   tile_t      tile_queue [2];
@@ -322,14 +354,15 @@ module porgy_fetch
   } response_t;
 
   response_t  response_queue [4];
+  tile_t      issue_tile;
+  response_t  issue_response;
   logic [2:0] response_write;
   logic [2:0] response_read;
   logic       response_space;
 
   assign tile_space = 2'(tile_write - tile_read) != 2'd2;
   assign response_space = 3'(response_write - response_read) != 3'd4;
-  assign tile_pairs = table_entry[table_issue[1:0]].window
-    ? 5'((table_entry[table_issue[1:0]].ylast - table_entry[table_issue[1:0]].ybase) >> 1) + 5'd1 : 5'd0;
+  assign tile_pairs = issue_entry.window ? 5'((issue_entry.ylast - issue_entry.ybase) >> 1) + 5'd1 : 5'd0;
   assign tile_begin = issue_state == ISSUE_IDLE && table_issue != table_box && tile_space && response_space
     && ref_free >= 6'(tile_pairs);
   assign cand_free = !cand_valid;
@@ -338,6 +371,30 @@ module porgy_fetch
   assign row_room = 8'd128 - 8'(row_addr[6:0]);
   assign src_take = issue_state == ISSUE_SRC && cand_free && src_free != 6'd0 && !split_second;
   assign mult_bit = 4'd10 - mult_step;
+
+  // Icarus takes no variable bit select of a struct member, so the multiplier rows are copied out.
+  assign ref_row = current.ybase;
+  assign src_row = current.sy;
+
+  always_comb begin
+    issue_tile.cell_index = issue_entry.cell_index;
+    issue_tile.first_of_cell = issue_entry.first_of_cell;
+    issue_tile.last_of_cell = issue_entry.last_of_cell;
+    issue_tile.sx = issue_entry.sx;
+    issue_tile.sy = issue_entry.sy;
+    issue_tile.window = issue_entry.window;
+    issue_tile.xbase = issue_entry.xbase;
+    issue_tile.xlast = issue_entry.xlast;
+    issue_tile.ybase = issue_entry.ybase;
+    issue_tile.ylast = issue_entry.ylast;
+    issue_tile.ref_slot = ref_alloc;
+    issue_tile.src_slot = src_alloc;
+    issue_response.window = issue_entry.window;
+    issue_response.rows_last = 5'(issue_entry.ylast - issue_entry.ybase);
+    issue_response.beats_last = 3'(issue_entry.xlast[10:3] - issue_entry.xbase[10:3]);
+    issue_response.ref_slot = ref_alloc;
+    issue_response.src_slot = src_alloc;
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -356,30 +413,11 @@ module porgy_fetch
       case (issue_state)
         ISSUE_IDLE: begin
           if (tile_begin) begin
-            current <= table_entry[table_issue[1:0]];
+            current <= issue_entry;
             table_issue <= table_issue + 3'd1;
-            tile_queue[tile_write[0]] <= '{
-              cell_index: table_entry[table_issue[1:0]].cell_index,
-              first_of_cell: table_entry[table_issue[1:0]].first_of_cell,
-              last_of_cell: table_entry[table_issue[1:0]].last_of_cell,
-              sx: table_entry[table_issue[1:0]].sx,
-              sy: table_entry[table_issue[1:0]].sy,
-              window: table_entry[table_issue[1:0]].window,
-              xbase: table_entry[table_issue[1:0]].xbase,
-              xlast: table_entry[table_issue[1:0]].xlast,
-              ybase: table_entry[table_issue[1:0]].ybase,
-              ylast: table_entry[table_issue[1:0]].ylast,
-              ref_slot: ref_alloc,
-              src_slot: src_alloc
-            };
+            tile_queue[tile_write[0]] <= issue_tile;
             tile_write <= tile_write + 2'd1;
-            response_queue[response_write[1:0]] <= '{
-              window: table_entry[table_issue[1:0]].window,
-              rows_last: 5'(table_entry[table_issue[1:0]].ylast - table_entry[table_issue[1:0]].ybase),
-              beats_last: 3'(table_entry[table_issue[1:0]].xlast[10:3] - table_entry[table_issue[1:0]].xbase[10:3]),
-              ref_slot: ref_alloc,
-              src_slot: src_alloc
-            };
+            response_queue[response_write[1:0]] <= issue_response;
             response_write <= response_write + 3'd1;
             ref_alloc <= ref_alloc + tile_pairs;
             src_alloc <= src_alloc + 5'd15;
@@ -392,8 +430,8 @@ module porgy_fetch
 
         // Row offsets y * stride, one bit a step
         ISSUE_MULTIPLY: begin
-          ref_offset <= (ref_offset << 1) + (current.ybase[mult_bit] ? 22'(cfg_stats.ref_stride) : 22'd0);
-          src_offset <= (src_offset << 1) + (current.sy[mult_bit] ? 22'(cfg_stats.src_stride) : 22'd0);
+          ref_offset <= (ref_offset << 1) + (ref_row[mult_bit] ? 22'(cfg_stats.ref_stride) : 22'd0);
+          src_offset <= (src_offset << 1) + (src_row[mult_bit] ? 22'(cfg_stats.src_stride) : 22'd0);
           mult_step <= mult_step + 4'd1;
           if (mult_step == 4'd10) begin
             issue_state <= ISSUE_BASE;
@@ -406,7 +444,11 @@ module porgy_fetch
           ref_rows_left <= 5'(current.ylast - current.ybase);
           src_rows_left <= 4'd14;
           split_second <= 1'b0;
-          issue_state <= current.window ? ISSUE_REF : ISSUE_SRC;
+          if (current.window) begin
+            issue_state <= ISSUE_REF;
+          end else begin
+            issue_state <= ISSUE_SRC;
+          end
         end
 
         // Window rows, then source rows with a row credit each, split where a row would cross 4 KB
@@ -477,7 +519,6 @@ module porgy_fetch
   // and the accept register see mem_arready: the address loads while the port is empty, so each request
   // leaves one idle cycle after its handshake.
   logic [7:0] outstanding;
-  logic       arvalid_q;
   logic       ar_accept_q;
   logic       burst_done;
 

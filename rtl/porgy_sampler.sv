@@ -83,6 +83,8 @@ module porgy_sampler
   } tile_info_t;
 
   tile_info_t queue [4];
+  tile_info_t push_info;
+  tile_info_t issue_info;
   logic [2:0] queue_write;
   logic [2:0] queue_issue;
   logic [2:0] queue_out;
@@ -94,20 +96,22 @@ module porgy_sampler
   assign tile_ready = warp_tile_ready && queue_space;
   assign tile_push = tile_valid && tile_ready;
 
+  always_comb begin
+    push_info.cell_index = tile.cell_index;
+    push_info.first_of_cell = tile.first_of_cell;
+    push_info.last_of_cell = tile.last_of_cell;
+    push_info.window = tile.window;
+    push_info.xbase_beat = tile.xbase[10:3];
+    push_info.xspan = 6'(tile.xlast - tile.xbase);
+    push_info.ybase_pair = tile.ybase[10:1];
+    push_info.yspan = 5'(tile.ylast - tile.ybase);
+    push_info.ref_slot = tile.ref_slot;
+    push_info.src_slot = tile.src_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (tile_push) begin
-      queue[queue_write[1:0]] <= '{
-        cell_index: tile.cell_index,
-        first_of_cell: tile.first_of_cell,
-        last_of_cell: tile.last_of_cell,
-        window: tile.window,
-        xbase_beat: tile.xbase[10:3],
-        xspan: 6'(tile.xlast - tile.xbase),
-        ybase_pair: tile.ybase[10:1],
-        yspan: 5'(tile.ylast - tile.ybase),
-        ref_slot: tile.ref_slot,
-        src_slot: tile.src_slot
-      };
+      queue[queue_write[1:0]] <= push_info;
     end
   end
 
@@ -165,7 +169,8 @@ module porgy_sampler
   logic       row_ready;
   logic       issue;
 
-  assign issue_rows = queue[queue_issue[1:0]].window ? 6'(queue[queue_issue[1:0]].yspan) + 6'd1 : 6'd0;
+  assign issue_info = queue[queue_issue[1:0]];
+  assign issue_rows = issue_info.window ? 6'(issue_info.yspan) + 6'd1 : 6'd0;
   assign window_ready = ref_rows_ready >= 7'(issue_rows);
   assign row_ready = src_rows_ready != 6'd0;
   assign sample_go = (!sample_tile_first || window_ready) && (!sample_row_first || row_ready);
@@ -273,12 +278,11 @@ module porgy_sampler
   logic [3:0]   ref_ce;
   logic [3:0]   ref_we;
   logic [7:0]   ref_addr [4];
-  logic [127:0] ref_wdata_even;                // banks 0 and 2
-  logic [127:0] ref_wdata_odd;                 // banks 1 and 3
+  logic [119:0] ref_wdata [2];                 // even x (banks 0 and 2), odd x (banks 1 and 3)
   logic [1:0]   src_ce;
   logic         src_we;
   logic [6:0]   src_addr;
-  logic [63:0]  src_wdata [2];
+  logic [59:0]  src_wdata [2];
   logic         src_half;
   logic         write_ref;
   logic         write_src;
@@ -325,8 +329,8 @@ module porgy_sampler
         end
         src_addr <= {beat_slot, beat_index[0], src_half};
         for (int lane = 0; lane < 4; lane++) begin
-          ref_wdata_even[30 * lane +: 30] <= beat_data[64 * lane +: 30];
-          ref_wdata_odd[30 * lane +: 30] <= beat_data[64 * lane + 32 +: 30];
+          ref_wdata[0][30 * lane +: 30] <= beat_data[64 * lane +: 30];
+          ref_wdata[1][30 * lane +: 30] <= beat_data[64 * lane + 32 +: 30];
         end
         for (int macro = 0; macro < 2; macro++) begin
           src_wdata[macro][29:0] <= beat_data[128 * src_half + 64 * macro +: 30];
@@ -335,11 +339,6 @@ module porgy_sampler
       end
     end
   end
-
-  assign ref_wdata_even[127:120] = '0;
-  assign ref_wdata_odd[127:120] = '0;
-  assign src_wdata[0][63:60] = '0;
-  assign src_wdata[1][63:60] = '0;
 
   // MACROS
   logic [127:0] ref_rdata [4];
@@ -352,7 +351,7 @@ module porgy_sampler
       .ce         (ref_ce[bank]),
       .we         (ref_we[bank]),
       .addr       (ref_addr[bank]),
-      .wdata      ((bank % 2 == 0) ? ref_wdata_even : ref_wdata_odd),
+      .wdata      ({8'd0, ref_wdata[bank % 2]}),
       .rdata      (ref_rdata[bank]),
       .bist_req   (ref_bist_req[bank]),
       .bist_error (ref_bist_error[bank])
@@ -366,7 +365,7 @@ module porgy_sampler
       .ce         (src_ce[macro]),
       .we         (src_we),
       .addr       (src_addr),
-      .wdata      (src_wdata[macro]),
+      .wdata      ({4'd0, src_wdata[macro]}),
       .rdata      (src_rdata[macro]),
       .bist_req   (src_bist_req[macro]),
       .bist_error (src_bist_error[macro])
@@ -404,20 +403,18 @@ module porgy_sampler
 
   always_ff @(posedge clk) begin
     if (take) begin
-      read_meta <= '{
-        in_window: in_window,
-        cell_index: out_tile.cell_index,
-        first: out_tile.first_of_cell && out_col == 4'd0 && out_row == 4'd0,
-        last: out_tile.last_of_cell && out_tile_last,
-        ax: position_ax,
-        ay: position_ay,
-        odd_x: dx[0],
-        odd_y: dy[0],
-        lane_even: ref_lane[0],
-        lane_odd: ref_lane[1],
-        src_macro: out_col[1],
-        src_pixel: out_col[0]
-      };
+      read_meta.in_window <= in_window;
+      read_meta.cell_index <= out_tile.cell_index;
+      read_meta.first <= out_tile.first_of_cell && out_col == 4'd0 && out_row == 4'd0;
+      read_meta.last <= out_tile.last_of_cell && out_tile_last;
+      read_meta.ax <= position_ax;
+      read_meta.ay <= position_ay;
+      read_meta.odd_x <= dx[0];
+      read_meta.odd_y <= dy[0];
+      read_meta.lane_even <= ref_lane[0];
+      read_meta.lane_odd <= ref_lane[1];
+      read_meta.src_macro <= out_col[1];
+      read_meta.src_pixel <= out_col[0];
     end
   end
 
@@ -570,8 +567,8 @@ module porgy_sampler
   always_ff @(posedge clk) begin
     if (back_advance && b1_valid) begin
       b2_last <= b1_last;
-      b2_channel <= b1_channel;
       for (int lane = 0; lane < LANES; lane++) begin
+        b2_channel[lane] <= b1_channel[lane];
         b2_h0[lane] <= $signed({2'b00, b1_p00[lane], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d0[lane];
         b2_h1[lane] <= $signed({2'b00, b1_p01[lane], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d1[lane];
       end
@@ -600,8 +597,8 @@ module porgy_sampler
   always_ff @(posedge clk) begin
     if (back_advance && b2_valid) begin
       b3_last <= b2_last;
-      b3_channel <= b2_channel;
       for (int lane = 0; lane < LANES; lane++) begin
+        b3_channel[lane] <= b2_channel[lane];
         b3_h0[lane] <= b2_h0[lane];
         b3_dh[lane] <= b2_h1[lane] - b2_h0[lane];
       end
@@ -630,8 +627,8 @@ module porgy_sampler
   always_ff @(posedge clk) begin
     if (back_advance && b3_valid) begin
       b4_last <= b3_last;
-      b4_channel <= b3_channel;
       for (int lane = 0; lane < LANES; lane++) begin
+        b4_channel[lane] <= b3_channel[lane];
         b4_h0[lane] <= b3_h0[lane];
         b4_low[lane] <= $signed({1'b0, b3_ay[2:0]}) * b3_dh[lane];
         b4_high[lane] <= $signed({1'b0, b3_ay[5:3]}) * b3_dh[lane];
@@ -677,6 +674,8 @@ module porgy_sampler
   localparam int GAP_W = (STATS_CYCLES > 2) ? 2 : 1;
 
   pair_t              out_queue [3];
+  pair_t              push_pair;
+  pair_t              head_pair;
   logic [1:0]         out_head;
   logic [1:0]         out_tail;
   logic [1:0]         out_count;
@@ -717,26 +716,29 @@ module porgy_sampler
     end
   end
 
+  always_comb begin
+    push_pair.cell_index = b4_meta.cell_index;
+    push_pair.first = b4_meta.first;
+    push_pair.last = b4_meta.last;
+    push_pair.in_window = b4_meta.in_window;
+    push_pair.src = b4_meta.src;
+    push_pair.ref_sample = sample;
+  end
+
   always_ff @(posedge clk) begin
     if (out_push) begin
-      out_queue[out_tail] <= '{
-        cell_index: b4_meta.cell_index,
-        first: b4_meta.first,
-        last: b4_meta.last,
-        in_window: b4_meta.in_window,
-        src: b4_meta.src,
-        ref_sample: sample
-      };
+      out_queue[out_tail] <= push_pair;
     end
   end
 
+  assign head_pair = out_queue[out_head];
   assign pair_valid = out_count != 2'd0 && gap == '0;
-  assign pair_cell = out_queue[out_head].cell_index;
-  assign pair_first = out_queue[out_head].first;
-  assign pair_last = out_queue[out_head].last;
-  assign pair_inside = out_queue[out_head].in_window;
-  assign pair_src = out_queue[out_head].src;
-  assign pair_ref = out_queue[out_head].ref_sample;
+  assign pair_cell = head_pair.cell_index;
+  assign pair_first = head_pair.first;
+  assign pair_last = head_pair.last;
+  assign pair_inside = head_pair.in_window;
+  assign pair_src = head_pair.src;
+  assign pair_ref = head_pair.ref_sample;
 
   // Unit clock gating is left to synthesis, so scan_en has no load here.
   logic unused;

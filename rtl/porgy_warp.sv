@@ -563,12 +563,16 @@ module porgy_warp
         segment <= 1'b0;
         fraction <= first_sum[15:0];
         carry <= first_sum[16];
-        position <= row_start[walk_entry][0];
+        for (int axis = 0; axis < 2; axis++) begin
+          position[axis] <= row_start[walk_entry][0][axis];
+        end
       end else if (5'(col) == row_cross[walk_entry]) begin
         segment <= 1'b1;
         fraction <= walk_increment;
         carry <= 1'b0;
-        position <= row_start[walk_entry][1];
+        for (int axis = 0; axis < 2; axis++) begin
+          position[axis] <= row_start[walk_entry][1][axis];
+        end
       end else begin
         fraction <= ahead_sum[15:0];
         carry <= ahead_sum[16];
