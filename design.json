@@ -25,6 +25,8 @@
     "rtl/porgy_carry_save.sv",
     "rtl/porgy_solver_divider.sv",
     "rtl/porgy_solver_mac.sv",
+    "rtl/porgy_booth_encode.sv",
+    "rtl/porgy_booth_rows.sv",
     "rtl/porgy.sv"
   ],
   "inc": [],

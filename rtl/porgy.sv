@@ -156,7 +156,7 @@ module porgy
   logic [383:0] ri_grid_rdata;
   logic [3:0]  row_we;
   logic [6:0]  row_addr;
-  logic [3:0][63:0] row_wdata;
+  logic [63:0] row_wdata;
   logic [10:0] column_start_q;
   logic [11:0] column_start_r;
   logic [10:0] column_step_q;

@@ -13,7 +13,7 @@ module porgy_apply
   input  logic             pix_frame_end,
   input  logic [3:0]       row_we,
   input  logic [6:0]       row_addr,
-  input  logic [3:0][63:0] row_wdata,
+  input  logic [63:0]      row_wdata,
   input  logic [10:0]      column_start_q,
   input  logic [11:0]      column_start_r,
   input  logic [10:0]      column_step_q,
@@ -177,9 +177,9 @@ module porgy_apply
   end
 
   // ROW MACRO WRITES
-  logic [3:0]       write_en;
-  logic [6:0]       write_addr;
-  logic [3:0][63:0] write_data;
+  logic [3:0]  write_en;
+  logic [6:0]  write_addr;
+  logic [63:0] write_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -194,84 +194,139 @@ module porgy_apply
     write_data <= row_wdata;
   end
 
-  // NEXT LINE PRELOAD
-  // Words 0 to 5 of a buffer hold node columns 0 and 1. They are taken from the write bus, so a line's
-  // first pixel finds them whatever the time between line_ready and the pixel. The row interpolator's
-  // first write of the following line comes at least 28 cycles after line_start, so the first pixel must
-  // reach the input stage within about 23 cycles of its acceptance (the ingress takes at most 3).
-  logic [5:0][3:0][63:0] preload;             // word, bin
+  // NEXT LINE
+  // The row interpolator writes word 2 of bin 3 last in every line, and raises line_ready a few cycles
+  // later. That write marks node column 0 of the next line as ready to be read into the fetch register.
+  logic line_written;
+  logic preload_pending;
+  logic preload_odd;
+  logic preload_start;
 
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 6; word++) begin
-      for (int bin = 0; bin < BINS; bin++) begin
-        if (write_en[bin] && write_addr[5:0] == 6'(word)) begin
-          preload[word][bin] <= write_data[bin];
-        end
-      end
-    end
-  end
-
-  // PREFETCH
-  logic        fetch_start;
-  logic        fetch_cancel;
-  logic [3:0]  fetch_start_column;
-  logic        fetch_active;
-  logic [3:0]  fetch_column;
-  logic [1:0]  fetch_word;
-  logic        fetch_odd;
-  logic        read_en;                       // macro read port registers
-  logic [6:0]  read_addr;
-  logic        read_valid;
-  logic [1:0]  read_word;
-  logic        read_last;                     // word 2 of node column 11
-  logic        data_valid;
-  logic [1:0]  data_word;
-  logic        data_last;
-  logic [3:0][63:0] read_data;
-  logic [2:0][3:0][63:0] next_words;          // word, bin
-  logic        next_valid;
-  logic        final_read;
+  assign line_written = write_en[3] & (write_addr[5:0] == 6'd2);
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
-      fetch_active <= 1'b0;
+      preload_pending <= 1'b0;
+      preload_odd <= 1'b0;
+    end else if (line_written) begin
+      preload_pending <= 1'b1;
+      preload_odd <= write_addr[6];
+    end else if (preload_start) begin
+      preload_pending <= 1'b0;
+    end
+  end
+
+  // ROW READS
+  // A line's first pixel loads node column 0 from the fetch register and reads columns 1 and 2 (words 3
+  // to 8) into it. Column 1 is needed from pixel 2 on, since pixels 0 and 1 lie left of the first node
+  // column, so its last word goes straight into the column register beside the other two. A pixel that
+  // enters node column c < 10 reads column c + 2 into the fetch register.
+  logic       line_start_read;
+  logic       next_read;
+  logic       fetch_cancel;
+  logic       fetched_busy;                   // the fetch register holds or awaits a column of the open line
+  logic       sequence_active;
+  logic       sequence_line;
+  logic       sequence_preload;
+  logic [6:0] sequence_addr;
+  logic [2:0] sequence_left;                  // reads after the next one
+  logic [1:0] sequence_word;
+  logic       issue;
+  logic [6:0] issue_addr;
+  logic [2:0] issue_left;
+  logic [1:0] issue_word;
+  logic       issue_line;
+  logic       issue_column1;                  // the last word of node column 1 at a line start
+  logic       issue_preload;
+  logic       read_en;                        // macro read port registers
+  logic [6:0] read_addr;
+  logic       read_valid;
+  logic       read_preload;
+  logic [1:0] read_word;
+  logic       read_column1;
+  logic       read_last;                      // word 2 of node column 11
+  logic       data_valid;
+  logic [1:0] data_word;
+  logic       data_column1;
+  logic       data_last;
+  logic [3:0][63:0] read_data;
+  logic       final_read;
+  logic [3:0] current_column;
+  logic       load_line;
+  logic       shift;
+  logic [5:0] next_word;
+
+  assign load_line = in_valid & first;
+  assign shift = in_valid & ~first & (pixel_column != current_column);
+  assign line_start_read = load_line & ~in_eol;
+  assign next_read = shift & (pixel_column < 4'd10) & ~in_eol;
+  assign fetch_cancel = (in_valid & in_eol) | in_frame_end;
+  assign preload_start = preload_pending & ~fetched_busy & ~sequence_active & ~line_start_read & ~next_read;
+  assign next_word = {pixel_column + 4'd2, 1'b0} + {2'b00, pixel_column + 4'd2};
+
+  always_comb begin
+    issue = 1'b1;
+    issue_preload = 1'b0;
+    issue_line = 1'b0;
+    issue_word = 2'd0;
+    issue_left = 3'd2;
+    issue_addr = {pixel_odd, next_word};
+    if (line_start_read) begin
+      issue_line = 1'b1;
+      issue_left = 3'd5;
+      issue_addr = {pixel_odd, 6'd3};
+    end else if (next_read) begin
+      issue = 1'b1;
+    end else if (sequence_active && !(fetch_cancel && !sequence_preload)) begin
+      issue_preload = sequence_preload;
+      issue_line = sequence_line;
+      issue_word = sequence_word;
+      issue_left = sequence_left;
+      issue_addr = sequence_addr;
+    end else if (preload_start) begin
+      issue_preload = 1'b1;
+      issue_addr = {preload_odd, 6'd0};
+    end else begin
+      issue = 1'b0;
+    end
+  end
+
+  assign issue_column1 = issue_line & (issue_left == 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (reset || restart) begin
+      sequence_active <= 1'b0;
+      fetched_busy <= 1'b0;
       read_en <= 1'b0;
       read_valid <= 1'b0;
       data_valid <= 1'b0;
-      next_valid <= 1'b0;
     end else begin
-      if (fetch_start) begin
-        fetch_active <= 1'b1;
-        fetch_column <= fetch_start_column;
-        fetch_word <= 2'd0;
-        fetch_odd <= pixel_odd;
-        next_valid <= 1'b0;
-      end else if (fetch_cancel) begin
-        fetch_active <= 1'b0;
-      end else if (fetch_active) begin
-        fetch_word <= fetch_word + 2'd1;
-        if (fetch_word == 2'd2) begin
-          fetch_active <= 1'b0;
-        end
+      sequence_active <= issue & (issue_left != 3'd0);
+      if (line_start_read || next_read) begin
+        fetched_busy <= 1'b1;
+      end else if (fetch_cancel || (shift && pixel_column >= 4'd10)) begin
+        fetched_busy <= 1'b0;
       end
-      read_en <= fetch_active & ~fetch_start & ~fetch_cancel;
-      read_addr <= {fetch_odd, {fetch_column, 1'b0} + {2'b00, fetch_column} + {4'd0, fetch_word}};
-      read_valid <= fetch_active & ~fetch_start & ~fetch_cancel;
-      read_word <= fetch_word;
-      read_last <= (fetch_column == LAST_COLUMN) & (fetch_word == 2'd2);
-      data_valid <= read_valid & ~fetch_start & ~fetch_cancel;
-      data_word <= read_word;
-      data_last <= read_last;
-      if (data_valid && data_word == 2'd2) begin
-        next_valid <= 1'b1;
-      end
+      read_en <= issue;
+      read_valid <= issue;
+      data_valid <= read_valid & ~(fetch_cancel & ~read_preload);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_valid) begin
-      next_words[data_word] <= read_data;
-    end
+    sequence_preload <= issue_preload;
+    sequence_addr <= issue_addr + 7'd1;
+    sequence_left <= issue_left - 3'd1;
+    sequence_word <= (issue_word == 2'd2) ? 2'd0 : issue_word + 2'd1;
+    sequence_line <= issue_line;
+    read_addr <= issue_addr;
+    read_preload <= issue_preload;
+    read_word <= issue_word;
+    read_column1 <= issue_column1;
+    read_last <= ~issue_preload & (issue_addr[5:0] == 6'd35);
+    data_word <= read_word;
+    data_column1 <= read_column1;
+    data_last <= read_last;
   end
 
   assign final_read = data_valid & data_last;
@@ -283,7 +338,7 @@ module porgy_apply
       .reset      (reset),
       .we         (write_en[bin]),
       .waddr      (write_addr),
-      .wdata      (write_data[bin]),
+      .wdata      (write_data),
       .re         (read_en),
       .raddr      (read_addr),
       .rdata      (read_data[bin]),
@@ -295,38 +350,46 @@ module porgy_apply
   // COLUMN REGISTERS
   // A pixel in the input stage moves the columns when it crosses a node column. The pixel ahead of it
   // has read them by then, because pixels are at least two cycles apart.
-  column_t    column0;
-  column_t    column1;
-  column_t    preload0;
-  column_t    preload1;
-  column_t    fetched;
-  logic [3:0] current_column;
-  logic       load_line;
-  logic       shift;
-
-  assign load_line = in_valid & first;
-  assign shift = in_valid & ~first & (pixel_column != current_column);
-  assign fetch_start = (load_line | (shift & (pixel_column < 4'd10))) & ~in_eol;
-  assign fetch_start_column = load_line ? 4'd2 : pixel_column + 4'd2;
-  assign fetch_cancel = (in_valid & in_eol) | in_frame_end;
+  column_t              column0;
+  column_t              column1;
+  column_t              fetched_column;
+  column_t              completed_column;     // column 1 with its last word from the read data
+  logic [2:0][3:0][63:0] fetched;              // word, bin
 
   for (genvar bin = 0; bin < BINS; bin++) begin : g_column
-    assign preload0[bin] = {preload[2][bin], preload[1][bin], preload[0][bin]};
-    assign preload1[bin] = {preload[5][bin], preload[4][bin], preload[3][bin]};
-    assign fetched[bin] = {next_words[2][bin], next_words[1][bin], next_words[0][bin]};
+    for (genvar k = 0; k < COEFFS; k++) begin : g_coefficient
+      assign fetched_column[bin][k] = fetched[k / 4][bin][16 * (k % 4) +: 16];
+      if (k < 8) begin : g_fetched
+        assign completed_column[bin][k] = fetched[k / 4][bin][16 * (k % 4) +: 16];
+      end else begin : g_read
+        assign completed_column[bin][k] = read_data[bin][16 * (k % 4) +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 3; word++) begin
+      if (data_valid && !data_column1 && data_word == 2'(word)) begin
+        fetched[word] <= read_data;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (load_line) begin
-      column0 <= preload0;
-      column1 <= preload1;
+      column0 <= fetched_column;
       current_column <= 4'd0;
     end else if (shift) begin
       column0 <= column1;
-      if (pixel_column != LAST_COLUMN) begin
-        column1 <= fetched;
-      end
       current_column <= pixel_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid && data_column1) begin
+      column1 <= completed_column;
+    end else if (shift && pixel_column != LAST_COLUMN) begin
+      column1 <= fetched_column;
     end
   end
 
@@ -358,23 +421,16 @@ module porgy_apply
   end
 
   // PIXEL PIPELINE CONTROL
-  // Stages 1 to 11 of every pixel and of the frame end token. Index 1 is the input stage.
-  logic [STAGES:1]        stage_valid;
-  logic [STAGES:1]        stage_sof;
-  logic [STAGES:1]        stage_eol;
-  logic [STAGES:1]        stage_frame_end;
-  logic [STAGES:1]        stage_enable;
-  logic [STAGES:1][29:0]  stage_data;
-  logic [1:0]             stage2_bin;
-  logic [8:0]             stage2_weight;
-  logic [11:0]            stage2_fraction;
-  logic [1:0]             stage3_bin;
-  logic [8:0]             stage3_weight;
-  logic [11:0]            stage3_fraction;
-  logic [8:0]             stage4_weight;
-  logic [8:0]             stage5_weight;
-  logic [8:0]             stage5_complement;  // 256 - wl
-  logic [8:0]             stage6_weight;
+  // Stages 1 to 10 of every pixel and of the frame end token. Index 1 is the input stage.
+  logic [STAGES-1:1]       stage_valid;
+  logic [STAGES-1:1]       stage_sof;
+  logic [STAGES-1:1]       stage_eol;
+  logic [STAGES-1:1]       stage_frame_end;
+  logic [STAGES-1:1]       stage_enable;
+  logic [STAGES-1:1][29:0] stage_data;
+  logic [1:0]              stage2_bin;
+  logic [11:0]             stage2_fraction;
+  logic [5:2][8:0]         stage_weight;
 
   assign stage_valid[1] = in_valid;
   assign stage_sof[1] = in_sof;
@@ -385,244 +441,432 @@ module porgy_apply
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid[STAGES:2] <= '0;
-      stage_frame_end[STAGES:2] <= '0;
+      stage_valid[STAGES-1:2] <= '0;
+      stage_frame_end[STAGES-1:2] <= '0;
     end else begin
-      stage_valid[STAGES:2] <= stage_valid[STAGES-1:1];
-      stage_frame_end[STAGES:2] <= stage_frame_end[STAGES-1:1];
+      stage_valid[STAGES-1:2] <= stage_valid[STAGES-2:1];
+      stage_frame_end[STAGES-1:2] <= stage_frame_end[STAGES-2:1];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_sof[STAGES:2] <= stage_sof[STAGES-1:1];
-    stage_eol[STAGES:2] <= stage_eol[STAGES-1:1];
-    stage_data[STAGES:2] <= stage_data[STAGES-1:1];
-    stage_enable[STAGES:2] <= stage_enable[STAGES-1:1];
+    stage_sof[STAGES-1:2] <= stage_sof[STAGES-2:1];
+    stage_eol[STAGES-1:2] <= stage_eol[STAGES-2:1];
+    stage_data[STAGES-1:2] <= stage_data[STAGES-2:1];
+    stage_enable[STAGES-1:2] <= stage_enable[STAGES-2:1];
     stage2_bin <= pixel_bin;
-    stage2_weight <= pixel_weight;
     stage2_fraction <= pixel_fraction;
-    stage3_bin <= stage2_bin;
-    stage3_weight <= stage2_weight;
-    stage3_fraction <= stage2_fraction;
-    stage4_weight <= stage3_weight;
-    stage5_weight <= stage4_weight;
-    stage5_complement <= 9'd256 - stage4_weight;
-    stage6_weight <= stage5_weight;
+    stage_weight[2] <= pixel_weight;
+    stage_weight[5:3] <= stage_weight[4:2];
   end
 
   // HORIZONTAL SELECT
-  // One set of multipliers serves both luma bins: bin b0 of the pixel in stage 2, then bin b0 + 1 of
-  // the same pixel in stage 3. Pixels two cycles apart keep the two uses apart.
-  logic                 second_bin;
-  logic [1:0]           select_bin;
-  logic [11:0][15:0]    left;
-  logic [11:0][15:0]    right;
-  logic [11:0][15:0]    select_left;
-  logic [11:0][16:0]    select_delta;
-  logic [11:0]          select_fraction;
+  // One set of lanes serves both luma bins: bin b0 of the pixel in stage 2, then bin b0 + 1 in stage 3.
+  // The bin select is registered ahead in one copy per lane to keep its fan-out low. The copies carry
+  // keep, because synthesis would otherwise merge them.
+  logic [11:0][1:0]  select_bin;
+  logic [11:0][15:0] select_left;
+  logic [11:0][16:0] select_delta;
 
-  assign second_bin = stage_valid[3];
-  assign select_bin = second_bin ? stage3_bin + 2'd1 : stage2_bin;
-  assign left = column0[select_bin];
-  assign right = column1[select_bin];
+  for (genvar copy = 0; copy < COEFFS; copy++) begin : g_select_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (stage_valid[1]) begin
+        select_bin[copy] <= pixel_bin;
+      end else begin
+        select_bin[copy] <= stage2_bin + 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < COEFFS; k++) begin
-      select_left[k] <= left[k];
-      select_delta[k] <= {right[k][15], right[k]} - {left[k][15], left[k]};
+      select_left[k] <= column0[select_bin[k]][k];
+      select_delta[k] <= {column1[select_bin[k]][k][15], column1[select_bin[k]][k]}
+                       - {column0[select_bin[k]][k][15], column0[select_bin[k]][k]};
     end
-    select_fraction <= second_bin ? stage3_fraction : stage2_fraction;
   end
 
   // HORIZONTAL PRODUCTS
-  // Fraction times delta, the left coefficient and the rounding constant in carry-save form. Only bits
-  // 27:12 of the total are kept, so the words are 28 bits wide and wrap.
-  logic [11:0][27:0] hproduct_sum;
-  logic [11:0][27:0] hproduct_carry;
-  logic [11:0][27:0] horizontal_sum_rows;
-  logic [11:0][27:0] horizontal_carry_rows;
+  // Booth digits of the fraction times delta, plus the left coefficient and the rounding constant, in
+  // carry-save form modulo 2^29. The digits are registered while the pixel is in stage 2.
+  localparam int HDIGITS = 7;
 
-  for (genvar k = 0; k < COEFFS; k++) begin : g_horizontal
-    logic [13:0][27:0] rows;
+  logic [3:0][HDIGITS-1:0] hone;
+  logic [3:0][HDIGITS-1:0] htwo;
+  logic [3:0][HDIGITS-1:0] hnegative;
+  logic [HDIGITS-1:0] fraction_one;
+  logic [HDIGITS-1:0] fraction_two;
+  logic [HDIGITS-1:0] fraction_negative;
+  logic [11:0][28:0]  hproduct_sum;
+  logic [11:0][28:0]  hproduct_carry;
 
-    for (genvar j = 0; j < 12; j++) begin : g_row
-      assign rows[j] = select_fraction[j] ? 28'({{11{select_delta[k][16]}}, select_delta[k]} << j) : 28'd0;
+  porgy_booth_encode #(
+    .BITS (12)
+  ) u_fraction_digits (
+    .multiplier (stage2_fraction),
+    .one        (fraction_one),
+    .two        (fraction_two),
+    .negative   (fraction_negative)
+  );
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_fraction_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (stage_valid[2]) begin
+        hone[copy] <= fraction_one;
+        htwo[copy] <= fraction_two;
+        hnegative[copy] <= fraction_negative;
+      end
     end
-    assign rows[12] = {select_left[k], 12'd0};
-    assign rows[13] = 28'd2048;
-
-    porgy_carry_save #(
-      .ROWS  (14),
-      .WIDTH (28)
-    ) u_carry_save (
-      .rows  (rows),
-      .sum   (horizontal_sum_rows[k]),
-      .carry (horizontal_carry_rows[k])
-    );
   end
 
-  always_ff @(posedge clk) begin
-    hproduct_sum <= horizontal_sum_rows;
-    hproduct_carry <= horizontal_carry_rows;
+  for (genvar k = 0; k < COEFFS; k++) begin : g_horizontal
+    logic [HDIGITS+1:0][28:0] rows;
+    logic [28:0]              sum;
+    logic [28:0]              carry;
+
+    porgy_booth_rows #(
+      .DIGITS (HDIGITS),
+      .WIDTH  (17),
+      .OUT    (29),
+      .ADD    (29'd2048)
+    ) u_rows (
+      .one          (hone[k / 3]),
+      .two          (htwo[k / 3]),
+      .negative     (hnegative[k / 3]),
+      .multiplicand (select_delta[k]),
+      .rows         (rows[HDIGITS:0])
+    );
+
+    assign rows[HDIGITS+1] = {select_left[k][15], select_left[k], 12'd0};
+
+    porgy_carry_save #(
+      .ROWS  (HDIGITS + 2),
+      .WIDTH (29)
+    ) u_carry_save (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    always_ff @(posedge clk) begin
+      hproduct_sum[k] <= sum;
+      hproduct_carry[k] <= carry;
+    end
   end
 
   // HORIZONTAL SUM
-  logic [11:0][27:0] horizontal_sum;
-  logic [11:0][15:0] horizontal;
+  // The first bin's sum is h0. The second bin subtracts h0, still in the register, so that the lane
+  // returns the bin difference h1 - h0 in 17 bits. Both fit the 29-bit wrap exactly.
+  logic [3:0]        second_sum;
+  logic [11:0][16:0] horizontal;              // h0, then h1 - h0
+  logic [11:0][15:0] h0_held;
 
-  always_comb begin
-    for (int k = 0; k < COEFFS; k++) begin
-      horizontal_sum[k] = hproduct_sum[k] + hproduct_carry[k];
+  for (genvar copy = 0; copy < 4; copy++) begin : g_sum_copy
+    (* keep *) always_ff @(posedge clk) begin
+      second_sum[copy] <= stage_valid[4];
+    end
+  end
+
+  for (genvar k = 0; k < COEFFS; k++) begin : g_horizontal_sum
+    logic [2:0][28:0] rows;
+    logic [28:0]      sum;
+    logic [28:0]      carry;
+    logic [28:0]      total;
+
+    assign rows[0] = hproduct_sum[k];
+    assign rows[1] = hproduct_carry[k];
+    assign rows[2] = second_sum[k / 3] ? {~horizontal[k], 12'hFFF} : 29'd0;
+
+    porgy_carry_save #(
+      .ROWS  (3),
+      .WIDTH (29)
+    ) u_carry_save (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    assign total = sum + {carry[28:1], second_sum[k / 3]};
+
+    always_ff @(posedge clk) begin
+      horizontal[k] <= total[28:12];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < COEFFS; k++) begin
-      horizontal[k] <= horizontal_sum[k][27:12];
+    if (stage_valid[5]) begin
+      for (int k = 0; k < COEFFS; k++) begin
+        h0_held[k] <= horizontal[k][15:0];
+      end
     end
   end
 
   // LUMA PRODUCTS
-  // h(b0) is in the horizontal register while its pixel is in stage 5 and h(b0 + 1) in stage 6. The first
-  // takes 256 - wl with the rounding constant, the second takes wl and adds the first's carry-save words.
-  // Only bits 23:8 of the total are kept.
-  logic [8:0]        luma_factor;
-  logic [11:0][23:0] lproduct_sum;
-  logic [11:0][23:0] lproduct_carry;
-  logic [11:0][23:0] luma_sum_rows;
-  logic [11:0][23:0] luma_carry_rows;
+  // Six lanes take the coefficients in two groups, the first while the pixel is in stage 6 and the
+  // second in stage 7. The groups are chosen so that the transform can start on the first.
+  localparam int LDIGITS = 5;
+  localparam int LANES = 6;
+  localparam int FIRST_GROUP [LANES] = '{0, 1, 2, 3, 4, 9};
+  localparam int SECOND_GROUP [LANES] = '{6, 7, 8, 5, 10, 11};
 
-  assign luma_factor = stage_valid[6] ? stage6_weight : stage5_complement;
+  logic [1:0][LDIGITS-1:0] lone;
+  logic [1:0][LDIGITS-1:0] ltwo;
+  logic [1:0][LDIGITS-1:0] lnegative;
+  logic [1:0]              second_group;
+  logic [LDIGITS-1:0]       weight_one;
+  logic [LDIGITS-1:0]       weight_two;
+  logic [LDIGITS-1:0]       weight_negative;
+  logic [LANES-1:0][16:0]   difference_held;
+  logic [LANES-1:0][23:0]   lproduct_sum;
+  logic [LANES-1:0][23:0]   lproduct_carry;
+  logic [LANES-1:0][15:0]   blended;          // first group, then second group
 
-  for (genvar k = 0; k < COEFFS; k++) begin : g_luma
-    logic [10:0][23:0] rows;
+  porgy_booth_encode #(
+    .BITS (9)
+  ) u_weight_digits (
+    .multiplier (stage_weight[5]),
+    .one        (weight_one),
+    .two        (weight_two),
+    .negative   (weight_negative)
+  );
 
-    for (genvar j = 0; j < 9; j++) begin : g_row
-      assign rows[j] = luma_factor[j] ? 24'({{8{horizontal[k][15]}}, horizontal[k]} << j) : 24'd0;
+  for (genvar copy = 0; copy < 2; copy++) begin : g_weight_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (stage_valid[5]) begin
+        lone[copy] <= weight_one;
+        ltwo[copy] <= weight_two;
+        lnegative[copy] <= weight_negative;
+      end
+      second_group[copy] <= stage_valid[6];
     end
-    assign rows[9] = stage_valid[6] ? lproduct_sum[k] : 24'd128;
-    assign rows[10] = stage_valid[6] ? lproduct_carry[k] : 24'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      difference_held[lane] <= horizontal[SECOND_GROUP[lane]];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_luma
+    logic [LDIGITS+1:0][23:0] rows;
+    logic [16:0]              difference;
+    logic [15:0]              low;
+    logic [23:0]              sum;
+    logic [23:0]              carry;
+
+    assign difference = second_group[lane / 3] ? difference_held[lane] : horizontal[FIRST_GROUP[lane]];
+    assign low = second_group[lane / 3] ? h0_held[SECOND_GROUP[lane]] : h0_held[FIRST_GROUP[lane]];
+
+    porgy_booth_rows #(
+      .DIGITS (LDIGITS),
+      .WIDTH  (17),
+      .OUT    (24),
+      .ADD    (24'd128)
+    ) u_rows (
+      .one          (lone[lane / 3]),
+      .two          (ltwo[lane / 3]),
+      .negative     (lnegative[lane / 3]),
+      .multiplicand (difference),
+      .rows         (rows[LDIGITS:0])
+    );
+
+    assign rows[LDIGITS+1] = {low, 8'd0};
 
     porgy_carry_save #(
-      .ROWS  (11),
+      .ROWS  (LDIGITS + 2),
       .WIDTH (24)
     ) u_carry_save (
       .rows  (rows),
-      .sum   (luma_sum_rows[k]),
-      .carry (luma_carry_rows[k])
+      .sum   (sum),
+      .carry (carry)
     );
-  end
 
-  always_ff @(posedge clk) begin
-    lproduct_sum <= luma_sum_rows;
-    lproduct_carry <= luma_carry_rows;
+    always_ff @(posedge clk) begin
+      lproduct_sum[lane] <= sum;
+      lproduct_carry[lane] <= carry;
+    end
   end
 
   // LUMA SUM
-  logic [11:0][23:0] luma_total;
-  logic [11:0][15:0] blended;
+  logic [LANES-1:0][23:0] luma_total;
 
   always_comb begin
-    for (int k = 0; k < COEFFS; k++) begin
-      luma_total[k] = lproduct_sum[k] + lproduct_carry[k];
+    for (int lane = 0; lane < LANES; lane++) begin
+      luma_total[lane] = lproduct_sum[lane] + lproduct_carry[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < COEFFS; k++) begin
-      blended[k] <= luma_total[k][23:8];
+    for (int lane = 0; lane < LANES; lane++) begin
+      blended[lane] <= luma_total[lane][23:8];
     end
   end
 
   // TRANSFORM PRODUCTS
-  logic [2:0][9:0]       channel;             // R, G, B
-  logic [2:0][2:0][28:0] tproduct_sum;        // output channel, input channel
-  logic [2:0][2:0][28:0] tproduct_carry;
-  logic [2:0][2:0][28:0] transform_sum_rows;
-  logic [2:0][2:0][28:0] transform_carry_rows;
-  logic [2:0][15:0]      tproduct_offset;
+  // Five lanes take the first group's products with R G B R G and the second group's with R G B B, so
+  // channel 0 completes on the first group and channel 2 on the second. Lanes 0 and 4 add the rounding
+  // constant, once to each channel.
+  localparam int TDIGITS = 6;
+  localparam int PRODUCTS = 5;
+  localparam int FIRST_INPUT [PRODUCTS] = '{0, 1, 2, 0, 1};
+  localparam int SECOND_INPUT [PRODUCTS] = '{0, 1, 2, 2, 1};
 
-  assign channel[0] = stage_data[8][29:20];
-  assign channel[1] = stage_data[8][19:10];
-  assign channel[2] = stage_data[8][9:0];
+  logic [PRODUCTS-1:0][TDIGITS-1:0] tone;
+  logic [PRODUCTS-1:0][TDIGITS-1:0] ttwo;
+  logic [PRODUCTS-1:0][TDIGITS-1:0] tnegative;
+  logic [PRODUCTS-1:0][25:0]        tproduct;
+  logic [15:0]                      offset_first;   // o0, then o2
+  logic [15:0]                      offset_second;  // o1
 
-  for (genvar i = 0; i < 3; i++) begin : g_output
-    for (genvar c = 0; c < 3; c++) begin : g_input
-      logic [9:0][28:0] rows;
+  for (genvar lane = 0; lane < PRODUCTS; lane++) begin : g_transform
+    logic [9:0]               first_input;
+    logic [9:0]               second_input;
+    logic [TDIGITS-1:0]       first_one;
+    logic [TDIGITS-1:0]       first_two;
+    logic [TDIGITS-1:0]       first_negative;
+    logic [TDIGITS-1:0]       second_one;
+    logic [TDIGITS-1:0]       second_two;
+    logic [TDIGITS-1:0]       second_negative;
+    logic [TDIGITS:0][25:0]   rows;
+    logic [25:0]              sum;
+    logic [25:0]              carry;
 
-      for (genvar j = 0; j < 10; j++) begin : g_row
-        assign rows[j] = channel[c][j] ? 29'({{13{blended[3 * i + c][15]}}, blended[3 * i + c]} << j) : 29'd0;
+    assign first_input = stage_data[7][10 * (2 - FIRST_INPUT[lane]) +: 10];
+    assign second_input = stage_data[8][10 * (2 - SECOND_INPUT[lane]) +: 10];
+
+    porgy_booth_encode #(
+      .BITS (10)
+    ) u_first_digits (
+      .multiplier (first_input),
+      .one        (first_one),
+      .two        (first_two),
+      .negative   (first_negative)
+    );
+
+    porgy_booth_encode #(
+      .BITS (10)
+    ) u_second_digits (
+      .multiplier (second_input),
+      .one        (second_one),
+      .two        (second_two),
+      .negative   (second_negative)
+    );
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[8]) begin
+        tone[lane] <= second_one;
+        ttwo[lane] <= second_two;
+        tnegative[lane] <= second_negative;
+      end else begin
+        tone[lane] <= first_one;
+        ttwo[lane] <= first_two;
+        tnegative[lane] <= first_negative;
       end
-
-      porgy_carry_save #(
-        .ROWS  (10),
-        .WIDTH (29)
-      ) u_carry_save (
-        .rows  (rows),
-        .sum   (transform_sum_rows[i][c]),
-        .carry (transform_carry_rows[i][c])
-      );
     end
-  end
 
-  always_ff @(posedge clk) begin
-    tproduct_sum <= transform_sum_rows;
-    tproduct_carry <= transform_carry_rows;
-    for (int i = 0; i < 3; i++) begin
-      tproduct_offset[i] <= blended[9 + i];
-    end
-  end
-
-  // TRANSFORM PARTIAL SUMS
-  logic [2:0][28:0] tsum_sum;
-  logic [2:0][28:0] tsum_carry;
-  logic [2:0][28:0] channel_sum_rows;
-  logic [2:0][28:0] channel_carry_rows;
-
-  for (genvar i = 0; i < 3; i++) begin : g_channel
-    logic [7:0][28:0] rows;
-
-    assign rows[0] = tproduct_sum[i][0];
-    assign rows[1] = tproduct_carry[i][0];
-    assign rows[2] = tproduct_sum[i][1];
-    assign rows[3] = tproduct_carry[i][1];
-    assign rows[4] = tproduct_sum[i][2];
-    assign rows[5] = tproduct_carry[i][2];
-    assign rows[6] = {{5{tproduct_offset[i][15]}}, tproduct_offset[i], 8'd0};
-    assign rows[7] = 29'd2048;
+    porgy_booth_rows #(
+      .DIGITS (TDIGITS),
+      .WIDTH  (16),
+      .OUT    (26),
+      .ADD    ((lane == 0 || lane == 4) ? 26'd2048 : 26'd0)
+    ) u_rows (
+      .one          (tone[lane]),
+      .two          (ttwo[lane]),
+      .negative     (tnegative[lane]),
+      .multiplicand (blended[lane]),
+      .rows         (rows)
+    );
 
     porgy_carry_save #(
-      .ROWS  (8),
-      .WIDTH (29)
+      .ROWS  (TDIGITS + 1),
+      .WIDTH (26)
     ) u_carry_save (
       .rows  (rows),
-      .sum   (channel_sum_rows[i]),
-      .carry (channel_carry_rows[i])
+      .sum   (sum),
+      .carry (carry)
     );
-  end
 
-  always_ff @(posedge clk) begin
-    tsum_sum <= channel_sum_rows;
-    tsum_carry <= channel_carry_rows;
-  end
-
-  // ROUND, CLAMP AND OUTPUT
-  logic [2:0][28:0] accumulator;
-  logic [2:0][9:0]  corrected;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      accumulator[i] = tsum_sum[i] + tsum_carry[i];
-      if (accumulator[i][28]) begin
-        corrected[i] = 10'd0;
-      end else if (accumulator[i][27:22] != 6'd0) begin
-        corrected[i] = 10'd1023;
-      end else begin
-        corrected[i] = accumulator[i][21:12];
-      end
+    always_ff @(posedge clk) begin
+      tproduct[lane] <= sum + carry;
     end
   end
 
+  always_ff @(posedge clk) begin
+    offset_first <= blended[5];
+    offset_second <= blended[4];
+  end
+
+  // CHANNEL SUMS, ROUND AND CLAMP
+  // Sum A gives channel 0 on the first group and channel 2 on the second. Sum B holds R and G of
+  // channel 1 on the first group and completes it on the second.
+  logic             second_channel;
+  logic [27:0]      channel_a;
+  logic [27:0]      channel_b;
+  logic [27:0]      partial;
+  logic [9:0]       clamped_a;
+  logic [9:0]       clamped_b;
+  logic [9:0]       channel0;
+
+  assign second_channel = stage_valid[10];
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_channel
+    logic [3:0][27:0] rows;
+    logic [27:0]      sum;
+    logic [27:0]      carry;
+
+    if (unit == 0) begin : g_first
+      assign rows[0] = 28'($signed(tproduct[0]));
+      assign rows[1] = 28'($signed(tproduct[1]));
+      assign rows[2] = 28'($signed(tproduct[2]));
+      assign rows[3] = {{4{offset_first[15]}}, offset_first, 8'd0};
+    end else begin : g_second
+      assign rows[0] = 28'($signed(tproduct[3]));
+      assign rows[1] = second_channel ? partial : 28'($signed(tproduct[4]));
+      assign rows[2] = second_channel ? {{4{offset_second[15]}}, offset_second, 8'd0} : 28'd0;
+      assign rows[3] = 28'd0;
+    end
+
+    porgy_carry_save #(
+      .ROWS  (4),
+      .WIDTH (28)
+    ) u_carry_save (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    if (unit == 0) begin : g_total_a
+      assign channel_a = sum + carry;
+    end else begin : g_total_b
+      assign channel_b = sum + carry;
+    end
+  end
+
+  always_comb begin
+    if (channel_a[27]) begin
+      clamped_a = 10'd0;
+    end else if (channel_a[26:22] != 5'd0) begin
+      clamped_a = 10'd1023;
+    end else begin
+      clamped_a = channel_a[21:12];
+    end
+    if (channel_b[27]) begin
+      clamped_b = 10'd0;
+    end else if (channel_b[26:22] != 5'd0) begin
+      clamped_b = 10'd1023;
+    end else begin
+      clamped_b = channel_b[21:12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[9]) begin
+      partial <= channel_b;
+      channel0 <= clamped_a;
+    end
+  end
+
+  // OUTPUT
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
@@ -636,7 +880,7 @@ module porgy_apply
   always_ff @(posedge clk) begin
     out_sof <= stage_sof[STAGES-1];
     out_eol <= stage_eol[STAGES-1];
-    out_data <= stage_enable[STAGES-1] ? {corrected[0], corrected[1], corrected[2]} : stage_data[STAGES-1];
+    out_data <= stage_enable[STAGES-1] ? {channel0, clamped_b, clamped_a} : stage_data[STAGES-1];
   end
 
   // PROTOCOL CHECKS
@@ -644,8 +888,10 @@ module porgy_apply
     if (!reset) begin
       assert (!(pix_valid && in_valid))
         else $error("pixels in consecutive cycles");
-      assert (!(shift && pixel_column != LAST_COLUMN && !next_valid))
+      assert (!(shift && pixel_column != LAST_COLUMN && fetched_busy && (sequence_active || read_valid || data_valid)))
         else $error("node column crossed before its prefetch completed");
+      assert (!(load_line && sequence_active && sequence_preload))
+        else $error("line started before node column 0 was read");
     end
   end
 

@@ -51,14 +51,20 @@ module porgy_carry_save #(
         logic [WIDTH-1:0] a;
         logic [WIDTH-1:0] b;
         logic [WIDTH-1:0] c;
+        logic [WIDTH-1:0] half;
         logic [WIDTH-2:0] majority;
 
         assign a = g_level[level - 1].level_rows[3 * group];
         assign b = g_level[level - 1].level_rows[3 * group + 1];
         assign c = g_level[level - 1].level_rows[3 * group + 2];
-        assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0])
-                        | (b[WIDTH-2:0] & c[WIDTH-2:0]);
-        assign level_rows[2 * group] = a ^ b ^ c;
+        assign half = a ^ b;
+
+        // The majority reuses the half sum as a select, which maps to fewer gates than the sum of products.
+        for (genvar i = 0; i < WIDTH - 1; i++) begin : g_bit
+          assign majority[i] = half[i] ? c[i] : a[i];
+        end
+
+        assign level_rows[2 * group] = half ^ c;
         assign level_rows[2 * group + 1] = {majority, 1'b0};
       end
 

@@ -20,15 +20,16 @@ module porgy_rowinterp
   input  logic [383:0]     grid_rdata,
   output logic [3:0]       row_we,
   output logic [6:0]       row_addr,
-  output logic [3:0][63:0] row_wdata,
+  output logic [63:0]      row_wdata,
   output logic [10:0]      column_start_q,
   output logic [11:0]      column_start_r,
   output logic [10:0]      column_step_q,
   output logic [11:0]      column_step_r
 );
 
-  localparam int LANES = 8;                   // two bins by four coefficients
-  localparam logic [4:0] LAST_PAIR = 5'd23;   // 12 node columns by two bin pairs
+  localparam int LANES = 4;                   // coefficients of one row macro word
+  localparam logic [3:0] LAST_COLUMN = 4'd11;
+  localparam logic [3:0] WRITE_SETTLE = 4'd4; // cycles from the last row write to line_ready
 
   // RESET
   logic reset;
@@ -308,8 +309,9 @@ module porgy_rowinterp
   end
 
   // GRID READS
-  // Each bin pair takes a read of row r0 and one of row r1, then a free cycle, so that the G0 word of the
-  // next pair arrives after the three lane groups of this pair have left it.
+  // Node columns go from 11 down to 0, so that the last write of a line is word 2 of bin 3 in column 0.
+  // Each bin pair takes a read of row r0 and one of row r1, then four free cycles, so that the r0 word
+  // of the next pair arrives as the lanes take the last group of this pair.
   typedef enum logic [1:0] {
     READ_LOW,
     READ_HIGH,
@@ -317,36 +319,49 @@ module porgy_rowinterp
   } read_t;
 
   read_t      read_step;
-  logic [4:0] read_pair;
+  logic [3:0] read_column;
+  logic       read_half;                      // bins 2 and 3
+  logic [1:0] read_gap;
+  logic       read_final;
 
-  assign issue_done = (read_step == READ_GAP) & (read_pair == LAST_PAIR) & ~grid_req;
+  assign read_final = (read_column == 4'd0) & read_half;
+  assign issue_done = (read_step == READ_GAP) & read_final & ~grid_req;
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       grid_req <= 1'b0;
       grid_addr <= '0;
       read_step <= READ_LOW;
-      read_pair <= '0;
+      read_column <= LAST_COLUMN;
+      read_half <= 1'b0;
+      read_gap <= '0;
     end else if (state == SETUP) begin
       read_step <= READ_LOW;
-      read_pair <= '0;
+      read_column <= LAST_COLUMN;
+      read_half <= 1'b0;
     end else if (state == FETCH && (!grid_req || grid_gnt)) begin
       case (read_step)
         READ_LOW: begin
           grid_req <= 1'b1;
-          grid_addr <= base0 + {3'd0, read_pair};
+          grid_addr <= base0 + {3'd0, read_column, read_half};
           read_step <= READ_HIGH;
         end
         READ_HIGH: begin
           grid_req <= 1'b1;
-          grid_addr <= base1 + {3'd0, read_pair};
+          grid_addr <= base1 + {3'd0, read_column, read_half};
           read_step <= READ_GAP;
+          read_gap <= 2'd3;
         end
         default: begin
           grid_req <= 1'b0;
-          if (read_pair != LAST_PAIR) begin
+          if (read_gap != 2'd0) begin
+            read_gap <= read_gap - 2'd1;
+          end else if (!read_final) begin
             read_step <= READ_LOW;
-            read_pair <= read_pair + 5'd1;
+            read_half <= ~read_half;
+            if (read_half) begin
+              read_column <= read_column - 4'd1;
+            end
           end
         end
       endcase
@@ -375,34 +390,50 @@ module porgy_rowinterp
   );
 
   // RETURNED WORDS
-  logic                        accept;
-  logic                        return_high;   // the next word returned is of row r1
-  logic [4:0]                  return_pair;
-  logic [1:0]                  groups_left;
-  logic [4:0]                  group_pair;
-  logic                        feed_first;
-  logic [1:0][11:0][15:0]      low_word;      // row r0, bins 2p and 2p + 1
-  logic [1:0][7:0][15:0]       high_rest;     // row r1, coefficients 4 to 11
+  // A word pair feeds the lanes in six groups of four coefficients. Group g is bits 64g to 64g + 63 of
+  // both words: bin 2p + g / 3, row macro word g % 3.
+  logic                   accept;
+  logic                   return_high;        // the next word returned is of row r1
+  logic [3:0]             return_column;
+  logic                   return_half;
+  logic [2:0]             groups_left;
+  logic [2:0]             feed_group;
+  logic [3:0]             group_column;
+  logic                   group_half;
+  logic                   feed_first;
+  logic                   feed;
+  logic [383:0]           low_word;           // row r0
+  logic [383:64]          high_rest;          // row r1, groups 1 to 5
+  logic [63:0]            feed_low;
+  logic [63:0]            feed_high;
 
   assign accept = grid_rvalid & ((state == FETCH) | (state == DRAIN));
   assign feed_first = accept & return_high;
+  assign feed = feed_first | (groups_left != 3'd0);
+  assign feed_group = feed_first ? 3'd0 : 3'd6 - groups_left;
 
   always_ff @(posedge clk) begin
     if (reset || abort || state == SETUP) begin
       return_high <= 1'b0;
-      return_pair <= '0;
+      return_column <= LAST_COLUMN;
+      return_half <= 1'b0;
       groups_left <= '0;
-      group_pair <= '0;
+      group_column <= '0;
+      group_half <= 1'b0;
     end else begin
       if (accept) begin
         return_high <= ~return_high;
       end
       if (feed_first) begin
-        return_pair <= return_pair + 5'd1;
-        groups_left <= 2'd2;
-        group_pair <= return_pair;
-      end else if (groups_left != 2'd0) begin
-        groups_left <= groups_left - 2'd1;
+        return_half <= ~return_half;
+        if (return_half) begin
+          return_column <= return_column - 4'd1;
+        end
+        groups_left <= 3'd5;
+        group_column <= return_column;
+        group_half <= return_half;
+      end else if (groups_left != 3'd0) begin
+        groups_left <= groups_left - 3'd1;
       end
     end
   end
@@ -412,49 +443,26 @@ module porgy_rowinterp
       low_word <= grid_rdata;
     end
     if (feed_first) begin
-      high_rest[0] <= grid_rdata[64 +: 128];
-      high_rest[1] <= grid_rdata[256 +: 128];
+      high_rest <= grid_rdata[383:64];
     end
   end
 
-  // LANE INPUTS
-  logic                   in_valid;
-  logic [4:0]             in_pair;
-  logic [1:0]             in_group;
-  logic [LANES-1:0][15:0] in_low;
-  logic [LANES-1:0][15:0] in_high;
-  logic [1:0]             feed_group;
-  logic                   rest_group;         // group 2 rather than group 1 of the stored r1 word
-
-  assign rest_group = (groups_left == 2'd1);
-  assign feed_group = feed_first ? 2'd0 : {rest_group, ~rest_group};
-
-  always_ff @(posedge clk) begin
-    if (reset || abort) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= feed_first | (groups_left != 2'd0);
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    in_pair <= feed_first ? return_pair : group_pair;
-    in_group <= feed_group;
-    for (int lane = 0; lane < LANES; lane++) begin
-      in_low[lane] <= low_word[lane / 4][4 * feed_group + lane % 4];
-      if (feed_first) begin
-        in_high[lane] <= grid_rdata[192 * (lane / 4) + 16 * (lane % 4) +: 16];
-      end else begin
-        in_high[lane] <= high_rest[lane / 4][4 * rest_group + lane % 4];
+  always_comb begin
+    feed_low = low_word[64 * feed_group +: 64];
+    feed_high = grid_rdata[63:0];
+    for (int group = 1; group < 6; group++) begin
+      if (!feed_first && feed_group == 3'(group)) begin
+        feed_high = high_rest[64 * group +: 64];
       end
     end
   end
 
   // DIFFERENCES
-  // Lane 0 of every group carries m00, m11 or m22, the only coefficients whose identity value is not 0.
+  // Lane 0 carries m00, m11 or m22, the only coefficients whose identity value is not 0.
   logic                   difference_valid;
-  logic [4:0]             difference_pair;
-  logic [1:0]             difference_group;
+  logic [3:0]             difference_column;
+  logic [1:0]             difference_bin;
+  logic [1:0]             difference_word;
   logic [LANES-1:0][16:0] offset;             // g0 minus identity
   logic [LANES-1:0][16:0] delta;              // g1 minus g0
 
@@ -462,47 +470,80 @@ module porgy_rowinterp
     if (reset || abort) begin
       difference_valid <= 1'b0;
     end else begin
-      difference_valid <= in_valid;
+      difference_valid <= feed;
     end
   end
 
   always_ff @(posedge gclk) begin
-    difference_pair <= in_pair;
-    difference_group <= in_group;
+    difference_column <= feed_first ? return_column : group_column;
+    difference_bin <= {feed_first ? return_half : group_half, feed_group >= 3'd3};
+    difference_word <= (feed_group >= 3'd3) ? 2'(feed_group - 3'd3) : feed_group[1:0];
     for (int lane = 0; lane < LANES; lane++) begin
-      offset[lane] <= {in_low[lane][15], in_low[lane]} - ((lane % 4 == 0) ? 17'(MATRIX_ONE) : 17'd0);
-      delta[lane] <= {in_high[lane][15], in_high[lane]} - {in_low[lane][15], in_low[lane]};
+      offset[lane] <= {feed_low[16 * lane + 15], feed_low[16 * lane +: 16]}
+                    - ((lane == 0) ? 17'(MATRIX_ONE) : 17'd0);
+      delta[lane] <= {feed_high[16 * lane + 15], feed_high[16 * lane +: 16]}
+                   - {feed_low[16 * lane + 15], feed_low[16 * lane +: 16]};
     end
   end
 
   // VERTICAL PRODUCTS
-  // Fraction times delta, the offset and the rounding constant, reduced to carry-save form. Only bits
-  // 28:12 of the total are kept, so the words are 29 bits wide and wrap.
+  // Booth digits of the line fraction times delta, the offset and the rounding constant in carry-save
+  // form. Only bits 28:12 of the total are kept, so the words are 29 bits wide and wrap.
+  localparam int VDIGITS = 7;
+  localparam int RDIGITS = 5;
+
+  logic [VDIGITS-1:0]     fraction_one;
+  logic [VDIGITS-1:0]     fraction_two;
+  logic [VDIGITS-1:0]     fraction_negative;
   logic                   vproduct_valid;
-  logic [4:0]             vproduct_pair;
-  logic [1:0]             vproduct_group;
+  logic [3:0]             vproduct_column;
+  logic [1:0]             vproduct_bin;
+  logic [1:0]             vproduct_word;
   logic [LANES-1:0][28:0] vproduct_sum;
   logic [LANES-1:0][28:0] vproduct_carry;
-  logic [LANES-1:0][28:0] vertical_sum_rows;
-  logic [LANES-1:0][28:0] vertical_carry_rows;
+
+  porgy_booth_encode #(
+    .BITS (12)
+  ) u_fraction_digits (
+    .multiplier (fraction),
+    .one        (fraction_one),
+    .two        (fraction_two),
+    .negative   (fraction_negative)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vertical
-    logic [13:0][28:0] rows;
+    logic [VDIGITS+1:0][28:0] rows;
+    logic [28:0]              sum;
+    logic [28:0]              carry;
 
-    for (genvar j = 0; j < 12; j++) begin : g_row
-      assign rows[j] = fraction[j] ? 29'({{12{delta[lane][16]}}, delta[lane]} << j) : 29'd0;
-    end
-    assign rows[12] = {offset[lane], 12'd0};
-    assign rows[13] = 29'd2048;
+    porgy_booth_rows #(
+      .DIGITS (VDIGITS),
+      .WIDTH  (17),
+      .OUT    (29),
+      .ADD    (29'd2048)
+    ) u_rows (
+      .one          (fraction_one),
+      .two          (fraction_two),
+      .negative     (fraction_negative),
+      .multiplicand (delta[lane]),
+      .rows         (rows[VDIGITS:0])
+    );
+
+    assign rows[VDIGITS+1] = {offset[lane], 12'd0};
 
     porgy_carry_save #(
-      .ROWS  (14),
+      .ROWS  (VDIGITS + 2),
       .WIDTH (29)
     ) u_carry_save (
       .rows  (rows),
-      .sum   (vertical_sum_rows[lane]),
-      .carry (vertical_carry_rows[lane])
+      .sum   (sum),
+      .carry (carry)
     );
+
+    always_ff @(posedge gclk) begin
+      vproduct_sum[lane] <= sum;
+      vproduct_carry[lane] <= carry;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -514,16 +555,16 @@ module porgy_rowinterp
   end
 
   always_ff @(posedge gclk) begin
-    vproduct_pair <= difference_pair;
-    vproduct_group <= difference_group;
-    vproduct_sum <= vertical_sum_rows;
-    vproduct_carry <= vertical_carry_rows;
+    vproduct_column <= difference_column;
+    vproduct_bin <= difference_bin;
+    vproduct_word <= difference_word;
   end
 
   // VERTICAL SUM
   logic                   vertical_valid;
-  logic [4:0]             vertical_pair;
-  logic [1:0]             vertical_group;
+  logic [3:0]             vertical_column;
+  logic [1:0]             vertical_bin;
+  logic [1:0]             vertical_word;
   logic [LANES-1:0][16:0] vertical;           // v minus identity
   logic [LANES-1:0][28:0] vertical_sum;
 
@@ -542,39 +583,65 @@ module porgy_rowinterp
   end
 
   always_ff @(posedge gclk) begin
-    vertical_pair <= vproduct_pair;
-    vertical_group <= vproduct_group;
+    vertical_column <= vproduct_column;
+    vertical_bin <= vproduct_bin;
+    vertical_word <= vproduct_word;
     for (int lane = 0; lane < LANES; lane++) begin
       vertical[lane] <= vertical_sum[lane][28:12];
     end
   end
 
   // RAMP PRODUCTS
+  logic [RDIGITS-1:0]     ramp_one;
+  logic [RDIGITS-1:0]     ramp_two;
+  logic [RDIGITS-1:0]     ramp_negative;
   logic                   rproduct_valid;
-  logic [4:0]             rproduct_pair;
-  logic [1:0]             rproduct_group;
+  logic [3:0]             rproduct_column;
+  logic [1:0]             rproduct_bin;
+  logic [1:0]             rproduct_word;
   logic [LANES-1:0][23:0] rproduct_sum;
   logic [LANES-1:0][23:0] rproduct_carry;
-  logic [LANES-1:0][23:0] ramp_sum_rows;
-  logic [LANES-1:0][23:0] ramp_carry_rows;
+
+  porgy_booth_encode #(
+    .BITS (9)
+  ) u_ramp_digits (
+    .multiplier (ramp),
+    .one        (ramp_one),
+    .two        (ramp_two),
+    .negative   (ramp_negative)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ramp
-    logic [10:0][23:0] rows;
+    logic [RDIGITS:0][23:0] rows;
+    logic [23:0]            sum;
+    logic [23:0]            carry;
 
-    for (genvar j = 0; j < 9; j++) begin : g_row
-      assign rows[j] = ramp[j] ? 24'({{7{vertical[lane][16]}}, vertical[lane]} << j) : 24'd0;
-    end
-    assign rows[9] = (lane % 4 == 0) ? 24'(MATRIX_ONE * 256) : 24'd0;
-    assign rows[10] = 24'd128;
+    porgy_booth_rows #(
+      .DIGITS (RDIGITS),
+      .WIDTH  (17),
+      .OUT    (24),
+      .ADD    ((lane == 0) ? 24'(MATRIX_ONE * 256 + 128) : 24'd128)
+    ) u_rows (
+      .one          (ramp_one),
+      .two          (ramp_two),
+      .negative     (ramp_negative),
+      .multiplicand (vertical[lane]),
+      .rows         (rows)
+    );
 
     porgy_carry_save #(
-      .ROWS  (11),
+      .ROWS  (RDIGITS + 1),
       .WIDTH (24)
     ) u_carry_save (
       .rows  (rows),
-      .sum   (ramp_sum_rows[lane]),
-      .carry (ramp_carry_rows[lane])
+      .sum   (sum),
+      .carry (carry)
     );
+
+    always_ff @(posedge gclk) begin
+      rproduct_sum[lane] <= sum;
+      rproduct_carry[lane] <= carry;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -586,53 +653,54 @@ module porgy_rowinterp
   end
 
   always_ff @(posedge gclk) begin
-    rproduct_pair <= vertical_pair;
-    rproduct_group <= vertical_group;
-    rproduct_sum <= ramp_sum_rows;
-    rproduct_carry <= ramp_carry_rows;
+    rproduct_column <= vertical_column;
+    rproduct_bin <= vertical_bin;
+    rproduct_word <= vertical_word;
   end
 
   // RAMP SUM AND ROW WRITE
   // The write bus crosses the die, so it leaves from these registers with no logic behind them.
-  // Bins 2 and 3 take the same words as bins 0 and 1, and the write enables pick the pair.
-  logic [LANES-1:0][23:0] ramp_sum;
-  logic [5:0]             column_word;
+  logic [LANES-1:0][23:0] ramp_total;
+  logic [3:0]             write_count;        // cycles since the last write, up to the line_ready delay
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      ramp_sum[lane] = rproduct_sum[lane] + rproduct_carry[lane];
+      ramp_total[lane] = rproduct_sum[lane] + rproduct_carry[lane];
     end
   end
-
-  assign column_word = {rproduct_pair[4:1], 1'b0} + {2'b00, rproduct_pair[4:1]} + {4'd0, rproduct_group};
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       row_we <= '0;
       row_addr <= '0;
+      write_count <= WRITE_SETTLE;
     end else begin
-      row_we <= rproduct_valid ? (rproduct_pair[0] ? 4'b1100 : 4'b0011) : 4'b0000;
-      row_addr <= {line[0], column_word};
+      row_we <= rproduct_valid ? 4'(1 << rproduct_bin) : 4'b0000;
+      row_addr <= {line[0], {rproduct_column, 1'b0} + {2'b00, rproduct_column} + {4'd0, rproduct_word}};
+      if (rproduct_valid) begin
+        write_count <= '0;
+      end else if (write_count != WRITE_SETTLE) begin
+        write_count <= write_count + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      row_wdata[lane / 4][16 * (lane % 4) +: 16] <= ramp_sum[lane][23:8];
-      row_wdata[2 + lane / 4][16 * (lane % 4) +: 16] <= ramp_sum[lane][23:8];
+      row_wdata[16 * lane +: 16] <= ramp_total[lane][23:8];
     end
   end
 
-  assign lanes_busy = (groups_left != 2'd0) | in_valid | difference_valid | vproduct_valid | vertical_valid
-                    | rproduct_valid;
+  assign lanes_busy = (groups_left != 3'd0) | difference_valid | vproduct_valid | vertical_valid
+                    | rproduct_valid | (write_count != WRITE_SETTLE);
 
   // PROTOCOL CHECKS
   // Grid words return in order at a fixed latency after the grant, so returns keep the issue spacing.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(feed_first && groups_left != 2'd0))
+      assert (!(feed_first && groups_left != 3'd0))
         else $error("row r1 word returned before the previous pair left the lanes");
-      assert (!(accept && !return_high && groups_left == 2'd2))
+      assert (!(accept && !return_high && groups_left > 3'd1))
         else $error("row r0 word returned while the previous pair still reads it");
       assert (!(line_start && state != READY))
         else $error("line started before it was ready");

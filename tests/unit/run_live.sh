@@ -10,7 +10,7 @@ cd "$root"
 
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
   --top-module porgy_live_tb --Mdir "$build/sim" -o porgy_live_tb \
-  "$package" rtl/porgy_clock_gate.sv rtl/porgy_carry_save.sv rtl/porgy_rf_128x64.sv rtl/porgy_rowinterp.sv rtl/porgy_apply.sv \
+  "$package" rtl/porgy_clock_gate.sv rtl/porgy_carry_save.sv rtl/porgy_booth_encode.sv rtl/porgy_booth_rows.sv rtl/porgy_rf_128x64.sv rtl/porgy_rowinterp.sv rtl/porgy_apply.sv \
   sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v \
   tests/unit/porgy_live_tb.sv > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
@@ -40,8 +40,10 @@ run frames "$build/frames" || status=1
 run frames_slow_grid "$build/frames_seed2" +grid_latency=4 +grid_stall=30 || status=1
 run frames_fast_grid "$build/frames_seed2" +grid_latency=1 || status=1
 
-# A SLOWER INGRESS THAN PLANNED, WITHIN THE PRELOAD MARGIN
+# INGRESS LATENCY AROUND THE PLANNED THREE CYCLES
+# The apply reads node column 0 of the next line after its last row write, and line_ready waits for that.
 run frames_slow_ingress "$build/frames" +ingress_delay=20 || status=1
+run frames_fast_ingress "$build/frames_seed2" +ingress_delay=1 +grid_latency=1 || status=1
 
 # FULL RATE DOWN TO WIDTH 96
 python3 tests/unit/live_cases.py rates "$build/rates" --widths 96,97,100,108,120 > /dev/null
