@@ -380,3 +380,39 @@ test enable.
 
 Scan flops are swapped in after synthesis and stitched by location into 16 chains within
 10% of each other in length, with ``scan_in`` and ``scan_out`` on the south edge.
+
+Size
+----
+
+The plan estimated about 50,000 cells. The first synthesis of the whole design (run
+synth-1, ``STATS_CYCLES = 2``) counted 169,368 cells, 24,997 of them flops. The apply,
+the solver, the sampler, the row interpolator and the fetch each came out several
+times over their estimates (the record of synth-1 has the breakdown).
+
+``STATS_CYCLES`` was then set from that count. Four would come nearest 50,000, but the
+workload run measured 4.053 cycles a sample pair, which puts a 1920x1080 stats frame at
+7.09 ms, outside the accepted 3.5 to 7.0 ms. Three measures 3.045 cycles a pair
+(5.3 ms), so ``STATS_CYCLES = 3``.
+
+The largest units were then reworked for area with their arithmetic unchanged. Generic
+Yosys counts before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Before
+     - After
+   * - apply
+     - 57,292
+     - 34,584
+   * - row interpolator
+     - 24,964
+     - 10,164
+   * - sampler and fetch, with their position generators
+     - 39,192
+     - 27,564
+
+The block stays well above the planned size. The remaining bulk is arithmetic that the
+plan's bit-exact formulas need at the stated rates: 24 horizontal products a pixel in
+the apply, the 36-bit solver, and two position generators.

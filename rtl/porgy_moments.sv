@@ -164,7 +164,15 @@ module porgy_moments
   logic [14:0] partial_high_q [MULTIPLIERS];
   logic [19:0] product_q [PRODUCTS];
 
-  assign issue = (phase == 2'd0) ? 2'(STATS_CYCLES - 1) : phase - 2'd1;
+  // The issue number follows the phase one behind, registered to keep the decode off the multipliers.
+  always_ff @(posedge clk) begin
+    if (reset_q | restart) begin
+      issue <= 2'(STATS_CYCLES - 1);
+    end else begin
+      issue <= phase;
+    end
+  end
+
   assign source[0] = in_src[29:20];
   assign source[1] = in_src[19:10];
   assign source[2] = in_src[9:0];

@@ -13,7 +13,9 @@ module porgy_solver
   input  logic         stats_abandon,
 
   input  logic         slot_closed,
-  input  logic [6:0]   closed_cell,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]   closed_cell,          // cells close in order, so the fetch counts them
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]   closed_slot,
   output logic         moment_req,
   output logic [3:0]   moment_slot,
@@ -48,243 +50,219 @@ module porgy_solver
 
   typedef struct packed {
     kind_t      kind;
-    logic [6:0] a;
-    logic [6:0] b;
-    logic [6:0] c;                            // SRC_NONE for no addend
+    logic [4:0] a;
+    logic [4:0] c;                            // read in the second pass, A_ZERO for none
+    logic [4:0] b;
+    logic [2:0] base;
     logic       negate;
-    logic       accumulate;                   // continue the chain of the previous operation
-    logic [4:0] c_shift;
-    logic [5:0] shift;
-    logic [2:0] shift_var;
+    logic       twice;                        // two passes, upper then lower half of b
     logic       round;
     logic       narrow;
-    logic       write;
-    logic [5:0] dest;                         // register, or 32 + coefficient; quotient for OP_DIV
+    logic [5:0] shift;
+    logic [2:0] shift_var;
+    logic [4:0] dest;                         // quotient index for OP_DIV
+    logic       sync;                         // first coefficient write, waits for the filter
+    logic       moment_done;                  // last read of the moment word
   } op_t;
 
-  // Operand sources.
-  localparam logic [6:0] SRC_Q = 7'd25;       // Q0 Q1 Q2 QN
-  localparam logic [6:0] SRC_LAMBDA = 7'd29;
-  localparam logic [6:0] SRC_COUNT = 7'd30;
-  localparam logic [6:0] SRC_COUNT16 = 7'd31;
-  localparam logic [6:0] SRC_COEF = 7'd32;
-  localparam logic [6:0] SRC_SUM = 7'd44;
-  localparam logic [6:0] SRC_SUM16 = 7'd50;
-  localparam logic [6:0] SRC_KEEP = 7'd53;      // six sums, then the count
-  localparam logic [6:0] SRC_PRODUCT = 7'd64;
-  localparam logic [6:0] SRC_NONE = 7'd127;
+  // First-factor sources, also the addend.
+  localparam logic [4:0] A_REG = 5'd0;
+  localparam logic [4:0] A_PRODUCT = 5'd10;   // head of the product queue
+  localparam logic [4:0] A_SUM = 5'd11;
+  localparam logic [4:0] A_COUNT = 5'd17;
+  localparam logic [4:0] A_ZERO = 5'd31;
+
+  // Second-factor sources.
+  localparam logic [4:0] B_F1 = 5'd0;
+  localparam logic [4:0] B_F2 = 5'd1;
+  localparam logic [4:0] B_G = 5'd2;
+  localparam logic [4:0] B_LAMBDA = 5'd3;
+  localparam logic [4:0] B_COUNT = 5'd4;
+  localparam logic [4:0] B_4096 = 5'd5;
+  localparam logic [4:0] B_SUM = 5'd6;
+  localparam logic [4:0] B_COEF = 5'd12;      // m coefficients 0 to 8
+  localparam logic [4:0] B_Q0 = 5'd21;
+  localparam logic [4:0] B_Q1 = 5'd22;
+  localparam logic [4:0] B_Q2 = 5'd23;
+  localparam logic [4:0] B_QN = 5'd24;
+  localparam logic [4:0] B_ZERO = 5'd31;
+
+  // Accumulator bases. A second pass always takes the total times 2^18.
+  localparam logic [2:0] BASE_ZERO = 3'd0;
+  localparam logic [2:0] BASE_ADDEND = 3'd1;    // addend * 64, times 2^18 after the second pass
+  localparam logic [2:0] BASE_TOTAL = 3'd2;     // continue the chain
+  localparam logic [2:0] BASE_TOTAL16 = 3'd3;   // continue the chain scaled by 16
+  localparam logic [2:0] BASE_TOTAL18 = 3'd4;
 
   // Shift offsets added to the base shift.
   localparam logic [2:0] VAR_NONE = 3'd0;
   localparam logic [2:0] VAR_COV = 3'd1;
-  localparam logic [2:0] VAR_S0 = 3'd2;
-  localparam logic [2:0] VAR_S1 = 3'd3;
-  localparam logic [2:0] VAR_S2 = 3'd4;
-  localparam logic [2:0] VAR_SN = 3'd5;
+  localparam logic [2:0] VAR_Q0 = 3'd4;
+  localparam logic [2:0] VAR_Q1 = 3'd5;
+  localparam logic [2:0] VAR_Q2 = 3'd6;
+  localparam logic [2:0] VAR_QN = 3'd7;
 
-  // Registers.
-  localparam int REGISTERS = 25;
-  localparam logic [5:0] R_N2 = 6'd0;
-  localparam logic [5:0] R_A00 = 6'd1;
-  localparam logic [5:0] R_A01 = 6'd2;
-  localparam logic [5:0] R_A02 = 6'd3;
-  localparam logic [5:0] R_A11 = 6'd4;
-  localparam logic [5:0] R_A12 = 6'd5;
-  localparam logic [5:0] R_A22 = 6'd6;
-  localparam logic [5:0] R_B = 6'd7;          // B[i][k] at 7 + 3i + k, later X2, X1 and the offset sums
-  localparam logic [5:0] R_F1 = 6'd16;
-  localparam logic [5:0] R_F2 = 6'd17;
-  localparam logic [5:0] R_G = 6'd18;
-  localparam logic [5:0] R_Y0 = 6'd19;
-  localparam logic [5:0] R_Y1 = 6'd22;
-  localparam logic [5:0] D_COEF = 6'd32;
-  localparam logic [5:0] Q0 = 6'd0;
-  localparam logic [5:0] Q1 = 6'd1;
-  localparam logic [5:0] Q2 = 6'd2;
-  localparam logic [5:0] QN = 6'd3;
+  // Destinations.
+  localparam int REGISTERS = 10;
+  localparam logic [4:0] D_REG = 5'd0;
+  localparam logic [4:0] D_F1 = 5'd10;
+  localparam logic [4:0] D_F2 = 5'd11;
+  localparam logic [4:0] D_G = 5'd12;
+  localparam logic [4:0] D_COEF = 5'd16;
+  localparam logic [4:0] D_NONE = 5'd31;
 
-  localparam logic [6:0] MOMENT_LAST = 7'd37; // last operation that reads the moment word
   localparam int LAST_CELL = CELLS - 1;
 
-  function automatic logic [6:0] r(input logic [5:0] index);
-    return {1'b0, index};
-  endfunction
-
-  function automatic op_t mac(input logic [6:0] a, input logic [6:0] b, input logic negate,
-                              input logic accumulate, input logic [6:0] c, input logic [4:0] c_shift,
-                              input logic [5:0] shift, input logic [2:0] shift_var,
-                              input logic round, input logic narrow, input logic write,
-                              input logic [5:0] dest);
+  function automatic op_t operation(input logic [4:0] a, input logic [4:0] c, input logic [4:0] b,
+                                    input logic [2:0] base, input logic negate, input logic twice,
+                                    input logic round, input logic narrow, input logic [5:0] shift,
+                                    input logic [2:0] shift_var, input logic [4:0] dest);
     op_t op;
     op.kind = OP_MAC;
     op.a = a;
-    op.b = b;
     op.c = c;
+    op.b = b;
+    op.base = base;
     op.negate = negate;
-    op.accumulate = accumulate;
-    op.c_shift = c_shift;
-    op.shift = shift;
-    op.shift_var = shift_var;
+    op.twice = twice;
     op.round = round;
     op.narrow = narrow;
-    op.write = write;
+    op.shift = shift;
+    op.shift_var = shift_var;
     op.dest = dest;
+    op.sync = 1'b0;
+    op.moment_done = 1'b0;
     return op;
   endfunction
 
-  function automatic op_t product(input logic [6:0] a, input logic [6:0] b, input logic [5:0] shift,
-                                  input logic [2:0] shift_var, input logic [5:0] dest);
-    return mac(a, b, 1'b0, 1'b0, SRC_NONE, 5'd0, shift, shift_var, 1'b0, 1'b0, 1'b1, dest);
-  endfunction
-
-  function automatic op_t rounded(input logic [6:0] a, input logic [6:0] b, input logic [5:0] shift,
-                                  input logic [2:0] shift_var, input logic [5:0] dest);
-    return mac(a, b, 1'b0, 1'b0, SRC_NONE, 5'd0, shift, shift_var, 1'b1, 1'b1, 1'b1, dest);
-  endfunction
-
-  function automatic op_t chain_first(input logic [6:0] a, input logic [6:0] b);
-    return mac(a, b, 1'b0, 1'b0, SRC_NONE, 5'd0, 6'd0, VAR_NONE, 1'b0, 1'b0, 1'b0, 6'd0);
-  endfunction
-
-  function automatic op_t chain_next(input logic [6:0] a, input logic [6:0] b);
-    return mac(a, b, 1'b1, 1'b1, SRC_NONE, 5'd0, 6'd0, VAR_NONE, 1'b0, 1'b0, 1'b0, 6'd0);
-  endfunction
-
-  function automatic op_t chain_last(input logic [6:0] a, input logic [6:0] b, input logic negate,
-                                     input logic [5:0] shift, input logic [2:0] shift_var,
-                                     input logic [5:0] dest);
-    return mac(a, b, negate, 1'b1, SRC_NONE, 5'd0, shift, shift_var, 1'b0, 1'b0, 1'b1, dest);
-  endfunction
-
-  // c * 2^24 - a * b, in the scale of c or rounded to a coefficient
-  function automatic op_t update(input logic [5:0] c, input logic [5:0] a, input logic [5:0] b,
-                                 input logic to_coeff, input logic [5:0] dest);
-    return mac(r(a), r(b), 1'b1, 1'b0, r(c), 5'd24, to_coeff ? 6'd36 : 6'd24, VAR_NONE, to_coeff,
-               to_coeff, 1'b1, dest);
-  endfunction
-
-  function automatic op_t divide(input logic [6:0] a, input logic [5:0] dest);
+  function automatic op_t divide(input logic [4:0] a, input logic [4:0] dest);
     op_t op;
-    op = mac(a, SRC_NONE, 1'b0, 1'b0, SRC_NONE, 5'd0, 6'd0, VAR_NONE, 1'b0, 1'b0, 1'b0, dest);
+    op = operation(a, A_ZERO, B_ZERO, BASE_ZERO, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, dest);
     op.kind = OP_DIV;
     return op;
   endfunction
 
-  function automatic logic [6:0] coef(input logic [3:0] index);
-    return SRC_COEF + {3'b000, index};
+  function automatic op_t finish();
+    op_t op;
+    op = operation(A_ZERO, A_ZERO, B_ZERO, BASE_ZERO, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+    op.kind = OP_END;
+    return op;
   endfunction
 
   // PROGRAM
+  // The case table in decode is generated: `python3 model/solver_program/schedule.py FILE` writes it,
+  // and model/solver_program/check.py runs the schedule against the solver model. Regenerate it rather
+  // than editing it. The schedule is static, with no scoreboard: each operation issues when its operands have landed
+  // (a result is readable five cycles after its last pass issues, a quotient sixteen cycles after
+  // its divide), and a register is reused once its last reader has issued. The only wait is at the
+  // sync operation, and no register written before it is read after it for an older value.
   function automatic op_t decode(input logic [6:0] pc);
     op_t op;
-    op = divide(SRC_NONE, 6'd0);
-    op.kind = OP_END;
+    op = finish();
     case (pc)
-      // Normal equations scaled by count squared, first pivot as early as possible
-      7'd0: op = product(SRC_COUNT, SRC_COUNT, 6'd0, VAR_NONE, R_N2);
-      7'd1: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd1);
-      7'd2: op = chain_last(SRC_SUM16, SRC_SUM + 7'd1, 1'b1, 6'd0, VAR_COV, R_A01);
-      7'd3: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd2);
-      7'd4: op = chain_last(SRC_SUM16, SRC_SUM + 7'd2, 1'b1, 6'd0, VAR_COV, R_A02);
-      7'd5: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd0);
-      7'd6: op = chain_next(SRC_SUM16, SRC_SUM);
-      7'd7: op = chain_last(SRC_LAMBDA, r(R_N2), 1'b0, 6'd0, VAR_COV, R_A00);
-      7'd8: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd4);
-      7'd9: op = chain_last(SRC_SUM16 + 7'd1, SRC_SUM + 7'd2, 1'b1, 6'd0, VAR_COV, R_A12);
-      7'd10: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd3);
-      7'd11: op = chain_next(SRC_SUM16 + 7'd1, SRC_SUM + 7'd1);
-      7'd12: op = chain_last(SRC_LAMBDA, r(R_N2), 1'b0, 6'd0, VAR_COV, R_A11);
-      7'd13: op = divide(r(R_A00), Q0);
-      7'd14: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd5);
-      7'd15: op = chain_next(SRC_SUM16 + 7'd2, SRC_SUM + 7'd2);
-      7'd16: op = chain_last(SRC_LAMBDA, r(R_N2), 1'b0, 6'd0, VAR_COV, R_A22);
-      7'd17: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd6);
-      7'd18: op = chain_next(SRC_SUM16, SRC_SUM + 7'd3);
-      7'd19: op = chain_last(SRC_LAMBDA, r(R_N2), 1'b0, 6'd0, VAR_COV, R_B);
-      7'd20: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd7);
-      7'd21: op = chain_last(SRC_SUM16, SRC_SUM + 7'd4, 1'b1, 6'd0, VAR_COV, R_B + 6'd1);
-      7'd22: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd8);
-      7'd23: op = chain_last(SRC_SUM16, SRC_SUM + 7'd5, 1'b1, 6'd0, VAR_COV, R_B + 6'd2);
-      7'd24: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd9);
-      7'd25: op = chain_last(SRC_SUM16 + 7'd1, SRC_SUM + 7'd3, 1'b1, 6'd0, VAR_COV, R_B + 6'd3);
-      7'd26: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd10);
-      7'd27: op = chain_next(SRC_SUM16 + 7'd1, SRC_SUM + 7'd4);
-      7'd28: op = chain_last(SRC_LAMBDA, r(R_N2), 1'b0, 6'd0, VAR_COV, R_B + 6'd4);
-      7'd29: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd11);
-      7'd30: op = chain_last(SRC_SUM16 + 7'd1, SRC_SUM + 7'd5, 1'b1, 6'd0, VAR_COV, R_B + 6'd5);
-      7'd31: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd12);
-      7'd32: op = chain_last(SRC_SUM16 + 7'd2, SRC_SUM + 7'd3, 1'b1, 6'd0, VAR_COV, R_B + 6'd6);
-      7'd33: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd13);
-      7'd34: op = chain_last(SRC_SUM16 + 7'd2, SRC_SUM + 7'd4, 1'b1, 6'd0, VAR_COV, R_B + 6'd7);
-      7'd35: op = chain_first(SRC_COUNT16, SRC_PRODUCT + 7'd14);
-      7'd36: op = chain_next(SRC_SUM16 + 7'd2, SRC_SUM + 7'd5);
-      7'd37: op = chain_last(SRC_LAMBDA, r(R_N2), 1'b0, 6'd0, VAR_COV, R_B + 6'd8);
-
-      // First pivot
-      7'd38: op = product(r(R_A01), SRC_Q, 6'd37, VAR_S0, R_F1);
-      7'd39: op = product(r(R_A02), SRC_Q, 6'd37, VAR_S0, R_F2);
-      7'd40: op = product(r(R_B), SRC_Q, 6'd37, VAR_S0, R_Y0);
-      7'd41: op = product(r(R_B + 6'd1), SRC_Q, 6'd37, VAR_S0, R_Y0 + 6'd1);
-      7'd42: op = product(r(R_B + 6'd2), SRC_Q, 6'd37, VAR_S0, R_Y0 + 6'd2);
-      7'd43: op = update(R_A11, R_F1, R_A01, 1'b0, R_A11);
-      7'd44: op = update(R_A12, R_F1, R_A02, 1'b0, R_A12);
-      7'd45: op = update(R_A22, R_F2, R_A02, 1'b0, R_A22);
-      7'd46: op = update(R_B + 6'd3, R_F1, R_B, 1'b0, R_B + 6'd3);
-      7'd47: op = update(R_B + 6'd4, R_F1, R_B + 6'd1, 1'b0, R_B + 6'd4);
-      7'd48: op = divide(r(R_A11), Q1);
-      7'd49: op = update(R_B + 6'd5, R_F1, R_B + 6'd2, 1'b0, R_B + 6'd5);
-      7'd50: op = update(R_B + 6'd6, R_F2, R_B, 1'b0, R_B + 6'd6);
-      7'd51: op = update(R_B + 6'd7, R_F2, R_B + 6'd1, 1'b0, R_B + 6'd7);
-      7'd52: op = update(R_B + 6'd8, R_F2, R_B + 6'd2, 1'b0, R_B + 6'd8);
-
-      // Second pivot
-      7'd53: op = product(r(R_A12), SRC_Q + 7'd1, 6'd37, VAR_S1, R_G);
-      7'd54: op = product(r(R_B + 6'd3), SRC_Q + 7'd1, 6'd37, VAR_S1, R_Y1);
-      7'd55: op = product(r(R_B + 6'd4), SRC_Q + 7'd1, 6'd37, VAR_S1, R_Y1 + 6'd1);
-      7'd56: op = product(r(R_B + 6'd5), SRC_Q + 7'd1, 6'd37, VAR_S1, R_Y1 + 6'd2);
-      7'd57: op = update(R_A22, R_G, R_A12, 1'b0, R_A22);
-      7'd58: op = update(R_B + 6'd6, R_G, R_B + 6'd3, 1'b0, R_B + 6'd6);
-      7'd59: op = update(R_B + 6'd7, R_G, R_B + 6'd4, 1'b0, R_B + 6'd7);
-      7'd60: op = update(R_B + 6'd8, R_G, R_B + 6'd5, 1'b0, R_B + 6'd8);
-      7'd61: op = divide(r(R_A22), Q2);
-
-      // Third pivot and back substitution
-      7'd62: op = product(r(R_B + 6'd6), SRC_Q + 7'd2, 6'd37, VAR_S2, R_B);
-      7'd63: op = product(r(R_B + 6'd7), SRC_Q + 7'd2, 6'd37, VAR_S2, R_B + 6'd1);
-      7'd64: op = product(r(R_B + 6'd8), SRC_Q + 7'd2, 6'd37, VAR_S2, R_B + 6'd2);
-      7'd65: op = divide(SRC_KEEP + 7'd6, QN);
-      7'd66: op = rounded(r(R_B + 6'd6), SRC_Q + 7'd2, 6'd49, VAR_S2, D_COEF + 6'd2);
-      7'd67: op = rounded(r(R_B + 6'd7), SRC_Q + 7'd2, 6'd49, VAR_S2, D_COEF + 6'd5);
-      7'd68: op = rounded(r(R_B + 6'd8), SRC_Q + 7'd2, 6'd49, VAR_S2, D_COEF + 6'd8);
-      7'd69: op = update(R_Y0, R_F2, R_B, 1'b0, R_Y0);
-      7'd70: op = update(R_Y0 + 6'd1, R_F2, R_B + 6'd1, 1'b0, R_Y0 + 6'd1);
-      7'd71: op = update(R_Y0 + 6'd2, R_F2, R_B + 6'd2, 1'b0, R_Y0 + 6'd2);
-      7'd72: op = update(R_Y1, R_G, R_B, 1'b0, R_B + 6'd3);
-      7'd73: op = update(R_Y1 + 6'd1, R_G, R_B + 6'd1, 1'b0, R_B + 6'd4);
-      7'd74: op = update(R_Y1 + 6'd2, R_G, R_B + 6'd2, 1'b0, R_B + 6'd5);
-      7'd75: op = update(R_Y1, R_G, R_B, 1'b1, D_COEF + 6'd1);
-      7'd76: op = update(R_Y1 + 6'd1, R_G, R_B + 6'd1, 1'b1, D_COEF + 6'd4);
-      7'd77: op = update(R_Y1 + 6'd2, R_G, R_B + 6'd2, 1'b1, D_COEF + 6'd7);
-      7'd78: op = update(R_Y0, R_F1, R_B + 6'd3, 1'b1, D_COEF);
-      7'd79: op = update(R_Y0 + 6'd1, R_F1, R_B + 6'd4, 1'b1, D_COEF + 6'd3);
-      7'd80: op = update(R_Y0 + 6'd2, R_F1, R_B + 6'd5, 1'b1, D_COEF + 6'd6);
-
-      // Offsets
-      7'd81: op = mac(coef(2), SRC_KEEP + 7'd2, 1'b1, 1'b0, SRC_KEEP + 7'd3, 5'd12, 6'd0, VAR_NONE,
-                      1'b0, 1'b0, 1'b0, 6'd0);
-      7'd82: op = chain_next(coef(1), SRC_KEEP + 7'd1);
-      7'd83: op = chain_last(coef(0), SRC_KEEP, 1'b1, 6'd7, VAR_NONE, R_B + 6'd6);
-      7'd84: op = mac(coef(5), SRC_KEEP + 7'd2, 1'b1, 1'b0, SRC_KEEP + 7'd4, 5'd12, 6'd0, VAR_NONE,
-                      1'b0, 1'b0, 1'b0, 6'd0);
-      7'd85: op = chain_next(coef(4), SRC_KEEP + 7'd1);
-      7'd86: op = chain_last(coef(3), SRC_KEEP, 1'b1, 6'd7, VAR_NONE, R_B + 6'd7);
-      7'd87: op = mac(coef(8), SRC_KEEP + 7'd2, 1'b1, 1'b0, SRC_KEEP + 7'd5, 5'd12, 6'd0, VAR_NONE,
-                      1'b0, 1'b0, 1'b0, 6'd0);
-      7'd88: op = chain_next(coef(7), SRC_KEEP + 7'd1);
-      7'd89: op = chain_last(coef(6), SRC_KEEP, 1'b1, 6'd7, VAR_NONE, R_B + 6'd8);
-      7'd90: op = rounded(r(R_B + 6'd6), SRC_Q + 7'd3, 6'd62, VAR_SN, D_COEF + 6'd9);
-      7'd91: op = rounded(r(R_B + 6'd7), SRC_Q + 7'd3, 6'd62, VAR_SN, D_COEF + 6'd10);
-      7'd92: op = rounded(r(R_B + 6'd8), SRC_Q + 7'd3, 6'd62, VAR_SN, D_COEF + 6'd11);
+      7'd0: op = operation(A_COUNT, A_ZERO, B_COUNT, BASE_ZERO, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_REG + 5'd0);  // n2
+      7'd1: op = divide(A_COUNT, 5'd3);  // qn
+      7'd2: op = operation(A_SUM + 5'd0, A_ZERO, B_SUM + 5'd0, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd3: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_NONE);
+      7'd4: op = operation(A_REG + 5'd0, A_ZERO, B_LAMBDA, BASE_TOTAL16, 1'b0, 1'b0, 1'b0, 1'b0, 6'd4, VAR_COV, D_REG + 5'd1);  // A[0][0]
+      7'd5: op = operation(A_SUM + 5'd0, A_ZERO, B_SUM + 5'd1, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd6: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd2);  // A[0][1]
+      7'd7: op = operation(A_SUM + 5'd0, A_ZERO, B_SUM + 5'd2, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd8: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd3);  // A[0][2]
+      7'd9: op = operation(A_SUM + 5'd1, A_ZERO, B_SUM + 5'd1, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd10: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_NONE);
+      7'd11: op = operation(A_REG + 5'd0, A_ZERO, B_LAMBDA, BASE_TOTAL16, 1'b0, 1'b0, 1'b0, 1'b0, 6'd4, VAR_COV, D_REG + 5'd1);  // A[1][1]
+      7'd12: op = divide(A_REG + 5'd1, 5'd0);  // q0
+      7'd13: op = operation(A_SUM + 5'd1, A_ZERO, B_SUM + 5'd2, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd14: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd4);  // A[1][2]
+      7'd15: op = operation(A_SUM + 5'd2, A_ZERO, B_SUM + 5'd2, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd16: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_NONE);
+      7'd17: op = operation(A_REG + 5'd0, A_ZERO, B_LAMBDA, BASE_TOTAL16, 1'b0, 1'b0, 1'b0, 1'b0, 6'd4, VAR_COV, D_REG + 5'd5);  // A[2][2]
+      7'd18: op = operation(A_SUM + 5'd0, A_ZERO, B_SUM + 5'd3, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd19: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_NONE);
+      7'd20: op = operation(A_REG + 5'd0, A_ZERO, B_LAMBDA, BASE_TOTAL16, 1'b0, 1'b0, 1'b0, 1'b0, 6'd4, VAR_COV, D_REG + 5'd6);  // B[0][0]
+      7'd21: op = operation(A_SUM + 5'd0, A_ZERO, B_SUM + 5'd4, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd22: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd7);  // B[0][1]
+      7'd23: op = operation(A_SUM + 5'd0, A_ZERO, B_SUM + 5'd5, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd24: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd8);  // B[0][2]
+      7'd25: op = operation(A_REG + 5'd2, A_ZERO, B_Q0, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q0, D_F1);  // f1
+      7'd26: op = operation(A_REG + 5'd3, A_ZERO, B_Q0, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q0, D_F2);  // f2
+      7'd27: op = operation(A_SUM + 5'd1, A_ZERO, B_SUM + 5'd3, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd28: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd1);  // B[1][0]
+      7'd29: op = operation(A_REG + 5'd2, A_REG + 5'd1, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd2);  // A[1][1] updated
+      7'd30: op = operation(A_REG + 5'd3, A_REG + 5'd4, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd2);  // A[1][2] updated
+      7'd31: op = operation(A_REG + 5'd3, A_REG + 5'd5, B_F2, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd3);  // A[2][2] updated
+      7'd32: op = divide(A_REG + 5'd2, 5'd1);  // q1
+      7'd33: op = operation(A_SUM + 5'd1, A_ZERO, B_SUM + 5'd4, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd34: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_NONE);
+      7'd35: op = operation(A_REG + 5'd0, A_ZERO, B_LAMBDA, BASE_TOTAL16, 1'b0, 1'b0, 1'b0, 1'b0, 6'd4, VAR_COV, D_REG + 5'd4);  // B[1][1]
+      7'd36: op = operation(A_SUM + 5'd1, A_ZERO, B_SUM + 5'd5, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd37: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd5);  // B[1][2]
+      7'd38: op = operation(A_SUM + 5'd2, A_ZERO, B_SUM + 5'd3, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd39: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd9);  // B[2][0]
+      7'd40: op = operation(A_SUM + 5'd2, A_ZERO, B_SUM + 5'd4, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd41: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_REG + 5'd0);  // B[2][1]
+      7'd42: op = operation(A_SUM + 5'd2, A_ZERO, B_SUM + 5'd5, BASE_ZERO, 1'b1, 1'b1, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd43: op = operation(A_PRODUCT, A_ZERO, B_COUNT, BASE_TOTAL, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_COV, D_NONE);
+      7'd44: op = operation(A_REG + 5'd0, A_ZERO, B_LAMBDA, BASE_TOTAL16, 1'b0, 1'b0, 1'b0, 1'b0, 6'd4, VAR_COV, D_REG + 5'd1);  // B[2][2]
+      7'd45: op = operation(A_REG + 5'd2, A_ZERO, B_Q1, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q1, D_G);  // g
+      7'd46: op = operation(A_REG + 5'd6, A_REG + 5'd1, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd2);  // B[1][0] updated
+      7'd47: op = operation(A_REG + 5'd6, A_REG + 5'd9, B_F2, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd3);  // B[2][0] updated
+      7'd48: op = operation(A_REG + 5'd2, A_REG + 5'd3, B_G, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd0);  // A[2][2] updated again
+      7'd49: op = operation(A_REG + 5'd7, A_REG + 5'd4, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd0);  // B[1][1] updated
+      7'd50: op = operation(A_REG + 5'd7, A_REG + 5'd0, B_F2, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd4);  // B[2][1] updated
+      7'd51: op = divide(A_REG + 5'd0, 5'd2);  // q2
+      7'd52: op = operation(A_REG + 5'd8, A_REG + 5'd5, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd1);  // B[1][2] updated
+      7'd53: op = operation(A_REG + 5'd8, A_REG + 5'd1, B_F2, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd3);  // B[2][2] updated
+      7'd54: op = operation(A_REG + 5'd2, A_REG + 5'd3, B_G, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd3);  // B[2][0] updated again
+      7'd55: op = operation(A_REG + 5'd0, A_REG + 5'd4, B_G, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd2);  // B[2][1] updated again
+      7'd56: op = operation(A_REG + 5'd1, A_REG + 5'd3, B_G, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd0);  // B[2][2] updated again
+      7'd57: op = operation(A_REG + 5'd2, A_ZERO, B_Q1, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q1, D_REG + 5'd1);  // y1[0]
+      7'd58: op = operation(A_REG + 5'd0, A_ZERO, B_Q1, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q1, D_REG + 5'd3);  // y1[1]
+      7'd59: op = operation(A_REG + 5'd1, A_ZERO, B_Q1, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q1, D_REG + 5'd4);  // y1[2]
+      7'd60: op = operation(A_REG + 5'd3, A_ZERO, B_Q2, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q2, D_REG + 5'd5);  // x2[0]
+      7'd61: begin
+        op = operation(A_ZERO, A_ZERO, B_ZERO, BASE_TOTAL, 1'b0, 1'b0, 1'b1, 1'b1, 6'd49, VAR_Q2, D_COEF + 5'd2);
+        op.sync = 1'b1;
+      end
+      7'd62: op = operation(A_REG + 5'd2, A_ZERO, B_Q2, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q2, D_REG + 5'd0);  // x2[1]
+      7'd63: op = operation(A_ZERO, A_ZERO, B_ZERO, BASE_TOTAL, 1'b0, 1'b0, 1'b1, 1'b1, 6'd49, VAR_Q2, D_COEF + 5'd5);  // coefficient 5
+      7'd64: op = operation(A_REG + 5'd0, A_ZERO, B_Q2, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q2, D_REG + 5'd2);  // x2[2]
+      7'd65: op = operation(A_ZERO, A_ZERO, B_ZERO, BASE_TOTAL, 1'b0, 1'b0, 1'b1, 1'b1, 6'd49, VAR_Q2, D_COEF + 5'd8);  // coefficient 8
+      7'd66: op = operation(A_REG + 5'd6, A_ZERO, B_Q0, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q0, D_REG + 5'd6);  // y0[0]
+      7'd67: op = operation(A_REG + 5'd7, A_ZERO, B_Q0, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q0, D_REG + 5'd1);  // y0[1]
+      7'd68: op = operation(A_REG + 5'd8, A_ZERO, B_Q0, BASE_ZERO, 1'b0, 1'b1, 1'b0, 1'b0, 6'd37, VAR_Q0, D_REG + 5'd7);  // y0[2]
+      7'd69: op = operation(A_REG + 5'd5, A_REG + 5'd1, B_G, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd3);  // x1[0]
+      7'd70: op = operation(A_ZERO, A_ZERO, B_ZERO, BASE_TOTAL, 1'b0, 1'b0, 1'b1, 1'b1, 6'd36, VAR_NONE, D_COEF + 5'd1);  // coefficient 1
+      7'd71: op = operation(A_REG + 5'd0, A_REG + 5'd3, B_G, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd4);  // x1[1]
+      7'd72: op = operation(A_ZERO, A_ZERO, B_ZERO, BASE_TOTAL, 1'b0, 1'b0, 1'b1, 1'b1, 6'd36, VAR_NONE, D_COEF + 5'd4);  // coefficient 4
+      7'd73: op = operation(A_REG + 5'd2, A_REG + 5'd4, B_G, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd0);  // x1[2]
+      7'd74: op = operation(A_ZERO, A_ZERO, B_ZERO, BASE_TOTAL, 1'b0, 1'b0, 1'b1, 1'b1, 6'd36, VAR_NONE, D_COEF + 5'd7);  // coefficient 7
+      7'd75: op = operation(A_REG + 5'd5, A_REG + 5'd6, B_F2, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd1);  // y0[0] updated
+      7'd76: op = operation(A_REG + 5'd0, A_REG + 5'd1, B_F2, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd1);  // y0[1] updated
+      7'd77: op = operation(A_REG + 5'd2, A_REG + 5'd7, B_F2, BASE_ADDEND, 1'b1, 1'b1, 1'b0, 1'b0, 6'd24, VAR_NONE, D_REG + 5'd1);  // y0[2] updated
+      7'd78: op = operation(A_REG + 5'd3, A_REG + 5'd1, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b1, 1'b1, 6'd36, VAR_NONE, D_COEF + 5'd0);  // coefficient 0
+      7'd79: op = operation(A_REG + 5'd4, A_REG + 5'd1, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b1, 1'b1, 6'd36, VAR_NONE, D_COEF + 5'd3);  // coefficient 3
+      7'd80: op = operation(A_REG + 5'd0, A_REG + 5'd1, B_F1, BASE_ADDEND, 1'b1, 1'b1, 1'b1, 1'b1, 6'd36, VAR_NONE, D_COEF + 5'd6);  // coefficient 6
+      7'd81: op = operation(A_SUM + 5'd3, A_ZERO, B_4096, BASE_ZERO, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd82: op = operation(A_SUM + 5'd0, A_ZERO, B_COEF + 5'd0, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd83: op = operation(A_SUM + 5'd1, A_ZERO, B_COEF + 5'd1, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd84: op = operation(A_SUM + 5'd2, A_ZERO, B_COEF + 5'd2, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd7, VAR_NONE, D_REG + 5'd0);  // w[0]
+      7'd85: op = operation(A_SUM + 5'd4, A_ZERO, B_4096, BASE_ZERO, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd86: op = operation(A_SUM + 5'd0, A_ZERO, B_COEF + 5'd3, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd87: op = operation(A_SUM + 5'd1, A_ZERO, B_COEF + 5'd4, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd88: op = operation(A_SUM + 5'd2, A_ZERO, B_COEF + 5'd5, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd7, VAR_NONE, D_REG + 5'd1);  // w[1]
+      7'd89: op = operation(A_SUM + 5'd5, A_ZERO, B_4096, BASE_ZERO, 1'b0, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd90: op = operation(A_SUM + 5'd0, A_ZERO, B_COEF + 5'd6, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd91: op = operation(A_SUM + 5'd1, A_ZERO, B_COEF + 5'd7, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd0, VAR_NONE, D_NONE);
+      7'd92: begin
+        op = operation(A_SUM + 5'd2, A_ZERO, B_COEF + 5'd8, BASE_TOTAL, 1'b1, 1'b0, 1'b0, 1'b0, 6'd7, VAR_NONE, D_REG + 5'd0);
+        op.moment_done = 1'b1;
+      end
+      7'd93: op = operation(A_REG + 5'd0, A_ZERO, B_QN, BASE_ZERO, 1'b0, 1'b1, 1'b1, 1'b1, 6'd62, VAR_QN, D_COEF + 5'd9);  // coefficient 9
+      7'd94: op = operation(A_REG + 5'd1, A_ZERO, B_QN, BASE_ZERO, 1'b0, 1'b1, 1'b1, 1'b1, 6'd62, VAR_QN, D_COEF + 5'd10);  // coefficient 10
+      7'd95: op = operation(A_REG + 5'd0, A_ZERO, B_QN, BASE_ZERO, 1'b0, 1'b1, 1'b1, 1'b1, 6'd62, VAR_QN, D_COEF + 5'd11);  // coefficient 11
+      7'd96: op = finish();
       default: ;
     endcase
     return op;
@@ -302,7 +280,7 @@ module porgy_solver
 
   // CLOSED SLOTS
   logic [15:0]     slot_ready;
-  logic [6:0]      slot_cell [16];
+  logic [6:0]      fetch_cell;
   logic [3:0]      fetch_slot;
   logic [1:0]      fetch_bin;
   logic            fetch_wait;
@@ -323,20 +301,16 @@ module porgy_solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_closed) begin
-      slot_cell[closed_slot] <= closed_cell;
-    end
-  end
-
   // MOMENT FETCH
-  // The word of the next bin is fetched once the running program has read the previous word.
+  // The word of the next bin is fetched once the running program has read the previous word for
+  // the last time. Slot s holds cell s, s + 16 and so on, in order.
   always_ff @(posedge clk) begin
     if (flush | stats_start) begin
       moment_req <= 1'b0;
       fetch_wait <= 1'b0;
       fetch_slot <= '0;
       fetch_bin <= '0;
+      fetch_cell <= '0;
       moment_full <= 1'b0;
       slot_release <= 1'b0;
     end else begin
@@ -352,6 +326,7 @@ module porgy_solver
         fetch_bin <= fetch_bin + 2'd1;
         if (fetch_bin == 2'd3) begin
           fetch_slot <= fetch_slot + 4'd1;
+          fetch_cell <= fetch_cell + 7'd1;
         end
       end
       if (moment_rvalid) begin
@@ -389,171 +364,158 @@ module porgy_solver
 
   // MOMENT WORD
   moment_t    moment_q;
-  logic [3:0] moment_word_slot;
+  logic [6:0] moment_word_cell;
   logic [1:0] moment_word_bin;
+  logic       product_next;
 
+  // The program reads the products in their order, so they leave through one register.
   always_ff @(posedge datapath_clk) begin
     if (moment_rvalid) begin
       moment_q <= moment_rdata;
+    end else if (product_next) begin
+      moment_q.product <= moment_q.product >> 35;
     end
   end
 
   always_ff @(posedge clk) begin
     if (moment_rvalid) begin
-      moment_word_slot <= fetch_slot;
+      moment_word_cell <= fetch_cell;
       moment_word_bin <= fetch_bin;
     end
   end
 
   // REGISTER FILE
-  logic [35:0]           register [REGISTERS];
-  logic [15:0]           coefficient [COEFFS];
-  logic [25:0]           quotient [4];
-  logic [5:0]            quotient_shift [4];
-  logic [24:0]           keep [6];
-  logic [14:0]           keep_count;
-  logic [5:0]            cov_shift;
-  logic [REGISTERS-1:0]  pending_register;
-  logic [COEFFS-1:0]     pending_coeff;
-  logic [3:0]            pending_quotient;
+  logic [35:0] register [REGISTERS];
+  logic [35:0] ratio [3];                     // f1 f2 g, read only as second factors
+  logic [15:0] coefficient [COEFFS];
+  logic [25:0] quotient [4];
+  logic [5:0]  quotient_shift [4];
+  logic [5:0]  cov_shift;
+  logic [5:0]  word_cov_shift;
 
-  // Each operand reads only the sources that the program gives it, to keep the multiplexers small.
-  function automatic logic [35:0] source_a(input logic [6:0] select);
-    logic [35:0] value;
-    value = '0;
-    if (select < 7'(REGISTERS)) begin
-      value = register[select[4:0]];
-    end else if (select == SRC_LAMBDA) begin
-      value = 36'(cfg_stats.lambda);
-    end else if (select == SRC_COUNT) begin
-      value = 36'(moment_q.count);
-    end else if (select == SRC_COUNT16) begin
-      value = {17'b0, moment_q.count, 4'b0};
-    end else if (select >= SRC_COEF && select < SRC_SUM) begin
-      value = 36'(signed'(coefficient[4'(select - SRC_COEF)]));
-    end else if (select >= SRC_SUM16 && select < SRC_KEEP) begin
-      value = {7'b0, moment_q.sum[3'(select - SRC_SUM16)], 4'b0};
-    end else if (select == SRC_KEEP + 7'd6) begin
-      value = 36'(keep_count);
-    end
-    return value;
-  endfunction
+  // OPERAND SOURCES
+  // Each port is one multiplexer tree over a dense source index, unused entries reading zero.
+  logic [35:0] a_source [32];
+  logic [35:0] b_source [32];
+  logic [24:0] sum [6];
 
-  function automatic logic [35:0] source_b(input logic [6:0] select);
-    logic [35:0] value;
-    value = '0;
-    if (select < 7'(REGISTERS)) begin
-      value = register[select[4:0]];
-    end else if (select >= SRC_Q && select < SRC_LAMBDA) begin
-      value = 36'(quotient[2'(select - SRC_Q)]);
-    end else if (select == SRC_COUNT) begin
-      value = 36'(moment_q.count);
-    end else if (select >= SRC_SUM && select < SRC_SUM16) begin
-      value = 36'(moment_q.sum[3'(select - SRC_SUM)]);
-    end else if (select >= SRC_KEEP && select < SRC_KEEP + 7'd3) begin
-      value = 36'(keep[3'(select - SRC_KEEP)]);
-    end else if (select >= SRC_PRODUCT && select < SRC_PRODUCT + 7'd15) begin
-      value = 36'(moment_q.product[4'(select - SRC_PRODUCT)]);
-    end
-    return value;
-  endfunction
+  for (genvar i = 0; i < 6; i++) begin : g_sum
+    assign sum[i] = moment_q.sum[i];
+  end
 
-  function automatic logic [35:0] source_c(input logic [6:0] select);
-    logic [35:0] value;
-    value = '0;
-    if (select < 7'(REGISTERS)) begin
-      value = register[select[4:0]];
-    end else if (select >= SRC_KEEP + 7'd3 && select < SRC_KEEP + 7'd6) begin
-      value = 36'(keep[3'(select - SRC_KEEP)]);
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      a_source[i] = '0;
+      b_source[i] = '0;
     end
-    return value;
-  endfunction
-
-  function automatic logic busy_source(input logic [6:0] select);
-    logic busy;
-    busy = 1'b0;
-    if (select < 7'(REGISTERS)) begin
-      busy = pending_register[select[4:0]];
-    end else if (select >= SRC_Q && select < SRC_LAMBDA) begin
-      busy = pending_quotient[2'(select - SRC_Q)];
-    end else if (select >= SRC_COEF && select < SRC_SUM) begin
-      busy = pending_coeff[4'(select - SRC_COEF)];
+    for (int i = 0; i < REGISTERS; i++) begin
+      a_source[A_REG + 5'(i)] = register[i];
     end
-    return busy;
-  endfunction
+    a_source[A_PRODUCT] = 36'(moment_q.product[0]);
+    for (int i = 0; i < 6; i++) begin
+      a_source[A_SUM + 5'(i)] = 36'(sum[i]);
+      b_source[B_SUM + 5'(i)] = 36'(sum[i]);
+    end
+    a_source[A_COUNT] = 36'(moment_q.count);
+    for (int i = 0; i < 3; i++) begin
+      b_source[B_F1 + 5'(i)] = ratio[i];
+    end
+    b_source[B_LAMBDA] = 36'(cfg_stats.lambda);
+    b_source[B_COUNT] = 36'(moment_q.count);
+    b_source[B_4096] = 36'd4096;
+    for (int i = 0; i < 9; i++) begin
+      b_source[B_COEF + 5'(i)] = 36'(signed'(coefficient[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      b_source[B_Q0 + 5'(i)] = 36'(quotient[i]);
+    end
+  end
 
   // PROGRAM SEQUENCER
   op_t         op;
   logic [6:0]  pc;
-  logic [6:0]  pc_next;
-  logic [6:0]  bin_cell;
-  logic [1:0]  bin_index;
+  logic        second;                        // second pass of a twice operation
+  logic        final_pass;
   logic        coeff_busy;
   logic        result_full;
-  logic        divider_start;
-  logic        operands_ready;
-  logic        issue_mac;
+  logic        hold;
+  logic        issue;
   logic        issue_div;
   logic        issue_end;
+  logic        check_pivot;
   logic        pivot_positive;
   logic        abort;
   logic        count_low;
   logic        start;
   logic        start_kept;
-  logic [35:0] operand_a;
-  logic [35:0] operand_b;
-  logic [35:0] operand_c;
+  logic        moment_read;
+  logic        moment_released;
+  logic [35:0] held_factor;
   logic [5:0]  shift_total;
   logic [3:0]  count_bits;
+  logic [14:0] arriving_count;
 
-  assign operand_a = source_a(op.a);
-  assign operand_b = source_b(op.b);
-  assign operand_c = source_c(op.c);
-
-  always_comb begin
-    operands_ready = !busy_source(op.a) & !busy_source(op.b) & !busy_source(op.c);
-    case (op.shift_var)
-      VAR_S0: operands_ready = operands_ready & !pending_quotient[0];
-      VAR_S1: operands_ready = operands_ready & !pending_quotient[1];
-      VAR_S2: operands_ready = operands_ready & !pending_quotient[2];
-      VAR_SN: operands_ready = operands_ready & !pending_quotient[3];
-      default: ;
-    endcase
-  end
+  assign final_pass = !op.twice | second;
+  assign hold = op.sync & coeff_busy;
+  assign issue = running & (op.kind == OP_MAC) & !hold;
+  assign issue_div = running & (op.kind == OP_DIV);
+  assign issue_end = running & (op.kind == OP_END) & !result_full;
 
   always_comb begin
     case (op.shift_var)
       VAR_COV: shift_total = op.shift + cov_shift;
-      VAR_S0: shift_total = op.shift - quotient_shift[0];
-      VAR_S1: shift_total = op.shift - quotient_shift[1];
-      VAR_S2: shift_total = op.shift - quotient_shift[2];
-      VAR_SN: shift_total = op.shift - quotient_shift[3];
+      VAR_Q0: shift_total = op.shift - quotient_shift[0];
+      VAR_Q1: shift_total = op.shift - quotient_shift[1];
+      VAR_Q2: shift_total = op.shift - quotient_shift[2];
+      VAR_QN: shift_total = op.shift - quotient_shift[3];
       default: shift_total = op.shift;
     endcase
   end
 
-  // A pivot that is not positive keeps the bin, and so does a count below the minimum.
-  assign pivot_positive = !operand_a[35] & (operand_a != '0);
-  assign issue_mac = running & (op.kind == OP_MAC) & operands_ready
-                   & !(op.write & op.dest[5] & coeff_busy);
-  assign issue_div = running & (op.kind == OP_DIV) & operands_ready & !divider_busy
-                   & (pivot_positive | !result_full);
-  assign divider_start = issue_div & pivot_positive;
-  assign abort = issue_div & !pivot_positive;
-  assign issue_end = running & (op.kind == OP_END) & !result_full;
+  // A pivot that is not positive keeps the bin, and so does a count below the minimum. The pivot
+  // is checked in the cycle after its divide issues, when it sits in the multiplier's factor register.
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      check_pivot <= 1'b0;
+    end else begin
+      check_pivot <= issue_div;
+    end
+  end
 
-  assign count_low = (moment_q.count == '0) | ({1'b0, moment_q.count} < cfg_stats.min_count);
+  assign pivot_positive = !held_factor[35] & (held_factor != '0);
+  assign abort = check_pivot & !pivot_positive;
+
   assign start = moment_full & !flush
                & ((!running & (!count_low | !result_full)) | (issue_end & !count_low));
   assign start_kept = start & count_low;
-  assign moment_taken = start_kept | (abort & (pc < MOMENT_LAST)) | (issue_mac & (pc == MOMENT_LAST));
+  assign product_next = issue & !second & (op.a == A_PRODUCT);
+  assign moment_read = (issue | issue_div) & op.moment_done & final_pass;
+  assign moment_taken = start_kept | (abort & !moment_released) | moment_read;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      moment_released <= 1'b0;
+    end else if (moment_read) begin
+      moment_released <= 1'b1;
+    end
+  end
+
+  // The count checks of a word are registered as it arrives, to keep them off the start path.
+  assign arriving_count = moment_rdata.count;
 
   always_comb begin
     count_bits = '0;
     for (int i = 0; i < 15; i++) begin
-      if (moment_q.count[i]) begin
+      if (arriving_count[i]) begin
         count_bits = 4'(i + 1);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (moment_rvalid) begin
+      count_low <= (arriving_count == '0) | ({1'b0, arriving_count} < cfg_stats.min_count);
+      word_cov_shift <= (count_bits > 4'd8) ? {1'b0, count_bits, 1'b0} - 6'd16 : 6'd0;
     end
   end
 
@@ -567,36 +529,33 @@ module porgy_solver
     end
   end
 
-  // The program word of the next operation is decoded a cycle ahead.
-  always_comb begin
-    if (flush | start) begin
-      pc_next = '0;
-    end else if (issue_mac | issue_div) begin
-      pc_next = pc + 7'd1;
-    end else begin
-      pc_next = pc;
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pc <= 7'd1;
+      op <= decode(7'd0);
+      second <= 1'b0;
+    end else if (issue & op.twice & !second) begin
+      second <= 1'b1;
+    end else if (issue | issue_div) begin
+      pc <= pc + 7'd1;
+      op <= decode(pc);
+      second <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    pc <= pc_next;
-    op <= decode(pc_next);
-  end
+  logic [6:0] bin_cell;
+  logic [1:0] bin_index;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      bin_cell <= slot_cell[moment_word_slot];
+      bin_cell <= moment_word_cell;
       bin_index <= moment_word_bin;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     if (start) begin
-      for (int i = 0; i < 6; i++) begin
-        keep[i] <= moment_q.sum[i];
-      end
-      keep_count <= moment_q.count;
-      cov_shift <= ((count_bits > 4'd8) ? {1'b0, count_bits, 1'b0} - 6'd16 : 6'd0) + 6'd4;
+      cov_shift <= word_cov_shift;
     end
   end
 
@@ -604,22 +563,24 @@ module porgy_solver
   logic        mac_valid;
   logic [35:0] mac_result;
   logic [2:0]  side_valid;
-  logic [2:0]  side_write;
-  logic [5:0]  side_dest [3];
+  logic [3:0]  side_write;
+  logic [4:0]  side_dest [4];
 
   porgy_solver_mac u_mac (
     .clk          (datapath_clk),
     .flush        (flush),
-    .issue        (issue_mac),
-    .factor_a     (operand_a),
-    .factor_b     (operand_b),
+    .load_factor  ((issue & !second) | issue_div),
+    .load_addend  (issue & second),
+    .factor_a     (a_source[second ? op.c : op.a]),
+    .issue        (issue),
+    .factor_b     (b_source[op.b]),
+    .high         (op.twice & !second),
     .negate       (op.negate),
-    .accumulate   (op.accumulate),
-    .addend       (operand_c),
-    .addend_shift (op.c_shift),
-    .round        (op.round),
+    .base         (second ? BASE_TOTAL18 : op.base),
+    .round        (op.round & final_pass),
     .shift        (shift_total),
     .narrow       (op.narrow),
+    .held_factor  (held_factor),
     .result_valid (mac_valid),
     .result       (mac_result)
   );
@@ -629,31 +590,35 @@ module porgy_solver
       side_valid <= '0;
       side_write <= '0;
     end else begin
-      side_valid <= {side_valid[1:0], issue_mac};
-      side_write <= {side_write[1:0], issue_mac & op.write};
+      side_valid <= {side_valid[1:0], issue};
+      side_write <= {side_write[2:0], issue & final_pass & (op.dest != D_NONE)};
     end
   end
 
   always_ff @(posedge clk) begin
     side_dest[0] <= op.dest;
-    for (int i = 1; i < 3; i++) begin
+    for (int i = 1; i < 4; i++) begin
       side_dest[i] <= side_dest[i - 1];
     end
   end
 
-  assign mac_busy = |side_valid;
+  assign mac_busy = (|side_valid) | mac_valid;
 
   // DIVIDER
+  logic        divider_start;
   logic        divider_done;
   logic [25:0] divider_quotient;
   logic [5:0]  divider_shift;
   logic [1:0]  divider_dest;
+  logic [1:0]  issue_dest;
+
+  assign divider_start = check_pivot & pivot_positive;
 
   porgy_solver_divider u_divider (
     .clk      (datapath_clk),
-    .flush    (flush),
+    .flush    (flush | abort),
     .start    (divider_start),
-    .value    (operand_a),
+    .value    (held_factor),
     .busy     (divider_busy),
     .done     (divider_done),
     .quotient (divider_quotient),
@@ -661,22 +626,36 @@ module porgy_solver
   );
 
   always_ff @(posedge clk) begin
+    if (issue_div) begin
+      issue_dest <= op.dest[1:0];
+    end
     if (divider_start) begin
-      divider_dest <= op.dest[1:0];
+      divider_dest <= issue_dest;
     end
   end
 
   // WRITE BACK
-  logic write_back;
+  logic       write_back;
+  logic [4:0] write_dest;
 
-  assign write_back = mac_valid & side_write[2];
+  assign write_back = mac_valid & side_write[3];
+  assign write_dest = side_dest[3];
 
   always_ff @(posedge datapath_clk) begin
-    if (write_back & !side_dest[2][5]) begin
-      register[side_dest[2][4:0]] <= mac_result;
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (write_back & (write_dest == D_REG + 5'(i))) begin
+        register[i] <= mac_result;
+      end
     end
-    if (write_back & side_dest[2][5]) begin
-      coefficient[side_dest[2][3:0]] <= mac_result[15:0];
+    for (int i = 0; i < 3; i++) begin
+      if (write_back & (write_dest == D_F1 + 5'(i))) begin
+        ratio[i] <= mac_result;
+      end
+    end
+    for (int i = 0; i < COEFFS; i++) begin
+      if (write_back & (write_dest == D_COEF + 5'(i))) begin
+        coefficient[i] <= mac_result[15:0];
+      end
     end
     if (divider_done) begin
       quotient[divider_dest] <= divider_quotient;
@@ -684,39 +663,9 @@ module porgy_solver
     end
   end
 
-  // SCOREBOARD
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      pending_register <= '0;
-      pending_coeff <= '0;
-      pending_quotient <= '0;
-    end else begin
-      for (int i = 0; i < REGISTERS; i++) begin
-        if (issue_mac & op.write & (op.dest == 6'(i))) begin
-          pending_register[i] <= 1'b1;
-        end else if (write_back & (side_dest[2] == 6'(i))) begin
-          pending_register[i] <= 1'b0;
-        end
-      end
-      for (int i = 0; i < COEFFS; i++) begin
-        if (issue_mac & op.write & (op.dest == D_COEF + 6'(i))) begin
-          pending_coeff[i] <= 1'b1;
-        end else if (write_back & (side_dest[2] == D_COEF + 6'(i))) begin
-          pending_coeff[i] <= 1'b0;
-        end
-      end
-      for (int i = 0; i < 4; i++) begin
-        if (divider_start & (op.dest[1:0] == 2'(i))) begin
-          pending_quotient[i] <= 1'b1;
-        end else if (divider_done & (divider_dest == 2'(i))) begin
-          pending_quotient[i] <= 1'b0;
-        end
-      end
-    end
-  end
-
   // BIN RESULT
-  // The filter takes the coefficients of a fitted bin once their last writes have landed.
+  // The filter takes the coefficients of a fitted bin once the program has ended, and the program
+  // of the next bin waits at its first coefficient write until the filter is done with them.
   logic       result_fitted;
   logic [6:0] result_cell;
   logic [1:0] result_bin;
@@ -736,7 +685,7 @@ module porgy_solver
   always_ff @(posedge clk) begin
     if (start_kept) begin
       result_fitted <= 1'b0;
-      result_cell <= slot_cell[moment_word_slot];
+      result_cell <= moment_word_cell;
       result_bin <= moment_word_bin;
     end else if (abort | issue_end) begin
       result_fitted <= issue_end;
@@ -745,7 +694,7 @@ module porgy_solver
     end
   end
 
-  assign coeff_busy = (result_full & result_fitted) | filter_reading;
+  assign coeff_busy = result_full & result_fitted;
 
   // GRID WORD
   typedef enum logic [2:0] {
@@ -762,7 +711,7 @@ module porgy_solver
   logic [3:0]   filter_index;
   logic         filter_last;
   logic         filter_issue;
-  logic [1:0]   filter_valid;
+  logic [3:0]   filter_valid;
   logic         word_write_done;
 
   assign filter_issue = (word_state == WORD_FILTER) & filter_reading;
@@ -796,13 +745,10 @@ module porgy_solver
           end
         end
         WORD_FULL: begin
-          if (result_full & result_fitted & (pending_coeff == '0)) begin
+          if (result_full) begin
             word_state <= WORD_FILTER;
             filter_reading <= 1'b1;
             filter_index <= '0;
-          end else if (result_full & !result_fitted & result_bin[0]) begin
-            grid_we <= 1'b1;
-            word_state <= WORD_WRITE;
           end
         end
         WORD_FILTER: begin
@@ -836,58 +782,81 @@ module porgy_solver
     end
   end
 
-  assign result_done = ((word_state == WORD_FULL) & result_full & !result_fitted)
-                     | ((word_state == WORD_FILTER) & !filter_reading & (filter_valid == '0));
+  assign result_done = (word_state == WORD_FILTER) & !filter_reading & (filter_valid == '0);
 
   assign grid_waddr = grid_addr;
   assign grid_wdata = word;
 
   // FILTER
-  logic [16:0]        difference;
-  logic [15:0]        applied;
-  logic [8:0]         weight;
-  logic signed [16:0] difference_q;
-  logic [15:0]        applied_q [2];
-  logic [8:0]         position_q [2];
-  logic signed [22:0] low_q;
-  logic signed [21:0] high_q;
-  logic signed [27:0] filtered;
-  logic [8:0]         position;
+  // The word turns by one coefficient as each result returns, so a bin's coefficients pass through
+  // a fixed read slot and come back at the top, and two bins turn it once. A read finds its
+  // coefficient at slot min(index, 4), the four before it being in the pipeline. A kept bin passes
+  // through with weight zero. The sum is (256 * applied + weight * difference + 128) >> 8, which
+  // equals applied plus the rounded step.
+  logic [2:0]       read_slot;
+  logic [15:0]      applied_q [2];
+  logic [15:0]      fit_q;
+  logic [16:0]      difference_q;
+  logic [8:0]       weight;
+  logic [9:0][27:0] filter_rows;
+  logic [27:0]      filter_sum;
+  logic [27:0]      filter_carry;
+  logic [27:0]      filter_sum_q;
+  logic [27:0]      filter_carry_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0]      filtered;                 // bits 23:8 kept, the step wraps like the model's word
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]      filtered_q;
 
-  assign weight = cfg_stats.filter_weight;
-  assign position = (result_bin[0] ? 9'd192 : 9'd0) + {1'b0, filter_index, 4'd0};
-  assign applied = word[position +: 16];
-  assign difference = {coefficient[filter_index][15], coefficient[filter_index]} - {applied[15], applied};
-  assign filtered = 28'(low_q) + (28'(high_q) <<< 5) + 28'sd128;
+  assign read_slot = (filter_index > 4'd4) ? 3'd4 : filter_index[2:0];
+
+  always_ff @(posedge clk) begin
+    if (filter_issue) begin
+      weight <= result_fitted ? cfg_stats.filter_weight : 9'd0;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      filter_rows[i] = weight[i] ? 28'(signed'(difference_q)) << i : '0;
+    end
+    filter_rows[9] = {{4{applied_q[1][15]}}, applied_q[1], 8'd128};
+  end
+
+  porgy_carry_save #(
+    .ROWS  (10),
+    .WIDTH (28)
+  ) u_filter_sum (
+    .rows  (filter_rows),
+    .sum   (filter_sum),
+    .carry (filter_carry)
+  );
+
+  assign filtered = filter_sum_q + filter_carry_q;
 
   always_ff @(posedge clk) begin
     if (flush | stats_start) begin
       filter_valid <= '0;
     end else begin
-      filter_valid <= {filter_valid[0], filter_issue};
+      filter_valid <= {filter_valid[2:0], filter_issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    difference_q <= signed'(difference);
-    applied_q[0] <= applied;
-    position_q[0] <= position;
-    low_q <= difference_q * signed'({1'b0, weight[4:0]});
-    high_q <= difference_q * signed'({1'b0, weight[8:5]});
+    applied_q[0] <= word[16 * read_slot +: 16];
+    fit_q <= coefficient[filter_index];
+    difference_q <= {fit_q[15], fit_q} - {applied_q[0][15], applied_q[0]};
     applied_q[1] <= applied_q[0];
-    position_q[1] <= position_q[0];
+    filter_sum_q <= filter_sum;
+    filter_carry_q <= filter_carry;
+    filtered_q <= filtered[23:8];
   end
 
   always_ff @(posedge clk) begin
     if ((word_state == WORD_WAIT) & grid_rvalid) begin
       word <= grid_rdata;
-    end else if (filter_valid[1]) begin
-      // Decoded per coefficient: Yosys's slang reader drops the write of a variable part-select here.
-      for (int k = 0; k < 2 * COEFFS; k++) begin
-        if (position_q[1] == 9'(16 * k)) begin
-          word[16 * k +: 16] <= applied_q[1] + 16'(filtered >>> 8);
-        end
-      end
+    end else if (filter_valid[3]) begin
+      word <= {filtered_q, word[383:16]};
     end
   end
 

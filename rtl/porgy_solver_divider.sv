@@ -14,9 +14,11 @@ module porgy_solver_divider (
 
   localparam int STEPS = 13;
 
-  // NORMALIZE
+  // START
+  // The quotient equals (2^(61 - shift) - 1) / value, so the value is divided as it is. The dividend's
+  // bits above the last 26 are ones below the value's leading one, which is the first remainder.
   logic [5:0]  leading_zeros;
-  logic [35:0] normalized;
+  logic [35:0] first_remainder;
 
   always_comb begin
     leading_zeros = 6'd35;
@@ -27,7 +29,14 @@ module porgy_solver_divider (
     end
   end
 
-  assign normalized = value << leading_zeros;
+  always_comb begin
+    logic [35:0] smeared;
+    smeared = value;
+    for (int level = 0; level < 6; level++) begin
+      smeared = smeared | (smeared >> (1 << level));
+    end
+    first_remainder = smeared >> 1;
+  end
 
   // STATE
   logic        prepare;
@@ -86,12 +95,12 @@ module porgy_solver_divider (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor <= normalized;
+      divisor <= value;
       shift <= leading_zeros;
+      remainder <= first_remainder;
       step <= '0;
     end else if (prepare) begin
       divisor_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-      remainder <= {1'b0, {35{1'b1}}};
       quotient_q <= '0;
     end else if (busy) begin
       remainder <= remainder_next;

@@ -369,8 +369,8 @@ module porgy_stats_back_tb;
     $display("frame %0d: %0d pairs, %0d kept bins, %0d pair slots given to solver reads, %.1f cycles a cell",
              f, frame_pairs[f], kept_bins, moment_stalls, cell_cycles);
 
-    // With every bin fitted and short cells the solver sets the pace, which must stay within 480.
-    if (frame_kept[f] == 0 && cell_cycles > 480.0) begin
+    // With every bin fitted and short cells the solver sets the pace, which must stay within 620.
+    if (frame_kept[f] == 0 && cell_cycles > 620.0) begin
       errors++;
       $display("ERROR frame %0d solver takes %.1f cycles a cell", f, cell_cycles);
     end
