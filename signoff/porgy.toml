@@ -59,3 +59,22 @@ reason = "rst_n is asynchronous to clk and passes the two-stage reset synchroniz
 [power]
 workload = "test=workload"
 mode = "func"
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Scan ports are timed in the operating modes too, at the stream budget, and every port in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3

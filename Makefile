@@ -1,0 +1,128 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+BUILD := build/porgy
+ORFS_HOME := $(BUILD)/orfs
+RESULTS := $(BUILD)/results
+REPORTS := $(ORFS_HOME)/reports/asap7/porgy/base
+
+# The platform sets its own DONT_USE_CELLS, so ours goes on the command line. DFFHQx4 is barred because
+# it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ORFS_HOME) RESULTS_DIR=$(RESULTS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+RTL := $(wildcard rtl/*.sv)
+SYNTH_FILES := flow/config.mk flow/scripts/synth.tcl \
+	$(addprefix flow/constraints/,porgy_flow.sdc porgy_common.sdc)
+FLOORPLAN_FILES := $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl columns.tcl pins.tcl \
+	macro_place.tcl pdn.tcl)
+PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
+
+.PHONY: all flow synth floorplan global_place place flow-checks check-floorplan check-floorplan-bad \
+	ci clean build-dir
+
+all: flow
+
+flow: place
+
+# STAGES
+synth: $(BUILD)/synth.odb
+
+$(BUILD)/synth.odb: $(RTL) $(SYNTH_FILES) | build-dir
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(RESULTS)/1_synth.odb $@
+	grep -m1 -B1 -A0 " cells$$" $(REPORTS)/synth_stat.txt
+
+floorplan: $(BUILD)/floorplan.odb
+
+# Each stage runs ORFS's do- steps, which take the results as they stand: this file alone decides what is
+# out of date, so an RTL edit made during a run cannot restart synthesis inside a later stage.
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb $(FLOORPLAN_FILES)
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+global_place: $(BUILD)/global_place.odb
+
+$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(PLACE_FILES)
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+	cp $(RESULTS)/scan_chains.tsv $(BUILD)/scan_chains.tsv
+
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.odb: $(BUILD)/global_place.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $@
+	cp $(RESULTS)/3_place.sdc $(BUILD)/place.sdc
+
+build-dir:
+	@mkdir -p $$(readlink -m build) $(BUILD)
+
+# CHECKS
+# Every SDC must find all that it names. The flow's own SDC must also leave no endpoint unconstrained,
+# and its session checks the macros and supplies.
+PLACED ?= $(BUILD)/global_place.odb
+LEGALIZED := $(if $(findstring global_place,$(PLACED)),0,1)
+CHECK_SDC := porgy_flow porgy_func porgy_mbist porgy_shift
+
+flow-checks:
+	@rm -f $(BUILD)/flow_checks.log
+	@for sdc in $(CHECK_SDC); do \
+		scope=$$( [ $$sdc = porgy_flow ] && echo layout || echo constraints ); \
+		CHECK_DATABASE=$(PLACED) CHECK_SDC=flow/constraints/$$sdc.sdc CHECK_SCOPE=$$scope CHECK_LEGALIZED=$(LEGALIZED) \
+			$(ORFS) run RUN_SCRIPT=flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks_$$sdc \
+			>> $(BUILD)/flow_checks.log 2>&1 || echo "FAIL session $$sdc" >> $(BUILD)/flow_checks.log; \
+	done
+	@grep "^PASS\|^FAIL\|^Flow checks" $(BUILD)/flow_checks.log | grep -v "^PASS macro"
+	@test $$(grep -c "^Flow checks: 0 failed" $(BUILD)/flow_checks.log) -eq $(words $(CHECK_SDC))
+	@! grep -q "^FAIL" $(BUILD)/flow_checks.log
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(PLACED)
+
+# The committed case puts src_* on the east edge. The check must report that miss, and only as a miss
+# (exit 1): a crash or an unreadable input (exit 2) does not count.
+check-floorplan-bad:
+	@$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(PLACED) \
+		--pins tests/cases/wrong_pin_side.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep "^FAIL" $(BUILD)/check_floorplan_bad.log; \
+	test $$status -eq 1 && grep -q "^FAIL setting pin side src_\*: east, required west" $(BUILD)/check_floorplan_bad.log
+
+# CI
+CI_STEPS := sign-off-front flow-run flow-checks early check-floorplan check-floorplan-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+		else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-sign-off-front:
+	signoff run signoff/porgy.toml --only lock,design,bench,mutants
+
+ci-flow-run: global_place
+
+ci-flow-checks: flow-checks
+
+ci-early:
+	signoff run signoff/porgy.toml --early $(PLACED)
+
+ci-check-floorplan: check-floorplan
+
+ci-check-floorplan-bad: check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)
+
+include scripts/checks.mk

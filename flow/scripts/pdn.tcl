@@ -1,0 +1,41 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps are the block's pins.
+# M6 and M8 both run east to west, so sparse M7 straps join them. Signals keep the rest of M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default cut arrays break the V6 and V8 spacing rules of the kit, so their pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRIDS
+# Fakeram supply pins are M4 stripes across the whole macro. The core's M5 straps run over the macros
+# (their obstructions stop at M4) and drop onto those stripes. The halo keeps the rails clear of the pins.
+set macro_masters {}
+foreach inst [find_macros] {
+  set name [[$inst getMaster] getName]
+  if { [lsearch -exact $macro_masters $name] < 0 } {
+    lappend macro_masters $name
+  }
+}
+set halo $::env(MACRO_HALO)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+

@@ -1,0 +1,13 @@
+# SETUP REPAIR
+# Hold waits for the clock tree, so placement repairs setup only.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+detailed_placement
+optimize_mirroring
+global_connect
+utl::info FLW 851 "Placement violations after repair [check_placement -verbose]."
+estimate_parasitics -placement
+
+# PLACED TIMING
+report_worst_slack -max -digits 1
+report_tns -digits 1

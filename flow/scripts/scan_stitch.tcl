@@ -1,0 +1,170 @@
+# Scan chains are stitched by location after global placement. The die is cut into as many strips as
+# chains, each with the same number of flops; a chain runs north through the west half of its strip and
+# back south through the east half. SDFH has only QN, so each stage inverts the shifted data. The port
+# buffers that global placement added get their supplies here too.
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+proc net_of { iterm_or_bterm } {
+  set net [$iterm_or_bterm getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  return $net
+}
+
+# The net that drives this one through buffers and inverters, or the net itself.
+proc source_net { net } {
+  for { set depth 0 } { $depth < 6 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return $net
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      return $net
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $net
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend flops $inst
+  }
+}
+
+# RESET SYNCHRONIZER
+# The first stage may feed only the second, so the pair stays together in one chain, first stage ahead.
+set reset_net [net_of [$block findBTerm rst_n]]
+set first ""
+foreach inst $flops {
+  if { [string first "u_reset_sync." [$inst getName]] == 0 \
+    && [source_net [[$inst findITerm D] getNet]] == $reset_net } {
+    set first $inst
+  }
+}
+if { $first == "" } {
+  utl::error FLW 841 "no scan flop of u_reset_sync samples rst_n"
+}
+set second ""
+set first_output [[$first findITerm QN] getNet]
+foreach inst $flops {
+  if { [string first "u_reset_sync." [$inst getName]] == 0 \
+    && [source_net [[$inst findITerm D] getNet]] == $first_output } {
+    set second $inst
+  }
+}
+if { $second == "" } {
+  utl::error FLW 842 "no second synchronizer stage follows [$first getName]"
+}
+
+# STITCH UNITS
+# A unit is a run of flops that stays together, placed at the mean of its flops.
+set units {}
+foreach inst $flops {
+  if { $inst == $first || $inst == $second } {
+    continue
+  }
+  lappend units [list {*}[$inst getLocation] [list $inst]]
+}
+lassign [$first getLocation] x1 y1
+lassign [$second getLocation] x2 y2
+lappend units [list [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }] [list $first $second]]
+
+# STRIPS
+set units [lsort -integer -index 0 $units]
+set total [llength $flops]
+set strips {}
+set strip {}
+set filled 0
+foreach unit $units {
+  lappend strip $unit
+  incr filled [llength [lindex $unit 2]]
+  if { [llength $strips] < $chain_count - 1 && $filled >= $total * ([llength $strips] + 1) / $chain_count } {
+    lappend strips $strip
+    set strip {}
+  }
+}
+lappend strips $strip
+
+# SCAN PORTS
+# Chain i runs from scan_in[i] to scan_out[i]. The strips go to the chains in the order of their scan_in pins.
+set chains {}
+for { set i 0 } { $i < $chain_count } { incr i } {
+  set scan_in [$block findBTerm "scan_in\[$i\]"]
+  set scan_out [$block findBTerm "scan_out\[$i\]"]
+  if { $scan_in == "NULL" || $scan_out == "NULL" } {
+    utl::error FLW 843 "no scan_in\[$i\] or scan_out\[$i\]"
+  }
+  lassign [$scan_in getFirstPinLocation] placed x y
+  lappend chains [list $x $scan_in $scan_out]
+}
+set chains [lsort -integer -index 0 $chains]
+
+# STITCH
+set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $report "scan_in\tposition\tinstance"
+set lengths {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set strip [lindex $strips $chain]
+  set middle [lindex [lsort -integer [lmap unit $strip { lindex $unit 0 }]] [expr { [llength $strip] / 2 }]]
+  set west {}
+  set east {}
+  foreach unit $strip {
+    if { [lindex $unit 0] < $middle } {
+      lappend west $unit
+    } else {
+      lappend east $unit
+    }
+  }
+  set order [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
+
+  lassign [lindex $chains $chain] x scan_in scan_out
+  set previous [net_of $scan_in]
+  if { $previous == "" } {
+    set previous [odb::dbNet_create $block "scan_in_net_[$scan_in getName]"]
+    $scan_in connect $previous
+  }
+  set position 0
+  foreach unit $order {
+    foreach inst [lindex $unit 2] {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [net_of $output]
+      if { $previous == "" } {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+      puts $report "[$scan_in getName]\t$position\t[$inst getName]"
+      incr position
+    }
+  }
+  lappend lengths $position
+
+  # The scan output leaves its tie cell, which goes when nothing else uses it.
+  set tie_net [net_of $scan_out]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if { $tie_net != "" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+}
+close $report
+global_connect
+utl::info FLW 844 "Stitched $total flops into $chain_count chains of [join $lengths { }] flops."

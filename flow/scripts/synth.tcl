@@ -1,0 +1,65 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# COARSE SYNTHESIS
+set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+
+# A memory left in the RTL would become thousands of flops: stop here instead.
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# FINE SYNTHESIS
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+
+# Registers keep their RTL names, which the constraints and the equivalence check rely on.
+renames -wire
+opt -purge
+
+if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
+  techmap -map $::env(LATCH_MAP_FILE)
+}
+
+# CLOCK GATES
+# Every enable shared by enough flops gets the same ICG as the RTL's own clock gates. SE is tied low here and
+# joined to scan_en by the scan swap.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# FLOPS
+# DFFHQx4 is barred, so every flop maps to DFFHQN, which has a scan twin (SDFH).
+set dont_use_args {}
+foreach cell $::env(DONT_USE_CELLS) {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty [lindex $::env(WC_NLDM_DFF_LIB_FILE) 0] {*}$dont_use_args
+opt
+setundef -zero
+
+# LOGIC MAPPING
+set lib_args {}
+foreach lib $::env(LIB_FILES) {
+  lappend lib_args -liberty $lib
+}
+set constraints [open $::env(OBJECTS_DIR)/abc.constr w]
+puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
+close $constraints
+set clock_period [string trim [exec cat $::env(SDC_FILE_CLOCK_PERIOD)]]
+abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$lib_args {*}$dont_use_args \
+  -constr $::env(OBJECTS_DIR)/abc.constr -D $clock_period
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# REPORTS
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
