@@ -412,7 +412,89 @@ Yosys counts before and after:
    * - sampler and fetch, with their position generators
      - 39,192
      - 27,564
+   * - solver
+     - 27,728
+     - 14,775
 
 The block stays well above the planned size. The remaining bulk is arithmetic that the
 plan's bit-exact formulas need at the stated rates: 24 horizontal products a pixel in
 the apply, the 36-bit solver, and two position generators.
+
+Timing budget
+-------------
+
+The clock is 841.7 ps with 25 ps of setup uncertainty, 5% derates on cells and nets,
+and 10% on the macros, which have a typical view only. A flop-to-flop stage keeps about
+600 ps of logic after an LVT scan flop's clock-to-Q of about 100 ps and its setup. A
+10x10 multiply takes two stages, a 36-bit add one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - flop to flop
+     - about 600 ps of logic
+     - 841.7 - 25 uncertainty - 100 clock-to-Q - 30 setup, less the 5% derate
+   * - into a macro
+     - about 500 ps
+     - 841.7 - 25 - 42 reserve - 55 macro setup (50 derated) - 100 launch flop - 60 BIST
+       mux - 40 early macro clock
+   * - out of a macro
+     - about 500 ps
+     - 841.7 - 25 - 42 reserve - 240 clock-to-output (218 derated) - 30 capture setup
+   * - add-and-forward in the accumulator
+     - about 670 ps
+     - flop to flop with the write register beside the adders
+   * - ``mem_*`` ports
+     - 295 ps inside
+     - 65% of the period outside, so the port meets a flop under the pin
+   * - ``src_*`` and ``cor_*`` ports
+     - 505 ps inside
+     - 40% of the period outside
+
+Port budgets count from the mean clock arrival at the registers, so the constraints are
+read again once the clock tree is built.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle sized on the netlist that placement starts from, after
+the scan swap: cells and macros take 54% of the core. With 17,574 um2 of cells (21,457
+flops as SDFH) and 21,261 um2 of macros, the die is 384.48 x 192.24 um and the core
+382.32 x 190.08 um at 54.1% (run flow-3).
+
+Two 84 um macros do not fit one above the other in a 190 um core, so the tall macros
+stand on the north edge in one column and on the south edge in another. The core is cut
+into four columns, west to east, at the plan's proportions of 25, 130, 85 and 90 parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - North half
+     - South half
+   * - 1
+     - warp mesh macros stacked on the west edge
+     - ingress, reset synchronizer, ``src_*`` pins on the west edge
+   * - 2
+     - fetch under the ``mem_*`` pins, source tile macros at the east end
+     - coefficient grid macros in three facing pairs on the south edge, row interpolator
+   * - 3
+     - reference banks in two facing pairs on the north edge, with a logic channel between
+       the pairs' backs, sampler
+     - solver, ``clk``, ``rst_n`` and ``scan_*`` pins on the south edge
+   * - 4
+     - moment macros, two facing across a 23 um channel that holds the accumulator, the
+       third under the west one
+     - row macros, apply, egress, ``cor_*`` pins on the east edge
+
+The fakeram pins are all on one long edge (M4), so a pair faces across a logic channel
+and each macro's orientation is chosen by query of its pin edge. Every macro has a
+1.08 um halo, and the narrow gaps behind macros are blocked for placement.
+
+Pins on the north and south edges use M5, those on the west and east edges M4. Signals
+route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, macro grids
+over the fakeram M4 pins, sparse M7 straps that join M6 to M8 (both run horizontally),
+and an M8 and M9 mesh on top.

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row a run, newest last. Slack is setup at the slow corner in ``func``, from the
+flow's own report at the stage reached; hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS ps
+     - TNS ns
+     - Hold ps
+     - Overflow
+     - DRC
+     - Cells
+     - Core um2
+     - Record
+   * - synth-1
+     - working tree before dc06ff6
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 169,368
+     - none
+     - synth-1
+   * - flow-2
+     - working tree of a351fc8's flow
+     - global placement
+     - -368 (before placement)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 164,360
+     - 84,650
+     - flow-2
