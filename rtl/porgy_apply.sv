@@ -350,8 +350,8 @@ module porgy_apply
   // COLUMN REGISTERS
   // A pixel in the input stage moves the columns when it crosses a node column. The pixel ahead of it
   // has read them by then, because pixels are at least two cycles apart.
-  column_t              column0;
-  column_t              column1;
+  logic [767:0]         column0;              // column_t, coefficient k of bin b at [192b + 16k +: 16]
+  logic [767:0]         column1;
   column_t              fetched_column;
   column_t              completed_column;     // column 1 with its last word from the read data
   logic [2:0][3:0][63:0] fetched;              // word, bin
@@ -428,32 +428,38 @@ module porgy_apply
   logic [STAGES-1:1]       stage_frame_end;
   logic [STAGES-1:1]       stage_enable;
   logic [STAGES-1:1][29:0] stage_data;
+  logic [STAGES-1:2]       stage_valid_q;
+  logic [STAGES-1:2]       stage_sof_q;
+  logic [STAGES-1:2]       stage_eol_q;
+  logic [STAGES-1:2]       stage_frame_end_q;
+  logic [STAGES-1:2]       stage_enable_q;
+  logic [STAGES-1:2][29:0] stage_data_q;
   logic [1:0]              stage2_bin;
   logic [11:0]             stage2_fraction;
   logic [5:2][8:0]         stage_weight;
 
-  assign stage_valid[1] = in_valid;
-  assign stage_sof[1] = in_sof;
-  assign stage_eol[1] = in_eol;
-  assign stage_frame_end[1] = in_frame_end;
-  assign stage_enable[1] = frame_enable;
-  assign stage_data[1] = in_data;
+  assign stage_valid = {stage_valid_q, in_valid};
+  assign stage_sof = {stage_sof_q, in_sof};
+  assign stage_eol = {stage_eol_q, in_eol};
+  assign stage_frame_end = {stage_frame_end_q, in_frame_end};
+  assign stage_enable = {stage_enable_q, frame_enable};
+  assign stage_data = {stage_data_q, in_data};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid[STAGES-1:2] <= '0;
-      stage_frame_end[STAGES-1:2] <= '0;
+      stage_valid_q <= '0;
+      stage_frame_end_q <= '0;
     end else begin
-      stage_valid[STAGES-1:2] <= stage_valid[STAGES-2:1];
-      stage_frame_end[STAGES-1:2] <= stage_frame_end[STAGES-2:1];
+      stage_valid_q <= stage_valid[STAGES-2:1];
+      stage_frame_end_q <= stage_frame_end[STAGES-2:1];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_sof[STAGES-1:2] <= stage_sof[STAGES-2:1];
-    stage_eol[STAGES-1:2] <= stage_eol[STAGES-2:1];
-    stage_data[STAGES-1:2] <= stage_data[STAGES-2:1];
-    stage_enable[STAGES-1:2] <= stage_enable[STAGES-2:1];
+    stage_sof_q <= stage_sof[STAGES-2:1];
+    stage_eol_q <= stage_eol[STAGES-2:1];
+    stage_data_q <= stage_data[STAGES-2:1];
+    stage_enable_q <= stage_enable[STAGES-2:1];
     stage2_bin <= pixel_bin;
     stage2_fraction <= pixel_fraction;
     stage_weight[2] <= pixel_weight;
@@ -465,6 +471,8 @@ module porgy_apply
   // The bin select is registered ahead in one copy per lane to keep its fan-out low. The copies carry
   // keep, because synthesis would otherwise merge them.
   logic [11:0][1:0]  select_bin;
+  logic [15:0]       left [COEFFS];
+  logic [15:0]       right [COEFFS];
   logic [11:0][15:0] select_left;
   logic [11:0][16:0] select_delta;
 
@@ -478,11 +486,17 @@ module porgy_apply
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < COEFFS; k++) begin
+      left[k] = column0[192 * select_bin[k] + 16 * k +: 16];
+      right[k] = column1[192 * select_bin[k] + 16 * k +: 16];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < COEFFS; k++) begin
-      select_left[k] <= column0[select_bin[k]][k];
-      select_delta[k] <= {column1[select_bin[k]][k][15], column1[select_bin[k]][k]}
-                       - {column0[select_bin[k]][k][15], column0[select_bin[k]][k]};
+      select_left[k] <= left[k];
+      select_delta[k] <= {right[k][15], right[k]} - {left[k][15], left[k]};
     end
   end
 
@@ -596,7 +610,7 @@ module porgy_apply
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
       for (int k = 0; k < COEFFS; k++) begin
-        h0_held[k] <= horizontal[k][15:0];
+        h0_held[k] <= 16'(horizontal[k]);
       end
     end
   end
@@ -606,8 +620,8 @@ module porgy_apply
   // second in stage 7. The groups are chosen so that the transform can start on the first.
   localparam int LDIGITS = 5;
   localparam int LANES = 6;
-  localparam int FIRST_GROUP [LANES] = '{0, 1, 2, 3, 4, 9};
-  localparam int SECOND_GROUP [LANES] = '{6, 7, 8, 5, 10, 11};
+  localparam logic [23:0] FIRST_GROUP = {4'd9, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};     // lane l in [4l +: 4]
+  localparam logic [23:0] SECOND_GROUP = {4'd11, 4'd10, 4'd5, 4'd8, 4'd7, 4'd6};
 
   logic [1:0][LDIGITS-1:0] lone;
   logic [1:0][LDIGITS-1:0] ltwo;
@@ -643,7 +657,7 @@ module porgy_apply
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      difference_held[lane] <= horizontal[SECOND_GROUP[lane]];
+      difference_held[lane] <= horizontal[SECOND_GROUP[4 * lane +: 4]];
     end
   end
 
@@ -654,8 +668,8 @@ module porgy_apply
     logic [23:0]              sum;
     logic [23:0]              carry;
 
-    assign difference = second_group[lane / 3] ? difference_held[lane] : horizontal[FIRST_GROUP[lane]];
-    assign low = second_group[lane / 3] ? h0_held[SECOND_GROUP[lane]] : h0_held[FIRST_GROUP[lane]];
+    assign difference = second_group[lane / 3] ? difference_held[lane] : horizontal[FIRST_GROUP[4 * lane +: 4]];
+    assign low = second_group[lane / 3] ? h0_held[SECOND_GROUP[4 * lane +: 4]] : h0_held[FIRST_GROUP[4 * lane +: 4]];
 
     porgy_booth_rows #(
       .DIGITS (LDIGITS),
@@ -688,7 +702,7 @@ module porgy_apply
   end
 
   // LUMA SUM
-  logic [LANES-1:0][23:0] luma_total;
+  logic [23:0] luma_total [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -708,8 +722,8 @@ module porgy_apply
   // constant, once to each channel.
   localparam int TDIGITS = 6;
   localparam int PRODUCTS = 5;
-  localparam int FIRST_INPUT [PRODUCTS] = '{0, 1, 2, 0, 1};
-  localparam int SECOND_INPUT [PRODUCTS] = '{0, 1, 2, 2, 1};
+  localparam logic [9:0] FIRST_INPUT = {2'd1, 2'd0, 2'd2, 2'd1, 2'd0};   // lane l in [2l +: 2]
+  localparam logic [9:0] SECOND_INPUT = {2'd1, 2'd2, 2'd2, 2'd1, 2'd0};
 
   logic [PRODUCTS-1:0][TDIGITS-1:0] tone;
   logic [PRODUCTS-1:0][TDIGITS-1:0] ttwo;
@@ -731,8 +745,8 @@ module porgy_apply
     logic [25:0]              sum;
     logic [25:0]              carry;
 
-    assign first_input = stage_data[7][10 * (2 - FIRST_INPUT[lane]) +: 10];
-    assign second_input = stage_data[8][10 * (2 - SECOND_INPUT[lane]) +: 10];
+    assign first_input = stage_data[7][10 * (2 - int'(FIRST_INPUT[2 * lane +: 2])) +: 10];
+    assign second_input = stage_data[8][10 * (2 - int'(SECOND_INPUT[2 * lane +: 2])) +: 10];
 
     porgy_booth_encode #(
       .BITS (10)
@@ -884,8 +898,18 @@ module porgy_apply
   end
 
   // PROTOCOL CHECKS
+  // Registers start at any value, so the checks wait until reset has acted. The initial value serves
+  // simulation only, and synthesis removes this flop with the assertions.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(pix_valid && in_valid))
         else $error("pixels in consecutive cycles");
       assert (!(shift && pixel_column != LAST_COLUMN && fetched_busy && (sequence_active || read_valid || data_valid)))

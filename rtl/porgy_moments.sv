@@ -180,8 +180,9 @@ module porgy_moments
   assign reference[1] = in_ref[19:10];
   assign reference[2] = in_ref[9:0];
 
-  localparam int SQUARE_FIRST [6] = '{0, 0, 0, 1, 1, 2};  // RR RG RB GG GB BB
-  localparam int SQUARE_SECOND [6] = '{0, 1, 2, 1, 2, 2};
+  // RR RG RB GG GB BB, entry k in bits [2k +: 2]
+  localparam logic [11:0] SQUARE_FIRST = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [11:0] SQUARE_SECOND = {2'd2, 2'd2, 2'd1, 2'd2, 2'd1, 2'd0};
 
   always_comb begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
@@ -189,8 +190,8 @@ module porgy_moments
       factor_b[m] = '0;
       for (int i = 0; i < STATS_CYCLES; i++) begin
         if (issue == 2'(i) && i * MULTIPLIERS + m < 6) begin
-          factor_a[m] = source[SQUARE_FIRST[i * MULTIPLIERS + m]];
-          factor_b[m] = source[SQUARE_SECOND[i * MULTIPLIERS + m]];
+          factor_a[m] = source[SQUARE_FIRST[2 * (i * MULTIPLIERS + m) +: 2]];
+          factor_b[m] = source[SQUARE_SECOND[2 * (i * MULTIPLIERS + m) +: 2]];
         end else if (issue == 2'(i) && i * MULTIPLIERS + m < PRODUCTS) begin
           factor_a[m] = source[(i * MULTIPLIERS + m - 6) / 3];
           factor_b[m] = reference[(i * MULTIPLIERS + m - 6) % 3];
@@ -414,10 +415,14 @@ module porgy_moments
   // A clear valid bit starts the sums at zero, and a sample on the cell and bin of the sample
   // before it takes the write register, whose word may not be in the SRAM yet. Both selects are
   // registered in the cycle before the add, when the tags and the previous add are already settled.
-  moment_t base;
-  moment_t sums;
-  logic    base_zero;
-  logic    forward;
+  moment_t           base;
+  moment_t           sums;
+  logic [5:0][24:0]  base_sum;
+  logic [14:0][34:0] base_product;
+  logic [5:0][24:0]  sum_next;
+  logic [14:0][34:0] product_next;
+  logic              base_zero;
+  logic              forward;
 
   always_ff @(posedge clk) begin
     base_zero <= !word_valid[{add_cell[3:0], add_bin}];
@@ -434,15 +439,24 @@ module porgy_moments
     end
   end
 
+  // The members are added through plain arrays, since Icarus cannot index a struct member in a loop.
+  assign base_sum = base.sum;
+  assign base_product = base.product;
+
   always_comb begin
-    sums.count = base.count + 15'd1;
     for (int i = 0; i < 3; i++) begin
-      sums.sum[i] = base.sum[i] + 25'(add_src[10 * (2 - i) +: 10]);
-      sums.sum[3 + i] = base.sum[3 + i] + 25'(add_ref[10 * (2 - i) +: 10]);
+      sum_next[i] = base_sum[i] + 25'(add_src[10 * (2 - i) +: 10]);
+      sum_next[3 + i] = base_sum[3 + i] + 25'(add_ref[10 * (2 - i) +: 10]);
     end
     for (int j = 0; j < PRODUCTS; j++) begin
-      sums.product[j] = base.product[j] + 35'(product_q[j]);
+      product_next[j] = base_product[j] + 35'(product_q[j]);
     end
+  end
+
+  always_comb begin
+    sums.count = base.count + 15'd1;
+    sums.sum = sum_next;
+    sums.product = product_next;
   end
 
   always_ff @(posedge datapath_clk) begin

@@ -86,7 +86,11 @@ module porgy_rowinterp
       case (state)
         FLUSH: begin
           if (outstanding == 4'd0) begin
-            state <= target_valid ? WAIT : IDLE;
+            if (target_valid) begin
+              state <= WAIT;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
         WAIT: begin
@@ -566,7 +570,7 @@ module porgy_rowinterp
   logic [1:0]             vertical_bin;
   logic [1:0]             vertical_word;
   logic [LANES-1:0][16:0] vertical;           // v minus identity
-  logic [LANES-1:0][28:0] vertical_sum;
+  logic [28:0]            vertical_sum [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -660,12 +664,14 @@ module porgy_rowinterp
 
   // RAMP SUM AND ROW WRITE
   // The write bus crosses the die, so it leaves from these registers with no logic behind them.
-  logic [LANES-1:0][23:0] ramp_total;
+  logic [23:0]            ramp_total [LANES];
+  logic [63:0]            row_next;
   logic [3:0]             write_count;        // cycles since the last write, up to the line_ready delay
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       ramp_total[lane] = rproduct_sum[lane] + rproduct_carry[lane];
+      row_next[16 * lane +: 16] = ramp_total[lane][23:8];
     end
   end
 
@@ -686,9 +692,7 @@ module porgy_rowinterp
   end
 
   always_ff @(posedge gclk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      row_wdata[16 * lane +: 16] <= ramp_total[lane][23:8];
-    end
+    row_wdata <= row_next;
   end
 
   assign lanes_busy = (groups_left != 3'd0) | difference_valid | vproduct_valid | vertical_valid
@@ -696,8 +700,18 @@ module porgy_rowinterp
 
   // PROTOCOL CHECKS
   // Grid words return in order at a fixed latency after the grant, so returns keep the issue spacing.
+  // Registers start at any value, so the checks wait until reset has acted. The initial value serves
+  // simulation only, and synthesis removes this flop with the assertions.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(feed_first && groups_left != 3'd0))
         else $error("row r1 word returned before the previous pair left the lanes");
       assert (!(accept && !return_high && groups_left > 3'd1))
