@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 RTL := $(wildcard rtl/*.sv)
 SYNTH_FILES := flow/config.mk flow/scripts/synth.tcl \
 	$(addprefix flow/constraints/,porgy_flow.sdc porgy_common.sdc)
-FLOORPLAN_FILES := $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl columns.tcl pins.tcl \
+FLOORPLAN_FILES := $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl columns.tcl pins.tcl gap_rows.tcl \
 	macro_place.tcl pdn.tcl)
 PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
 

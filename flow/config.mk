@@ -59,7 +59,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export SCAN_CHAINS = 16
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT = 10
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     set kind macro
-  } elseif { [$master isCoreAutoPlaceable] } {
+  } elseif { [$master isCoreAutoPlaceable] && [$master getType] != "CORE_WELLTAP" } {
     set kind cell
   } else {
     continue

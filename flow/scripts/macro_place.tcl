@@ -50,9 +50,18 @@ proc pin_side { master } {
 }
 
 # Places a macro with its lower left corner at x y (microns) and its pins toward facing (west or east).
+# place_macro moves a macro onto its pin track grid (48 nm in y here), which can push an edge macro a few
+# nanometres out of the core: such a macro is placed again one grid step inside.
 proc place { inst x y facing } {
   set orientation [expr { [pin_side [$inst getMaster]] == $facing ? "R0" : "MY" }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  if { [$box yMax] > [$core yMax] } {
+    place_macro -macro_name [$inst getName] -location [list $x [expr { $y - 0.048 }]] -orientation $orientation
+  } elseif { [$box yMin] < [$core yMin] } {
+    place_macro -macro_name [$inst getName] -location [list $x [expr { $y + 0.048 }]] -orientation $orientation
+  }
 }
 
 proc size { inst } {

@@ -1,3 +1,6 @@
+# BLOCKED GAPS
+source flow/scripts/gap_rows.tcl
+
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
