@@ -3,9 +3,12 @@ source flow/scripts/columns.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
+# place_macro puts a macro's y on its 48 nm pin track grid, and every macro height here is a multiple of
+# it, so the top and bottom edges that macros stand on are taken onto that grid, inside the core.
+set track 0.048
+set core_bottom [expr { ceil([ord::dbu_to_microns [$core yMin]] / $track - 1e-6) * $track }]
 set core_right [ord::dbu_to_microns [$core xMax]]
-set core_top [ord::dbu_to_microns [$core yMax]]
+set core_top [expr { floor([ord::dbu_to_microns [$core yMax]] / $track + 1e-6) * $track }]
 lassign [column_edges] column1 column2 column3 column4 east
 set halo $::env(MACRO_HALO)
 
@@ -50,18 +53,9 @@ proc pin_side { master } {
 }
 
 # Places a macro with its lower left corner at x y (microns) and its pins toward facing (west or east).
-# place_macro moves a macro onto its pin track grid (48 nm in y here), which can push an edge macro a few
-# nanometres out of the core: such a macro is placed again one grid step inside.
 proc place { inst x y facing } {
   set orientation [expr { [pin_side [$inst getMaster]] == $facing ? "R0" : "MY" }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  set core [[ord::get_db_block] getCoreArea]
-  set box [$inst getBBox]
-  if { [$box yMax] > [$core yMax] } {
-    place_macro -macro_name [$inst getName] -location [list $x [expr { $y - 0.048 }]] -orientation $orientation
-  } elseif { [$box yMin] < [$core yMin] } {
-    place_macro -macro_name [$inst getName] -location [list $x [expr { $y + 0.048 }]] -orientation $orientation
-  }
 }
 
 proc size { inst } {
