@@ -358,6 +358,9 @@ or none, since no ASAP7 scan flop has an asynchronous reset. ``src_tready`` and
 ``mem_rready`` are gated by the synchronizer's output, so they fall a cycle before the
 logic behind them enters reset.
 
+Each unit's reset register carries a keep attribute, because synthesis otherwise merges
+the equal registers of all units into one, which then drives every flop of the block.
+
 Unit clock gates are explicit ``porgy_clock_gate`` instances of the kit's ICG cell, and
 register banks with enables get ICGs from synthesis. Every gate takes ``scan_en`` on its
 test enable.

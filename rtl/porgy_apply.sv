@@ -36,6 +36,7 @@ module porgy_apply
   // RESET
   logic reset;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= ~reset_n_sync;
   end

@@ -51,6 +51,7 @@ module porgy_control
   // RESET
   logic reset_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end

@@ -34,6 +34,7 @@ module porgy_egress
   // RESET
   logic reset_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end

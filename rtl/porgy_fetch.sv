@@ -55,6 +55,7 @@ module porgy_fetch
   logic running;
   logic dropping;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end

@@ -31,6 +31,7 @@ module porgy_grid
   // RESET
   logic reset_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end

@@ -48,6 +48,7 @@ module porgy_ingress
   // RESET
   logic reset_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end

@@ -39,6 +39,7 @@ module porgy_mbist
   logic reset;
   logic request_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= ~reset_n_sync;
   end

@@ -44,6 +44,7 @@ module porgy_moments
   logic reset_q;
   logic flush;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end
@@ -415,33 +416,62 @@ module porgy_moments
   // A clear valid bit starts the sums at zero, and a sample on the cell and bin of the sample
   // before it takes the write register, whose word may not be in the SRAM yet. Both selects are
   // registered in the cycle before the add, when the tags and the previous add are already settled.
-  moment_t           base;
+  // Each group of sums has its own copy of the two selects, because one select register driving all
+  // 690 bits of the multiplexer cost more than the add itself after placement.
+  localparam int GROUPS = 22;                 // the count, 6 sums and 15 products
+
   moment_t           sums;
+  moment_t           read_moment;
+  moment_t           write_moment;
   logic [5:0][24:0]  base_sum;
   logic [14:0][34:0] base_product;
+  logic [14:0]       base_count;
   logic [5:0][24:0]  sum_next;
   logic [14:0][34:0] product_next;
-  logic              base_zero;
-  logic              forward;
+  logic [GROUPS-1:0] base_zero;
+  logic [GROUPS-1:0] forward;
+  logic [5:0][24:0]  read_sum;
+  logic [5:0][24:0]  write_sum;
+  logic [14:0][34:0] read_product;
+  logic [14:0][34:0] write_product;
+  logic              zero_next;
+  logic              forward_next;
 
-  always_ff @(posedge clk) begin
-    base_zero <= !word_valid[{add_cell[3:0], add_bin}];
-    forward <= write_tag_valid & (write_cell == add_cell) & (write_bin == add_bin);
+  assign zero_next = !word_valid[{add_cell[3:0], add_bin}];
+  assign forward_next = write_tag_valid & (write_cell == add_cell) & (write_bin == add_bin);
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    logic zero_copy;
+    logic forward_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      zero_copy <= zero_next;
+      forward_copy <= forward_next;
+    end
+
+    assign base_zero[group] = zero_copy;
+    assign forward[group] = forward_copy;
   end
 
+  assign read_moment = moment_t'(read_word);
+  assign write_moment = moment_t'(write_word);
+  assign read_sum = read_moment.sum;
+  assign write_sum = write_moment.sum;
+  assign read_product = read_moment.product;
+  assign write_product = write_moment.product;
+
+  // The members are selected and added through plain arrays, since Icarus cannot index a struct
+  // member in a loop.
   always_comb begin
-    if (base_zero) begin
-      base = '0;
-    end else if (forward) begin
-      base = moment_t'(write_word);
-    end else begin
-      base = moment_t'(read_word);
+    base_count = base_zero[0] ? '0 : (forward[0] ? write_moment.count : read_moment.count);
+    for (int i = 0; i < 6; i++) begin
+      base_sum[i] = base_zero[1 + i] ? '0 : (forward[1 + i] ? write_sum[i] : read_sum[i]);
+    end
+    for (int j = 0; j < PRODUCTS; j++) begin
+      base_product[j] = base_zero[7 + j] ? '0 : (forward[7 + j] ? write_product[j] : read_product[j]);
     end
   end
-
-  // The members are added through plain arrays, since Icarus cannot index a struct member in a loop.
-  assign base_sum = base.sum;
-  assign base_product = base.product;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -454,7 +484,7 @@ module porgy_moments
   end
 
   always_comb begin
-    sums.count = base.count + 15'd1;
+    sums.count = base_count + 15'd1;
     sums.sum = sum_next;
     sums.product = product_next;
   end

@@ -34,6 +34,7 @@ module porgy_rowinterp
   // RESET
   logic reset;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= ~reset_n_sync;
   end

@@ -62,6 +62,7 @@ module porgy_sampler
   logic reset_q;
   logic clear;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end

@@ -272,6 +272,7 @@ module porgy_solver
   logic reset_q;
   logic flush;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= !reset_n_sync;
   end
