@@ -40,3 +40,14 @@ flow's own report at the stage reached; hold is at the fast corner.
      - 164,360
      - 84,650
      - flow-2
+   * - flow-3
+     - 7d3528f
+     - detailed placement (legality failed)
+     - -1,057 (before repair)
+     - -1,120
+     - not timed
+     - not routed
+     - not routed
+     - 120,683
+     - 72,671
+     - flow-3
