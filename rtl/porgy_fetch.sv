@@ -163,6 +163,7 @@ module porgy_fetch
 
   place_t     table_place [4];
   window_t    table_window [4];
+  logic [4:0] table_pairs [4];                 // reference row pairs of the window
   place_t     walk_place;
   window_t    box_window;
   entry_t     issue_entry;
@@ -220,6 +221,9 @@ module porgy_fetch
   logic signed [13:0] box_y_max;
   logic               box_done;
   logic               clamp_done;
+  logic               window_done;
+  window_t            window_held;
+  logic [4:0]         window_pairs;
   logic signed [14:0] clamp_x0;
   logic signed [14:0] clamp_x1;
   logic signed [14:0] clamp_y0;
@@ -239,21 +243,24 @@ module porgy_fetch
   assign xbase_end = xbase + 11'd63;
   assign ybase_end = ybase + 11'd31;
   assign has_window = clamp_x0 <= clamp_x1 && clamp_y0 <= clamp_y1;
+  assign window_pairs = window_held.window ? 5'((window_held.ylast - window_held.ybase) >> 1) + 5'd1 : 5'd0;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       box_count <= '0;
       box_done <= 1'b0;
       clamp_done <= 1'b0;
+      window_done <= 1'b0;
       table_box <= '0;
     end else begin
       box_done <= 1'b0;
       clamp_done <= box_done;
+      window_done <= clamp_done;
       if (position_valid) begin
         box_count <= (box_count == 8'd239) ? 8'd0 : box_count + 8'd1;
         box_done <= box_count == 8'd239;
       end
-      if (clamp_done) begin
+      if (window_done) begin
         table_box <= table_box + 3'd1;
       end
     end
@@ -291,8 +298,13 @@ module porgy_fetch
     if (walk_take) begin
       table_place[table_walk[1:0]] <= walk_place;
     end
+    // The window is held a cycle so its row pair count enters the table as a register.
     if (clamp_done) begin
-      table_window[table_box[1:0]] <= box_window;
+      window_held <= box_window;
+    end
+    if (window_done) begin
+      table_window[table_box[1:0]] <= window_held;
+      table_pairs[table_box[1:0]] <= window_pairs;
     end
   end
 
@@ -305,6 +317,10 @@ module porgy_fetch
   logic [4:0] src_alloc;
   logic [4:0] ref_alloc;
   logic [4:0] tile_pairs;
+  logic [4:0] pairs_here;
+  logic [4:0] pairs_after;
+  logic [2:0] issue_after;
+  logic [5:0] ref_returned;
   logic       src_take;
   logic       tile_begin;
 
@@ -363,7 +379,9 @@ module porgy_fetch
 
   assign tile_space = 2'(tile_write - tile_read) != 2'd2;
   assign response_space = 3'(response_write - response_read) != 3'd4;
-  assign tile_pairs = issue_entry.window ? 5'((issue_entry.ylast - issue_entry.ybase) >> 1) + 5'd1 : 5'd0;
+  assign issue_after = table_issue + 3'd1;
+  assign pairs_here = (window_done && table_box[1:0] == table_issue[1:0]) ? window_pairs : table_pairs[table_issue[1:0]];
+  assign pairs_after = (window_done && table_box[1:0] == issue_after[1:0]) ? window_pairs : table_pairs[issue_after[1:0]];
   assign tile_begin = issue_state == ISSUE_IDLE && table_issue != table_box && tile_space && response_space
     && ref_free >= 6'(tile_pairs);
   assign cand_free = !cand_valid;
@@ -493,13 +511,21 @@ module porgy_fetch
     end
   end
 
+  // The row pairs of the tile at table_issue are kept in a register that follows table_issue and the
+  // table write, so the credit check does not wait for the table read.
+  always_ff @(posedge clk) begin
+    tile_pairs <= tile_begin ? pairs_after : pairs_here;
+  end
+
+  assign ref_returned = ref_free + (ref_slots_free ? 6'(ref_slots_count) : 6'd0);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       src_free <= 6'd32;
       ref_free <= 6'd32;
     end else begin
       src_free <= src_free + 6'(src_row_free) - 6'(src_take);
-      ref_free <= ref_free + (ref_slots_free ? 6'(ref_slots_count) : 6'd0) - (tile_begin ? 6'(tile_pairs) : 6'd0);
+      ref_free <= tile_begin ? ref_returned - 6'(tile_pairs) : ref_returned;
     end
   end
 

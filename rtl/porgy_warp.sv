@@ -288,12 +288,15 @@ module porgy_warp
   logic        walk_pop;
   logic [12:0] setup_q;
   logic [15:0] setup_fxy0;
+  logic [4:0]  setup_next;
+  step_t       next_step;
   step_t       current_step;
 
   assign setup_start = !setup_active && bank_full && !entry_busy[setup_entry];
   assign setup_end = setup_active && setup_step == 5'(STEPS - 1);
   assign bank_release = setup_end && setup_row == 4'd14;
-  assign current_step = decode(setup_step);
+  assign setup_next = setup_start ? 5'd0 : setup_step + 5'd1;
+  assign next_step = decode(setup_next);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -334,16 +337,96 @@ module porgy_warp
     end
   end
 
-  // STAGE 0: OPERANDS
+  // STEP DECODE
+  // The step and its node selects are registered a cycle ahead, so the operand stage is only the node
+  // mux and the first differences. setup_dr holds from setup_start to setup_end, so the corner is known
+  // a cycle early.
+  // Select bit 2 * k + axis picks one half of node k.
+  logic [3:0]  next_corner;
+  logic [3:0]  next_u;
+  logic [3:0]  next_v;
+  logic [3:0]  next_w;
+  logic        next_d;
+  logic [17:0] a_select;
+  logic [17:0] u_select;
+  logic [17:0] v_select;
+  logic [17:0] w_select;
+  logic [17:0] z_select;
+
+  assign next_corner = 4'(setup_dr ? 3 : 0) + 4'(next_step.column);
+  assign next_u = next_corner + ((next_step.kind == KIND_B) ? 4'd1 : (next_step.kind == KIND_C) ? 4'd3 : 4'd4);
+  assign next_v = next_corner + ((next_step.kind == KIND_D) ? 4'd1 : 4'd0);
+  assign next_w = next_corner + 4'd3;
+  assign next_d = next_step.kind == KIND_D;
+
+  always_ff @(posedge clk) begin
+    if (setup_start || setup_active) begin
+      current_step <= next_step;
+      for (int k = 0; k < 9; k++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          a_select[2 * k + axis] <= next_corner == 4'(k) && next_step.axis == 1'(axis);
+          u_select[2 * k + axis] <= next_u == 4'(k) && next_step.axis == 1'(axis);
+          v_select[2 * k + axis] <= next_v == 4'(k) && next_step.axis == 1'(axis);
+          w_select[2 * k + axis] <= next_d && next_w == 4'(k) && next_step.axis == 1'(axis);
+          z_select[2 * k + axis] <= next_d && next_corner == 4'(k) && next_step.axis == 1'(axis);
+        end
+      end
+    end
+  end
+
+  // OPERAND STAGE
   // b = P10 - P00, c = P01 - P00 and d = (P11 - P10) - (P01 - P00), all as (u - v) - (w - z).
-  logic [3:0]         corner;                  // P00 in the bank
-  logic [3:0]         u_index;
-  logic [3:0]         v_index;
-  logic [15:0]        node_axis [9];
-  logic signed [16:0] u_value;
-  logic signed [16:0] v_value;
-  logic signed [16:0] w_value;
-  logic signed [16:0] z_value;
+  // w and z are zero unless the step is a d step.
+  logic [15:0]        a_node;
+  logic [15:0]        u_node;
+  logic [15:0]        v_node;
+  logic [15:0]        w_node;
+  logic [15:0]        z_node;
+  logic               operand_valid;
+  logic               operand_entry;
+  step_t              operand_step;
+  logic [15:0]        operand_a;
+  logic signed [16:0] operand_uv;
+  logic signed [16:0] operand_wz;
+
+  always_comb begin
+    a_node = '0;
+    u_node = '0;
+    v_node = '0;
+    w_node = '0;
+    z_node = '0;
+    for (int k = 0; k < 9; k++) begin
+      for (int axis = 0; axis < 2; axis++) begin
+        a_node = a_node | (a_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        u_node = u_node | (u_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        v_node = v_node | (v_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        w_node = w_node | (w_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        z_node = z_node | (z_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= setup_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_active) begin
+      operand_entry <= setup_entry;
+      operand_step <= current_step;
+      operand_a <= a_node;
+      operand_uv <= 17'($signed(u_node)) - 17'($signed(v_node));
+      operand_wz <= 17'($signed(w_node)) - 17'($signed(z_node));
+    end
+  end
+
+  // STAGE 0: MULTIPLIER INPUTS
+  // The multiplier is selected here, a cycle after the step, as setup_q and setup_fxy0 are written by
+  // stage 2 only just in time for the steps that use them.
   logic signed [17:0] difference;
   logic [15:0]        multiplier;
   logic               s0_valid;
@@ -354,18 +437,8 @@ module porgy_warp
   logic signed [17:0] s0_multiplicand;
 
   always_comb begin
-    corner = 4'(setup_dr ? 3 : 0) + 4'(current_step.column);
-    u_index = corner + ((current_step.kind == KIND_B) ? 4'd1 : (current_step.kind == KIND_C) ? 4'd3 : 4'd4);
-    v_index = corner + ((current_step.kind == KIND_D) ? 4'd1 : 4'd0);
-    for (int k = 0; k < 9; k++) begin
-      node_axis[k] = current_step.axis ? nodes[k][31:16] : nodes[k][15:0];
-    end
-    u_value = 17'($signed(node_axis[u_index]));
-    v_value = 17'($signed(node_axis[v_index]));
-    w_value = (current_step.kind == KIND_D) ? 17'($signed(node_axis[corner + 4'd3])) : 17'sd0;
-    z_value = (current_step.kind == KIND_D) ? 17'($signed(node_axis[corner])) : 17'sd0;
-    difference = 18'(u_value - v_value) - 18'(w_value - z_value);
-    case (current_step.multiplier)
+    difference = 18'(operand_uv) - 18'(operand_wz);
+    case (operand_step.multiplier)
       MUL_RECIP: multiplier = 16'(recip_x);
       MUL_FY:    multiplier = setup_fy;
       MUL_FX0:   multiplier = bank_fx;
@@ -379,17 +452,17 @@ module porgy_warp
     if (clear) begin
       s0_valid <= 1'b0;
     end else begin
-      s0_valid <= setup_active;
+      s0_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (setup_active) begin
-      s0_entry <= setup_entry;
-      s0_step <= current_step;
-      s0_a <= node_axis[corner];
+    if (operand_valid) begin
+      s0_entry <= operand_entry;
+      s0_step <= operand_step;
+      s0_a <= operand_a;
       s0_multiplier <= multiplier;
-      s0_multiplicand <= (current_step.kind == KIND_FY) ? $signed({2'b00, setup_fy}) : difference;
+      s0_multiplicand <= (operand_step.kind == KIND_FY) ? $signed({2'b00, setup_fy}) : difference;
     end
   end
 
