@@ -97,6 +97,7 @@ module porgy_apply
   // LINE STATE
   logic first;                                // first pixel of a line
   logic line_open;
+  logic line_open_next;
   logic line_odd;                             // row buffer of the open line
   logic pixel_odd;
   logic done_sent;
@@ -378,19 +379,74 @@ module porgy_apply
 
   always_ff @(posedge clk) begin
     if (load_line) begin
-      column0 <= fetched_column;
       current_column <= 4'd0;
     end else if (shift) begin
-      column0 <= column1;
       current_column <= pixel_column;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_valid && data_column1) begin
-      column1 <= completed_column;
-    end else if (shift && pixel_column != LAST_COLUMN) begin
-      column1 <= fetched_column;
+  // COLUMN MOVES
+  // The column registers take enables decoded a cycle ahead, from pix_valid and the read port. A pixel's
+  // position and the current column are settled by then, because pixels are at least two cycles apart.
+  // Each 64-bit group has its own copy of the enables, kept because synthesis would otherwise merge the
+  // copies.
+  localparam int GROUPS = 12;                 // 64-bit groups of a column register
+
+  logic              first_next;
+  logic              valid_next;
+  logic [3:0]        column_next;
+  logic              load_next;
+  logic              shift_next;
+  logic              advance_next;            // a shift that refills column 1
+  logic              complete_next;           // column 1 completed from the read data
+  logic [GROUPS-1:0] column_load;
+  logic [GROUPS-1:0] column_move;
+  logic [GROUPS-1:0] column_advance;
+  logic [GROUPS-1:0] column_complete;
+  logic [767:0]      fetched_bits;
+  logic [767:0]      completed_bits;
+
+  assign fetched_bits = fetched_column;
+  assign completed_bits = completed_column;
+  assign first_next = pix_sof | ~line_open_next;
+  assign valid_next = pix_valid & ~reset;
+  assign load_next = valid_next & first_next;
+  assign shift_next = valid_next & ~first_next & (column_next != current_column);
+  assign advance_next = shift_next & (column_next != LAST_COLUMN);
+  assign complete_next = ~reset & ~restart & read_valid & ~(fetch_cancel & ~read_preload) & read_column1;
+
+  always_comb begin
+    if (first_next || q_negative) begin
+      column_next = 4'd0;
+    end else if (q_right) begin
+      column_next = LAST_COLUMN;
+    end else begin
+      column_next = q_pos[15:12];
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_column_move
+    (* keep *) always_ff @(posedge clk) begin
+      column_load[group] <= load_next;
+      column_move[group] <= shift_next;
+      column_advance[group] <= advance_next;
+      column_complete[group] <= complete_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (column_load[group]) begin
+        column0[64 * group +: 64] <= fetched_bits[64 * group +: 64];
+      end else if (column_move[group]) begin
+        column0[64 * group +: 64] <= column1[64 * group +: 64];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (column_complete[group]) begin
+        column1[64 * group +: 64] <= completed_bits[64 * group +: 64];
+      end else if (column_advance[group]) begin
+        column1[64 * group +: 64] <= fetched_bits[64 * group +: 64];
+      end
     end
   end
 
@@ -401,21 +457,32 @@ module porgy_apply
                        | (in_frame_end & line_open & ~done_sent)
                        | (final_read & line_open & ~done_sent);
 
+  always_comb begin
+    line_open_next = line_open;
+    if (reset || restart) begin
+      line_open_next = 1'b0;
+    end else if (in_valid) begin
+      line_open_next = ~in_eol;
+    end else if (in_frame_end) begin
+      line_open_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_open <= line_open_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset || restart) begin
-      line_open <= 1'b0;
       line_odd <= 1'b0;
       done_sent <= 1'b0;
       line_done <= 1'b0;
     end else begin
       line_done <= line_done_now;
       if (in_valid) begin
-        line_open <= ~in_eol;
         line_odd <= pixel_odd ^ in_eol;
         done_sent <= first ? 1'b0 : done_sent | final_read;
-      end else if (in_frame_end) begin
-        line_open <= 1'b0;
-      end else if (final_read) begin
+      end else if (final_read && !in_frame_end) begin
         done_sent <= 1'b1;
       end
     end
@@ -917,6 +984,9 @@ module porgy_apply
         else $error("node column crossed before its prefetch completed");
       assert (!(load_line && sequence_active && sequence_preload))
         else $error("line started before node column 0 was read");
+      assert (column_load[0] == load_line && column_move[0] == shift
+              && column_complete[0] == (data_valid && data_column1))
+        else $error("column enables decoded ahead disagree with the pixel");
     end
   end
 

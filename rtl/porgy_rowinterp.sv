@@ -64,6 +64,9 @@ module porgy_rowinterp
   logic        lanes_busy;
   logic        width_busy;
   logic        abort;
+  logic        fetch_active;                  // state is FETCH or DRAIN, without its decode
+  logic        fetch_next;
+  logic        drained;
   logic        issue_done;
   logic        position_ready;
 
@@ -71,6 +74,8 @@ module porgy_rowinterp
 
   assign line0_waiting = target_valid & (line == 12'd0) & (state != NEXT) & ~(state == READY & line_start);
   assign abort = restart | prep_line0 | (line0_stale & line0_waiting);
+  assign drained = (outstanding == 4'd0) & ~lanes_busy & ~width_busy;
+  assign fetch_next = ~abort & (((state == DIVIDE) & position_ready) | (fetch_active & ~((state == DRAIN) & drained)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -113,7 +118,7 @@ module porgy_rowinterp
           end
         end
         DRAIN: begin
-          if (outstanding == 4'd0 && !lanes_busy && !width_busy) begin
+          if (drained) begin
             state <= READY;
             line_ready <= 1'b1;
           end
@@ -136,6 +141,14 @@ module porgy_rowinterp
         default: begin
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_active <= 1'b0;
+    end else begin
+      fetch_active <= fetch_next;
     end
   end
 
@@ -409,10 +422,8 @@ module porgy_rowinterp
   logic                   feed;
   logic [383:0]           low_word;           // row r0
   logic [383:64]          high_rest;          // row r1, groups 1 to 5
-  logic [63:0]            feed_low;
-  logic [63:0]            feed_high;
 
-  assign accept = grid_rvalid & ((state == FETCH) | (state == DRAIN));
+  assign accept = grid_rvalid & fetch_active;
   assign feed_first = accept & return_high;
   assign feed = feed_first | (groups_left != 3'd0);
   assign feed_group = feed_first ? 3'd0 : 3'd6 - groups_left;
@@ -443,27 +454,46 @@ module porgy_rowinterp
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (accept && !return_high) begin
-      low_word <= grid_rdata;
-    end
-    if (feed_first) begin
-      high_rest <= grid_rdata[383:64];
-    end
-  end
+  // Each 64-bit group captures under its own copies of fetch_active and return_high, which carry keep
+  // so that synthesis leaves them apart.
+  for (genvar group = 0; group < 6; group++) begin : g_capture
+    logic active;
+    logic high;
 
-  always_comb begin
-    feed_low = low_word[64 * feed_group +: 64];
-    feed_high = grid_rdata[63:0];
-    for (int group = 1; group < 6; group++) begin
-      if (!feed_first && feed_group == 3'(group)) begin
-        feed_high = high_rest[64 * group +: 64];
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        active <= 1'b0;
+      end else begin
+        active <= fetch_next;
+      end
+      if (reset || abort || state == SETUP) begin
+        high <= 1'b0;
+      end else if (accept) begin
+        high <= ~high;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (grid_rvalid && active && !high) begin
+        low_word[64 * group +: 64] <= grid_rdata[64 * group +: 64];
+      end
+    end
+
+    if (group > 0) begin : g_high
+      always_ff @(posedge gclk) begin
+        if (grid_rvalid && active && high) begin
+          high_rest[64 * group +: 64] <= grid_rdata[64 * group +: 64];
+        end
       end
     end
   end
 
   // DIFFERENCES
   // Lane 0 carries m00, m11 or m22, the only coefficients whose identity value is not 0.
+  // The operand muxes take a one-hot group select registered ahead, which rotates with every group fed
+  // and rests on group 0, so neither the state decode nor grid_rvalid reaches them. Group 0 of row r1
+  // comes straight from the read data. Each lane has its own copy of the select, kept because
+  // synthesis would otherwise merge the copies.
   logic                   difference_valid;
   logic [3:0]             difference_column;
   logic [1:0]             difference_bin;
@@ -483,11 +513,35 @@ module porgy_rowinterp
     difference_column <= feed_first ? return_column : group_column;
     difference_bin <= {feed_first ? return_half : group_half, feed_group >= 3'd3};
     difference_word <= (feed_group >= 3'd3) ? 2'(feed_group - 3'd3) : feed_group[1:0];
-    for (int lane = 0; lane < LANES; lane++) begin
-      offset[lane] <= {feed_low[16 * lane + 15], feed_low[16 * lane +: 16]}
-                    - ((lane == 0) ? 17'(MATRIX_ONE) : 17'd0);
-      delta[lane] <= {feed_high[16 * lane + 15], feed_high[16 * lane +: 16]}
-                   - {feed_low[16 * lane + 15], feed_low[16 * lane +: 16]};
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_difference
+    logic [5:0]  select;                      // one-hot group
+    logic [15:0] low;                         // g0
+    logic [15:0] high;                        // g1
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset || abort || state == SETUP) begin
+        select <= 6'b000001;
+      end else if (feed) begin
+        select <= {select[4:0], select[5]};
+      end
+    end
+
+    always_comb begin
+      low = '0;
+      high = {16{select[0]}} & grid_rdata[16 * lane +: 16];
+      for (int group = 0; group < 6; group++) begin
+        low = low | ({16{select[group]}} & low_word[64 * group + 16 * lane +: 16]);
+      end
+      for (int group = 1; group < 6; group++) begin
+        high = high | ({16{select[group]}} & high_rest[64 * group + 16 * lane +: 16]);
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      offset[lane] <= {low[15], low} - ((lane == 0) ? 17'(MATRIX_ONE) : 17'd0);
+      delta[lane] <= {high[15], high} - {low[15], low};
     end
   end
 
@@ -719,6 +773,8 @@ module porgy_rowinterp
         else $error("row r0 word returned while the previous pair still reads it");
       assert (!(line_start && state != READY))
         else $error("line started before it was ready");
+      assert (fetch_active == (state == FETCH || state == DRAIN))
+        else $error("fetch flag disagrees with the state");
     end
   end
 
