@@ -51,3 +51,14 @@ flow's own report at the stage reached; hold is at the fast corner.
      - 120,683
      - 72,671
      - flow-3
+   * - synth-5
+     - 97aa7cd
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 121,255
+     - none
+     - none

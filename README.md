@@ -15,7 +15,7 @@ in light grey.
 ## Targets and results
 
 The block is not signed off. Figures name the run that made them; runs are listed in
-`runs/runs.rst`. Bench figures come from the bench at commit 3bf78e8.
+`runs/runs.rst`. Bench figures come from the bench at commit 97aa7cd.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The block is not signed off. Figures name the run that made them; runs are liste
 | Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.045 | bench workload |
 | Pixel latency | constant, at most 18 cycles | 16 | every bench run |
 | Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,136 cycles | bench mbist |
-| Size | about 50,000 cells | 120,683 cells at synthesis | flow-3 |
+| Size | about 50,000 cells | 121,255 cells at synthesis | synth-5 |
 | Outline | 2:1, 54% starting utilization | 384.48 x 192.24 um, 54.1% | flow-3 |
 | Scan | 16 chains within 10% | 16 chains of 1,341 to 1,342 flops | flow-3 |
 | SLVT share | at most 28% | 6.75% at global placement | flow-3 |
