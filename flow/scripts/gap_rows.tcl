@@ -1,6 +1,7 @@
-# Row segments that lie inside a blocked gap between macros, and the endcaps and taps that the tapcell
-# step put into them, are removed: nothing may be placed there, and a cell left inside a blockage fails
-# the legality check.
+# Row segments that lie in a blocked gap between macros, and the endcaps and taps that the tapcell step
+# put into them, are removed: nothing may be placed there, and a cell left inside a blockage fails
+# the legality check. A blockage spans the two macros' common height, which the first and last rows
+# overlap by a few nanometres, so a row counts when it lies across the gap and overlaps the blockage.
 set block [ord::get_db_block]
 set removed_rows 0
 set removed_cells 0
@@ -9,7 +10,7 @@ foreach blockage [$block getBlockages] {
   foreach row [$block getRows] {
     set box [$row getBBox]
     if { [$box xMin] >= [$blocked xMin] && [$box xMax] <= [$blocked xMax]
-         && [$box yMin] >= [$blocked yMin] && [$box yMax] <= [$blocked yMax] } {
+         && [$box yMin] < [$blocked yMax] && [$box yMax] > [$blocked yMin] } {
       odb::dbRow_destroy $row
       incr removed_rows
     }
@@ -21,7 +22,7 @@ foreach blockage [$block getBlockages] {
     }
     set box [$inst getBBox]
     if { [$box xMin] >= [$blocked xMin] && [$box xMax] <= [$blocked xMax]
-         && [$box yMin] >= [$blocked yMin] && [$box yMax] <= [$blocked yMax] } {
+         && [$box yMin] < [$blocked yMax] && [$box yMax] > [$blocked yMin] } {
       odb::dbInst_destroy $inst
       incr removed_cells
     }
