@@ -62,3 +62,14 @@ flow's own report at the stage reached; hold is at the fast corner.
      - 121,255
      - none
      - none
+   * - flow-4
+     - 0cd3dfd (RTL of 7d3528f)
+     - detailed placement, legal after the gap-row fix
+     - -928 (before repair)
+     - -1,067
+     - not timed
+     - not routed
+     - not routed
+     - 120,683
+     - 72,671
+     - flow-4

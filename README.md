@@ -8,7 +8,7 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Floorplan and placement by unit](doc/layout.png)
 
-The picture shows the detailed placement of run flow-3: macros in dark grey, flops and
+The picture shows the legal detailed placement of run flow-4: macros in dark grey, flops and
 the cells that kept a unit's name coloured by unit, and the cells that synthesis renamed
 in light grey.
 
@@ -26,8 +26,8 @@ The block is not signed off. Figures name the run that made them; runs are liste
 | Size | about 50,000 cells | 121,255 cells at synthesis | synth-5 |
 | Outline | 2:1, 54% starting utilization | 384.48 x 192.24 um, 54.1% | flow-3 |
 | Scan | 16 chains within 10% | 16 chains of 1,341 to 1,342 flops | flow-3 |
-| SLVT share | at most 28% | 6.75% at global placement | flow-3 |
-| Setup at SS, `func` | WNS no worse than -42 ps at placement | -1,057 ps before repair (detailed placement illegal) | flow-3 |
+| SLVT share | at most 28% | 6.68% at detailed placement | flow-4 |
+| Setup at SS, `func` | WNS no worse than -42 ps at placement | -928 ps before repair | flow-4 |
 | SRAM reserve | 42 ps on every functional macro path | not measured on a repaired placement | none |
 | Hold, routing, DRC, LVS, IR (3%) | clean, 3% per rail | not run yet | none |
 
@@ -43,8 +43,9 @@ Open, with the work that each needs:
 
 - Size: 120,683 cells against the planned 50,000. The largest units were reworked once;
   the remaining bulk is the arithmetic that the plan's formulas need at the stated rates.
-- Placed timing: -1,057 ps before repair in flow-3. The worst paths by unit and the fixes
-  already made since are in the record of flow-3; the next placement has not run yet.
+- Placed timing: -928 ps before repair in flow-4, on the netlist from before the timing
+  fixes to six units that flow-3 called for. The worst paths by unit are in the records of
+  flow-3 and flow-4; the next placement, of the current RTL, has not run yet.
 - Not run: clock tree, routing, GDS, hold, power, IR, DRC, LVS and the full sign-off, and
   the SRAM reserve on a repaired placement. The RTL is not frozen.
 
