@@ -1,8 +1,10 @@
+SHELL := /bin/bash
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+OPENROAD ?= openroad
 
-BUILD := build/porgy
+BUILD ?= build/porgy
 ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(BUILD)/results
 REPORTS := $(ORFS_HOME)/reports/asap7/porgy/base
@@ -17,21 +19,38 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 RTL := $(wildcard rtl/*.sv)
 SYNTH_FILES := flow/config.mk flow/scripts/synth.tcl \
 	$(addprefix flow/constraints/,porgy_flow.sdc porgy_common.sdc)
-FLOORPLAN_FILES := $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl columns.tcl pins.tcl gap_rows.tcl \
-	macro_place.tcl pdn.tcl)
+FLOORPLAN_FILES := flow/place.mk $(addprefix flow/scripts/,floorplan_size.tcl scan_swap.tcl columns.tcl pins.tcl \
+	gap_rows.tcl macro_place.tcl pdn.tcl)
 PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
+CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl)
 
-.PHONY: all flow synth floorplan global_place place flow-checks check-floorplan check-floorplan-bad \
-	ci clean build-dir
+.PHONY: all flow synth floorplan global_place place cts global_route route finish flow-checks check-floorplan \
+	check-floorplan-bad power-sources signoff ci clean build-dir FORCE
 
 all: flow
 
-flow: place
+flow: finish
+
+# INPUT STAMPS
+# A stage is out of date when the content of its inputs changes, not their dates: each stamp holds the
+# inputs' checksums and is rewritten only when they differ.
+define stamp
+$(BUILD)/$(1).inputs: FORCE | build-dir
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+$(eval $(call stamp,synth,$(RTL) $(SYNTH_FILES)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_FILES)))
+$(eval $(call stamp,place,$(PLACE_FILES)))
+$(eval $(call stamp,cts,$(CTS_FILES)))
 
 # STAGES
 synth: $(BUILD)/synth.odb
 
-$(BUILD)/synth.odb: $(RTL) $(SYNTH_FILES) | build-dir
+$(BUILD)/synth.odb: $(BUILD)/synth.inputs
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
@@ -41,16 +60,16 @@ $(BUILD)/synth.odb: $(RTL) $(SYNTH_FILES) | build-dir
 
 floorplan: $(BUILD)/floorplan.odb
 
-# Each stage runs ORFS's do- steps, which take the results as they stand: this file alone decides what is
+# Each stage runs ORFS's do- steps, which take the results as they stand: the stamps alone decide what is
 # out of date, so an RTL edit made during a run cannot restart synthesis inside a later stage.
-$(BUILD)/floorplan.odb: $(BUILD)/synth.odb $(FLOORPLAN_FILES)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.odb $(BUILD)/floorplan.inputs
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
 global_place: $(BUILD)/global_place.odb
 
-$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(PLACE_FILES)
+$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(BUILD)/place.inputs
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $@
@@ -62,6 +81,32 @@ $(BUILD)/place.odb: $(BUILD)/global_place.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.odb $@
 	cp $(RESULTS)/3_place.sdc $(BUILD)/place.sdc
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.inputs
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+global_route: $(BUILD)/global_route.odb
+
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+finish: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
 
 build-dir:
 	@mkdir -p $$(readlink -m build) $(BUILD)
@@ -96,6 +141,28 @@ check-floorplan-bad:
 	status=$$?; grep "^FAIL" $(BUILD)/check_floorplan_bad.log; \
 	test $$status -eq 1 && grep -q "^FAIL setting pin side src_\*: east, required west" $(BUILD)/check_floorplan_bad.log
 
+# IR FEED POINTS
+# The committed feed points must belong to the floorplan that the layout is built on.
+power-sources: $(BUILD)/floorplan.odb
+	ODB=$< OUT=$(BUILD)/porgy.sources.toml $(OPENROAD) -no_init -no_splash -exit scripts/bump_sources.tcl
+	@cmp -s $(BUILD)/porgy.sources.toml signoff/porgy.sources.toml || \
+		{ echo "FAIL power sources: signoff/porgy.sources.toml is not that of this floorplan"; exit 1; }
+
+# SIGN-OFF
+# The whole sign-off of the routed block, then the project's own checks on the same database. Every step
+# runs; the target fails if any of them does.
+FINAL := $(RESULTS)/6_final.odb
+
+signoff: finish
+	@failed=0; \
+	$(MAKE) --no-print-directory power-sources || failed=1; \
+	signoff run signoff/porgy.toml 2>&1 | tee $(BUILD)/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	$(MAKE) --no-print-directory checks CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef || failed=1; \
+	$(MAKE) --no-print-directory checks-selftest CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad PLACED=$(FINAL) || failed=1; \
+	test $$failed -eq 0
+
 # CI
 CI_STEPS := sign-off-front flow-run flow-checks early check-floorplan check-floorplan-bad
 
@@ -109,7 +176,7 @@ ci:
 	test $$failed -eq 0
 
 ci-sign-off-front:
-	signoff run signoff/porgy.toml --only lock,design,bench,mutants
+	signoff run signoff/porgy.toml --only lock,design,bench,coverage,mutants
 
 ci-flow-run: global_place
 

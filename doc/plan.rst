@@ -501,3 +501,9 @@ Pins on the north and south edges use M5, those on the west and east edges M4. S
 route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, macro grids
 over the fakeram M4 pins, sparse M7 straps that join M6 to M8 (both run horizontally),
 and an M8 and M9 mesh on top.
+
+The block's supply comes from the chip's bumps through the M9 straps. We plan each rail's
+bumps on a 50 um grid, with the VSS sites 25 um east of the VDD sites, and a 16 um pad
+over each bump. For static IR each bump feeds the M9 straps of its net under its pad at
+three points along each strap, not a single point and not every strap. The feed points
+are written from the floorplan by ``scripts/bump_sources.tcl``.

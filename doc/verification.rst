@@ -54,6 +54,12 @@ fixed.
   reference buffer, or leaving its frame row. One run answers one burst with SLVERR.
 - The clock period comes from ``+period_ns`` (0.8417 ns by default). A watchdog ends a
   run that exceeds its cycle budget or moves no stream word for 60,000 cycles.
+- The macro models take ``+ram_fault=TEXT:KIND:WORD:BIT``, several separated by commas.
+  Every macro whose instance name contains ``TEXT`` reads bit ``BIT`` of word ``WORD``
+  stuck at 0 (``sa0``) or 1 (``sa1``), or reads it and the bit above it both as their AND
+  (``bridge``, a short between neighbouring bit lines). ``TEXT`` alone is bit 3 of word 17
+  stuck at 1. The faults of a run lie in words that its traffic never uses, so only the
+  memory test sees them.
 
 Checks made in every run:
 
@@ -100,8 +106,11 @@ runs take about 15 seconds. The review cases are those of the Porgy design revie
      - a ``RAMP`` write before a first word and a ``LIVE_SIZE`` write after it in the
        middle of a line, ``RAMP`` and ``LIVE_SIZE`` written between the last line and the
        first word (line 0 prepared again), 128 by 12 and 112 by 10 frames, apply disabled,
-       dropped status and reserved packets, an empty packet and an unlisted address
-     -
+       dropped status and reserved packets, an empty packet and an unlisted address, then
+       one packet running from ``CONTROL`` into ``COMMAND`` with row buffer 2 given a
+       stuck bit in a word that no line uses: the memory test names group 2 alone and the
+       running stats frame is flagged abandoned
+     - ``mbist_cycles``
      - O5
    * - ``backpressure``
      - random gaps on ``src_*`` and random stalls of ``cor_tready``, slow address
@@ -121,7 +130,12 @@ runs take about 15 seconds. The review cases are those of the Porgy design revie
      - ``mbist_cycles``
      - E2
    * - ``mbist_fault``
-     - ``+ram_fault=u_mesh1`` makes one mesh macro fail, and the packet names group 0
+     - one fault in each group, each found by one part of the test only, and the packet
+       names all four groups: a stuck bit in the upper half of a mesh word (the upper
+       compare group), the top bit of a reference bank stuck at 0, an odd bit of an odd
+       moment word stuck at 0 (a cell that the checkerboard alone never sets), and a
+       bridge between bits 2 and 3 of a grid word, which only the checkerboard background
+       shows
      - ``mbist_cycles``
      -
    * - ``fabric_error``

@@ -18,6 +18,8 @@ module porgy_sram_256x32
   localparam int GROUPS = WIDTH / GROUP;
 
   // BIST REQUEST BESIDE THE MACRO
+  // Every wrapper keeps its own request and expected-data registers. Synthesis would otherwise merge the
+  // equal copies of one controller into a single register far from most of its macros.
   logic             bist_select_q;
   logic             bist_ce_q;
   logic             bist_we_q;
@@ -26,7 +28,7 @@ module porgy_sram_256x32
   logic             bist_odd_q;               // pattern bit of odd data bits
   logic             bist_check_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       bist_select_q <= 1'b0;
       bist_check_q <= 1'b0;
@@ -36,7 +38,7 @@ module porgy_sram_256x32
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     bist_ce_q <= bist_req.ce;
     bist_we_q <= bist_req.we;
     bist_addr_q <= bist_req.addr;
@@ -71,7 +73,7 @@ module porgy_sram_256x32
   logic             expected_odd_q;
   logic [WIDTH-1:0] expected;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       compare_q <= 1'b0;
     end else begin
@@ -79,7 +81,7 @@ module porgy_sram_256x32
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     expected_even_q <= bist_even_q;
     expected_odd_q <= bist_odd_q;
   end

@@ -1,4 +1,4 @@
-include = "signoff/porgy.limits.toml"
+include = ["signoff/porgy.limits.toml", "signoff/porgy.sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -40,8 +40,9 @@ for entry in "${RUNS[@]}"; do
   fi
   log="$BUILD/logs/${name//[^A-Za-z0-9_=,.-]/_}.log"
   start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  "$BUILD/obj/porgy_tb" $entry +period_ns=$PERIOD_NS > "$log" 2>&1
+  # Fault names hold brackets (g_row[2]), so the entry is split into words without globbing.
+  read -r -a arguments <<< "$entry"
+  "$BUILD/obj/porgy_tb" "${arguments[@]}" +period_ns=$PERIOD_NS > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)

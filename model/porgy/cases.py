@@ -345,6 +345,16 @@ def configuration(h):
     s.config(registers.CONTROL, [0b11])
     s.frame(102)
     s.wait()
+
+    # memory test from a packet running through CONTROL into COMMAND
+    # The run's +ram_fault gives row buffer 2 a stuck bit, so group 2 fails alone here, which the
+    # mbist_fault run cannot show beside its faulty moment macro.
+    s.set(MBIST_FAIL_EXPECTED, 0b0100)
+    s.set(ABANDONED_EXPECTED, int(s.model.stats is not None))
+    s.config(registers.CONTROL, [0b11, 1])
+    s.wait()
+    s.frame(101)
+    s.wait()
     return s
 
 
@@ -414,7 +424,7 @@ def mbist(h):
 
 def mbist_fault(h):
     s = Scenario("mbist_fault", h)
-    s.set(MBIST_FAIL_EXPECTED, 0b0001)
+    s.set(MBIST_FAIL_EXPECTED, 0b1111)                   # one macro of each group faulty (+ram_fault)
     s.live_size(96, 16)
     s.frame(101)
     s.wait()

@@ -1,0 +1,34 @@
+# FLOORPLAN
+# The floorplan step's repair, without wires, took 5.5 minutes on the first netlist and left the worst slack
+# where it was. ABC's buffers are removed instead, and placement buffers and repairs with real distances.
+export REMOVE_ABC_BUFFERS = 1
+export PORGY_UTILIZATION = 54
+export PORGY_ASPECT = 2
+export PORGY_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = flow/scripts/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = flow/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
+export MACRO_HALO = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# PINS
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# Timing-driven placement spent over ten minutes in its first buffering pass on the first netlist
+# (160,000 cells), so placement runs by wire length and routability, and timing is repaired after it.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+export SCAN_CHAINS = 16
+export TNS_END_PERCENT = 10
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,22 @@
+# PARASITICS
+# The platform's estimates, with the clock on M5 and resistance on M8 and M9, which it leaves at zero.
+export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
+
+# CLOCK TREE
+# The SRAM clock pins leave the tree builder's macro tree and join the register tree after it. The SDC
+# is read again once the tree stands, so port budgets follow the registers' mean arrival, and timing is
+# repaired after that.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export PORGY_SDC = flow/constraints/porgy_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+# repair_design walks every net for 50 minutes at this size whether or not it finds work, so global
+# routing does not repeat the placement's repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,11 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CLOCK WIRES
+# The tree is routed on M5 and above (MIN_CLK_ROUTING_LAYER).
+set_wire_rc -clock -layer M5
+
+# TOP METALS
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis. These are the
+# extraction rules' sheet values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
