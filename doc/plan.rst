@@ -383,6 +383,18 @@ test enable.
 
 Scan flops are swapped in after synthesis and stitched by location into 16 chains within
 10% of each other in length, with ``scan_in`` and ``scan_out`` on the south edge.
+``scan_en`` reaches over 22,000 pins, so it gets a tree of its own by location at that
+point: a leaf buffer for each 7.56 um square of flops and a branch buffer for each
+37.8 um square of leaves.
+
+The clock tree is built on the placed design with LVT buffers, estimated and routed on
+M5 and above. The SRAM clock pins are kept off the tree builder, which would give the
+macros a tree of their own, clocked well ahead of the flops. Once the register tree
+stands, each SRAM clock pin is tapped from the input of the nearest leaf buffer that
+drives flops and is reached from ``clk`` without a clock gate, so the macro is clocked
+one leaf buffer ahead of the flops beside it. This early clock serves the macros' hold
+times. The constraints are then read again, so the port budgets count from the
+registers' mean clock arrival, and setup and hold are repaired at both corners.
 
 Size
 ----

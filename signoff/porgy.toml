@@ -23,23 +23,23 @@ sdc = ["flow/constraints/porgy_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.v"]
+model = ["sim/fakeram7_256x32.v", "sim/porgy_ram_faults.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.v"]
+model = ["sim/fakeram7_128x64.v", "sim/porgy_ram_faults.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+model = ["sim/fakeram_256x128.v", "sim/porgy_ram_faults.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.v"]
+model = ["sim/fakeram7_64x256.v", "sim/porgy_ram_faults.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
+model = ["sim/fakeregfile_128x64.v", "sim/porgy_ram_faults.v"]
 
 # SCAN
 [[inserted]]

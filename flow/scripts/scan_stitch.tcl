@@ -168,3 +168,5 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 close $report
 global_connect
 utl::info FLW 844 "Stitched $total flops into $chain_count chains of [join $lengths { }] flops."
+
+source flow/scripts/scan_enable_tree.tcl

@@ -11,7 +11,7 @@ cd "$root"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
   --top-module porgy_live_tb --Mdir "$build/sim" -o porgy_live_tb \
   "$package" rtl/porgy_clock_gate.sv rtl/porgy_carry_save.sv rtl/porgy_booth_encode.sv rtl/porgy_booth_rows.sv rtl/porgy_rf_128x64.sv rtl/porgy_rowinterp.sv rtl/porgy_apply.sv \
-  sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v \
+  sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v sim/porgy_ram_faults.v \
   tests/unit/porgy_live_tb.sv > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "LIVE UNIT FAIL"

@@ -12,7 +12,7 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
   rtl/porgy_sram_256x32.sv rtl/porgy_sram_128x64.sv rtl/porgy_sram_256x128.sv rtl/porgy_sram_64x256.sv \
   rtl/porgy_rf_128x64.sv rtl/porgy_mbist.sv \
   sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_256x32.v sim/fakeram7_128x64.v sim/fakeram_256x128.v \
-  sim/fakeram7_64x256.v sim/fakeregfile_128x64.v \
+  sim/fakeram7_64x256.v sim/fakeregfile_128x64.v sim/porgy_ram_faults.v \
   tests/unit/porgy_mbist_tb.sv > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "MBIST UNIT FAIL"

@@ -18,7 +18,7 @@ for cycles in 2 3 4; do
     --top-module porgy_stats_back_tb --Mdir "$work/obj" -o porgy_stats_back_tb \
     "$work/porgy_pkg.sv" rtl/porgy_clock_gate.sv rtl/porgy_sram_64x256.sv rtl/porgy_sram_256x128.sv \
     rtl/porgy_carry_save.sv rtl/porgy_solver_mac.sv rtl/porgy_solver_divider.sv rtl/porgy_moments.sv rtl/porgy_solver.sv \
-    rtl/porgy_grid.sv sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_64x256.v sim/fakeram_256x128.v \
+    rtl/porgy_grid.sv sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_64x256.v sim/fakeram_256x128.v sim/porgy_ram_faults.v \
     tests/unit/porgy_stats_back_tb.sv > "$work/build.log" 2>&1; then
     tail -n 20 "$work/build.log"
     echo "STATS BACK UNIT FAIL"
