@@ -28,6 +28,7 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export SCAN_CHAINS = 16
 export TNS_END_PERCENT = 10
+export PORGY_SETUP_REPAIR ?= 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -7,6 +7,9 @@ export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
 # is read again once the tree stands, so port budgets follow the registers' mean arrival, and timing is
 # repaired after that.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Over 300 clock gates sit at the top of their branches. Level balancing is asked for, but a trial with and
+# without it gave the same arrivals: flops still spread over about 200 to 280 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -balance_levels
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl

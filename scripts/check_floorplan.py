@@ -42,11 +42,15 @@ class Report:
 
 
 def read_make_settings(path):
-    """Plain 'export NAME = value' lines of a make file, without expansion."""
+    """Plain 'export NAME = value' lines of a make file and the files it includes, without expansion."""
     settings = {}
     try:
         with open(path) as handle:
             for line in handle:
+                included = re.match(r"\s*include\s+(\S+)\s*$", line)
+                if included:
+                    settings.update(read_make_settings(included.group(1)))
+                    continue
                 match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
                 if match:
                     settings[match.group(1)] = match.group(2)

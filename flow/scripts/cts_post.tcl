@@ -99,13 +99,17 @@ source $::env(PORGY_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-puts "Clock arrivals before repair"
-report_clock_arrivals
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "Clock arrivals before repair"
+report_clock_arrivals
 
 # TIMING REPAIR
-repair_timing_helper
+# Setup first, unless left out as in placement, then hold at both corners with margin.
+if { $::env(PORGY_SETUP_REPAIR) } {
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -113,8 +117,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-puts "Clock arrivals after repair"
-report_clock_arrivals
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+puts "Clock arrivals after repair"
+report_clock_arrivals

@@ -1,7 +1,10 @@
 # SETUP REPAIR
-# Hold waits for the clock tree, so placement repairs setup only.
+# Hold waits for the clock tree, so placement repairs setup only. On the flat block repair_timing moves
+# about 40 paths a minute, so a run that only needs a layout can leave it out (PORGY_SETUP_REPAIR = 0).
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+if { $::env(PORGY_SETUP_REPAIR) } {
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+}
 detailed_placement
 optimize_mirroring
 global_connect
