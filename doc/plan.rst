@@ -390,10 +390,11 @@ point: a leaf buffer for each 7.56 um square of flops and a branch buffer for ea
 The clock tree is built on the placed design with LVT buffers, estimated and routed on
 M5 and above. The SRAM clock pins are kept off the tree builder, which would give the
 macros a tree of their own, clocked well ahead of the flops. Once the register tree
-stands, each SRAM clock pin is tapped from the input of the nearest leaf buffer that
-drives flops and is reached from ``clk`` without a clock gate, so the macro is clocked
-one leaf buffer ahead of the flops beside it. This early clock serves the macros' hold
-times. The constraints are then read again, so the port budgets count from the
+stands, each SRAM clock pin is tapped from the net one level above the nearest leaf
+buffer that drives flops and is reached from ``clk`` without a clock gate, so the macro is
+clocked two buffers ahead of the flops beside it. This early clock serves the macros'
+hold times. Scan chains group the flops of each clock gate within every 21.6 um step of
+a strip, so that most shift paths stay on one branch of the tree. The constraints are then read again, so the port budgets count from the
 registers' mean clock arrival, and setup and hold are repaired at both corners.
 
 Size

@@ -192,6 +192,40 @@ Figures
   and above 20,000.
 - ``latency_cycles``: the constant pixel latency. ``cycles``: the length of the run.
 
+Mutants
+-------
+
+The sign-off's mutants check draws 30 mutants over the whole design and 20 in control
+logic. On commit 40ad4e9 both draws pass, and five control mutants survive. We found no
+legal input that makes any of them change an output, so none has a test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - 91, solver ``coeff_busy`` from ``result_full & result_fitted`` inverted
+     - The filter finishes at most 24 cycles after a result, and the next bin's program
+       reaches its first coefficient write 97 cycles after it starts, so the hold that
+       the term raises is never needed.
+   * - 103, solver coefficient write with ``write_back`` stuck at 1
+     - The extra writes land in coefficients that are overwritten a cycle later or that
+       the next program rewrites before it reads them.
+   * - 104, warp node load with ``load_busy`` stuck at 1
+     - Mesh data outside a node load comes only after a clear cuts a load short, and it
+       lands in a node that the next tile's nine reads overwrite first.
+   * - 107, moments ``phase`` reset with ``reset_q`` stuck at 0
+     - The restart pulse follows the end of reset by 4 cycles and clears ``phase``
+       before any pair or solver read can arrive.
+   * - 111, moments ``active_count != 0`` stuck at 1
+     - It only keeps the datapath clock gate open. The extra clock edges reload values
+       that are unchanged or unused, so it costs power only.
+
+Each was run through all 12 runs from a zero start, and a hash of every output port in
+every cycle matched the design's. The same comparison catches mutant 16, which the
+``mbist_fault`` run now catches too. The solver's interlock (91, 103) is therefore
+redundant logic.
+
 Running
 -------
 

@@ -1,8 +1,9 @@
 source flow/scripts/clock_report.tcl
 
 # SRAM CLOCK TAPS
-# Each SRAM clock pin joins the input net of the nearest leaf buffer of the free-running register tree, so
-# the macro is clocked one leaf buffer ahead of the flops beside it (the plan's early branch).
+# Each SRAM clock pin joins the net that drives the nearest leaf buffer of the free-running register tree,
+# one level above it, so the macro is clocked two buffers ahead of the flops beside it (the plan's early
+# branch). Tapped at the leaf buffer's own input, the macros still came out 38 ps after the flops.
 proc output_net { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -87,6 +88,15 @@ foreach iterm $::sram_clock_pins {
     }
   }
   set net [input_net $best]
+  set parent NULL
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] } {
+      set parent [$driver getInst]
+    }
+  }
+  if { $parent != "NULL" && [is_clock_buffer $parent] } {
+    set net [input_net $parent]
+  }
   $iterm connect $net
   utl::info FLW 864 [format "%s clock tapped ahead of %s, %.1f um away" \
     [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
@@ -109,7 +119,8 @@ report_clock_arrivals
 if { $::env(PORGY_SETUP_REPAIR) } {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The stock cap of 20% new buffers stopped hold repair with misses left.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

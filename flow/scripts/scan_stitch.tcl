@@ -1,7 +1,7 @@
 # Scan chains are stitched by location after global placement. The die is cut into as many strips as
 # chains, each with the same number of flops; a chain runs north through the west half of its strip and
-# back south through the east half. SDFH has only QN, so each stage inverts the shifted data. The port
-# buffers that global placement added get their supplies here too.
+# back south through the east half, grouping flops by clock within each step. SDFH has only QN, so each
+# stage inverts the shifted data. The port buffers that global placement added get their supplies here too.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -116,6 +116,29 @@ for { set i 0 } { $i < $chain_count } { incr i } {
 }
 set chains [lsort -integer -index 0 $chains]
 
+# ORDER
+# A half strip is walked in 21.6 um steps (north in the west half, south in the east half). Within a step
+# the flops of one clock, the root's or a clock gate's, follow each other, so that most shift paths join
+# two flops on the same branch of the tree, whose skew hold repair would otherwise have to pay for.
+proc clock_of { unit } {
+  set net [[[lindex [lindex $unit 2] 0] findITerm CLK] getNet]
+  return [expr { $net == "NULL" ? "" : [$net getName] }]
+}
+
+proc order_half { units south } {
+  set step [ord::microns_to_dbu 21.6]
+  set keyed {}
+  foreach unit $units {
+    set y [lindex $unit 1]
+    set band [expr { $y / $step }]
+    lappend keyed [list [expr { $south ? -$band : $band }] [clock_of $unit] [expr { $south ? -$y : $y }] $unit]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed { lindex $entry 3 }]
+}
+
 # STITCH
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $report "scan_in\tposition\tinstance"
@@ -132,7 +155,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       lappend east $unit
     }
   }
-  set order [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
+  set order [concat [order_half $west 0] [order_half $east 1]]
 
   lassign [lindex $chains $chain] x scan_in scan_out
   set previous [net_of $scan_in]
