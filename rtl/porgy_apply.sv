@@ -73,7 +73,6 @@ module porgy_apply
   logic [11:0] frame_start_r;
   logic [10:0] frame_step_q;
   logic [11:0] frame_step_r;
-  logic [12:0] frame_wrap;                    // step remainder minus width, negative
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -91,92 +90,129 @@ module porgy_apply
       frame_step_q <= column_step_q;
       frame_step_r <= column_step_r;
     end
-    frame_wrap <= {1'b0, frame_step_r} - frame_width;
   end
 
   // LINE STATE
-  logic first;                                // first pixel of a line
+  logic valid_next;                           // a pixel offered in stage 0
+  logic first_next;
+  logic first;                                // first pixel of a line, in stage 1
   logic line_open;
   logic line_open_next;
   logic line_odd;                             // row buffer of the open line
   logic pixel_odd;
   logic done_sent;
 
+  assign valid_next = pix_valid & ~reset;
+  assign first_next = pix_sof | ~line_open_next;
   assign first = in_sof | ~line_open;
   assign pixel_odd = in_sof ? 1'b0 : line_odd;
 
   // COLUMN POSITION
   // q_pos and r_pos hold floor(24576 * (2x + 1) / width) - 2048 and its remainder for the next pixel x.
   // Pixel 0 always lies left of the first node column, so the walk starts at pixel 1 with the frame's
-  // start values, one cycle after frame_wrap has settled.
-  logic [16:0] q_pos;
-  logic [11:0] r_pos;
-  logic        q_negative;
-  logic        q_right;                       // at or beyond the last node column
-  logic [3:0]  pixel_column;
-  logic [11:0] pixel_fraction;
-  logic [11:0] r_sum;
-  logic [12:0] r_wrapped;
-  logic        carry;
-  logic [16:0] q_step;
-  logic [16:0] q_step_carry;
+  // start values. The position steps as a pixel is offered, and everything derived from it is
+  // registered in the cycle after, which the two-cycle pixel spacing leaves free. The stage 1 column
+  // and fraction are taken from these registers as the pixel is offered.
+  logic [16:0]      q_pos;
+  logic [11:0]      r_pos;
+  logic             q_negative;
+  logic             q_right;                  // at or beyond the last node column
+  logic [3:0]       q_column;
+  logic [11:0]      r_sum;
+  logic [2:0][12:0] r_rows;
+  logic [12:0]      r_rows_sum;
+  logic [12:0]      r_rows_carry;
+  logic [12:0]      r_wrapped;                // r_pos plus step minus width, negative without a carry
+  logic [17:0]      q_step;                   // both operands carry the remainder's carry in bit 0
+  logic [3:0]       current_column_next;
+  logic             position_right;
+  logic [3:0]       position_column;
+  logic [11:0]      position_fraction;
+  logic             position_moved;           // the position lies in another node column
+  logic             step_carry;
+  logic [11:0]      step_remainder;
+  logic [3:0]       pixel_column;
+  logic [11:0]      pixel_fraction;
+  logic [3:0]       current_column;
 
+  // CLAMP AND STEP
   assign q_negative = q_pos[16];
   assign q_right = ~q_negative & (q_pos[15:12] >= LAST_COLUMN);
+  assign q_column = q_negative ? 4'd0 : q_right ? LAST_COLUMN : q_pos[15:12];
   assign r_sum = r_pos + frame_step_r;
-  assign r_wrapped = {1'b0, r_pos} + frame_wrap;
-  assign carry = ~r_wrapped[12];
-  assign q_step = q_pos + {6'd0, frame_step_q};
-  assign q_step_carry = q_pos + {6'd0, frame_step_q} + 17'd1;
+  assign r_rows[0] = {1'b0, r_pos};
+  assign r_rows[1] = {1'b0, frame_step_r};
+  assign r_rows[2] = ~frame_width;
 
-  always_comb begin
-    if (first || q_negative) begin
-      pixel_column = 4'd0;
-      pixel_fraction = 12'd0;
-    end else if (q_right) begin
-      pixel_column = LAST_COLUMN;
-      pixel_fraction = 12'd0;
-    end else begin
-      pixel_column = q_pos[15:12];
-      pixel_fraction = q_pos[11:0];
-    end
+  porgy_carry_save #(
+    .ROWS  (3),
+    .WIDTH (13)
+  ) u_wrap (
+    .rows  (r_rows),
+    .sum   (r_rows_sum),
+    .carry (r_rows_carry)
+  );
+
+  assign r_wrapped = r_rows_sum + {r_rows_carry[12:1], 1'b1};
+  assign q_step = {q_pos, step_carry} + {6'd0, frame_step_q, step_carry};
+
+  // DERIVED POSITION
+  always_ff @(posedge clk) begin
+    position_right <= q_right;
+    position_column <= q_column;
+    position_fraction <= (q_negative || q_right) ? 12'd0 : q_pos[11:0];
+    position_moved <= q_column != current_column_next;
+    step_carry <= ~r_wrapped[12];
+    step_remainder <= r_wrapped[12] ? r_sum : r_wrapped[11:0];
   end
 
+  // POSITION UPDATE
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (first) begin
-        q_pos <= {6'b111111, frame_start_q};
-        r_pos <= frame_start_r;
-      end else if (!q_right) begin
-        q_pos <= carry ? q_step_carry : q_step;
-        r_pos <= carry ? r_wrapped[11:0] : r_sum[11:0];
+    if (valid_next) begin
+      if (first_next) begin
+        q_pos <= {6'b111111, pix_sof ? column_start_q : frame_start_q};
+        r_pos <= pix_sof ? column_start_r : frame_start_r;
+      end else if (!position_right) begin
+        q_pos <= q_step[17:1];
+        r_pos <= step_remainder;
       end
     end
   end
 
-  // LUMA POSITION
-  logic [11:0] luma_sum;
-  logic [9:0]  luma;
-  logic [10:0] luma_above;                    // luma minus 128
-  logic [1:0]  pixel_bin;
-  logic [8:0]  pixel_weight;
-
-  assign luma_sum = {2'b00, in_data[29:20]} + {1'b0, in_data[19:10], 1'b0} + {2'b00, in_data[9:0]};
-  assign luma = 10'(luma_sum >> 2);
-  assign luma_above = {1'b0, luma} - 11'd128;
-
-  always_comb begin
-    if (luma_above[10]) begin
-      pixel_bin = 2'd0;
-      pixel_weight = 9'd0;
-    end else if (luma_above[9:8] == 2'd3) begin
-      pixel_bin = 2'd2;
-      pixel_weight = 9'd256;
-    end else begin
-      pixel_bin = luma_above[9:8];
-      pixel_weight = {1'b0, luma_above[7:0]};
-    end
+  // STAGE 1 COLUMN
+  always_ff @(posedge clk) begin
+    pixel_column <= first_next ? 4'd0 : position_column;
+    pixel_fraction <= first_next ? 12'd0 : position_fraction;
   end
+
+  // LUMA POSITION
+  // The bin goes out one-hot, so that the lanes' operand selects need no decode.
+  logic [2:0][11:0] luma_rows;
+  logic [11:0]      luma_rows_sum;
+  logic [11:0]      luma_rows_carry;
+  logic [11:0]      luma_sum;
+  logic [9:0]       luma;
+  logic [3:0]       pixel_bin;                // one-hot b0
+
+  assign luma_rows[0] = {2'b00, in_data[29:20]};
+  assign luma_rows[1] = {1'b0, in_data[19:10], 1'b0};
+  assign luma_rows[2] = {2'b00, in_data[9:0]};
+
+  porgy_carry_save #(
+    .ROWS  (3),
+    .WIDTH (12)
+  ) u_luma (
+    .rows  (luma_rows),
+    .sum   (luma_rows_sum),
+    .carry (luma_rows_carry)
+  );
+
+  assign luma_sum = luma_rows_sum + luma_rows_carry;
+  assign luma = 10'(luma_sum >> 2);
+  assign pixel_bin[0] = luma < 10'd384;
+  assign pixel_bin[1] = (luma >= 10'd384) & (luma < 10'd640);
+  assign pixel_bin[2] = luma >= 10'd640;
+  assign pixel_bin[3] = 1'b0;
 
   // ROW MACRO WRITES
   logic [3:0]  write_en;
@@ -218,6 +254,37 @@ module porgy_apply
     end
   end
 
+  // COLUMN CROSSINGS
+  // A pixel crosses into another node column when its position lies in a column other than the one the
+  // column registers hold. Both are settled before the pixel is offered, so the crossing and the reads
+  // it starts are decoded in stage 0 and registered for stage 1. The stage 1 copy of the crossing is
+  // kept apart from the column enables, which carry the same value.
+  logic       load_line;
+  logic       shift_next;
+  logic       shift;
+  logic       near_next;                      // the position lies below column 10, so a crossing prefetches
+  logic       near;
+  logic       far;                            // a crossing into column 10 or 11
+  logic [5:0] near_word;                      // first word of column + 2
+  logic [5:0] near_following;
+
+  assign load_line = in_valid & first;
+  assign shift_next = valid_next & ~first_next & position_moved;
+  assign near_next = position_column < 4'd10;
+  assign current_column_next = load_line ? 4'd0 : shift ? pixel_column : current_column;
+
+  (* keep *) always_ff @(posedge clk) begin
+    shift <= shift_next;
+  end
+
+  always_ff @(posedge clk) begin
+    near <= shift_next & near_next;
+    far <= shift_next & ~near_next;
+    near_word <= {position_column + 4'd2, 1'b0} + {2'b00, position_column + 4'd2};
+    near_following <= {position_column + 4'd2, 1'b0} + {2'b00, position_column + 4'd3};
+    current_column <= current_column_next;
+  end
+
   // ROW READS
   // A line's first pixel loads node column 0 from the fetch register and reads columns 1 and 2 (words 3
   // to 8) into it. Column 1 is needed from pixel 2 on, since pixels 0 and 1 lie left of the first node
@@ -235,6 +302,8 @@ module porgy_apply
   logic [1:0] sequence_word;
   logic       issue;
   logic [6:0] issue_addr;
+  logic [6:0] issue_following;                // issue_addr + 1
+  logic       issue_last;                     // word 2 of node column 11
   logic [2:0] issue_left;
   logic [1:0] issue_word;
   logic       issue_line;
@@ -246,37 +315,34 @@ module porgy_apply
   logic       read_preload;
   logic [1:0] read_word;
   logic       read_column1;
-  logic       read_last;                      // word 2 of node column 11
+  logic       read_last;
   logic       data_valid;
   logic [1:0] data_word;
   logic       data_column1;
   logic       data_last;
   logic [3:0][63:0] read_data;
   logic       final_read;
-  logic [3:0] current_column;
-  logic       load_line;
-  logic       shift;
-  logic [5:0] next_word;
 
-  assign load_line = in_valid & first;
-  assign shift = in_valid & ~first & (pixel_column != current_column);
   assign line_start_read = load_line & ~in_eol;
-  assign next_read = shift & (pixel_column < 4'd10) & ~in_eol;
+  assign next_read = near & ~in_eol;
   assign fetch_cancel = (in_valid & in_eol) | in_frame_end;
   assign preload_start = preload_pending & ~fetched_busy & ~sequence_active & ~line_start_read & ~next_read;
-  assign next_word = {pixel_column + 4'd2, 1'b0} + {2'b00, pixel_column + 4'd2};
 
+  // The word after the issued one is chosen beside it rather than added behind the select.
   always_comb begin
     issue = 1'b1;
     issue_preload = 1'b0;
     issue_line = 1'b0;
     issue_word = 2'd0;
     issue_left = 3'd2;
-    issue_addr = {pixel_odd, next_word};
+    issue_addr = {pixel_odd, near_word};
+    issue_following = {pixel_odd, near_following};
+    issue_last = 1'b0;
     if (line_start_read) begin
       issue_line = 1'b1;
       issue_left = 3'd5;
       issue_addr = {pixel_odd, 6'd3};
+      issue_following = {pixel_odd, 6'd4};
     end else if (next_read) begin
       issue = 1'b1;
     end else if (sequence_active && !(fetch_cancel && !sequence_preload)) begin
@@ -285,9 +351,12 @@ module porgy_apply
       issue_word = sequence_word;
       issue_left = sequence_left;
       issue_addr = sequence_addr;
+      issue_following = sequence_addr + 7'd1;
+      issue_last = ~sequence_preload & (sequence_addr[5:0] == 6'd35);
     end else if (preload_start) begin
       issue_preload = 1'b1;
       issue_addr = {preload_odd, 6'd0};
+      issue_following = {preload_odd, 6'd1};
     end else begin
       issue = 1'b0;
     end
@@ -306,7 +375,7 @@ module porgy_apply
       sequence_active <= issue & (issue_left != 3'd0);
       if (line_start_read || next_read) begin
         fetched_busy <= 1'b1;
-      end else if (fetch_cancel || (shift && pixel_column >= 4'd10)) begin
+      end else if (fetch_cancel || far) begin
         fetched_busy <= 1'b0;
       end
       read_en <= issue;
@@ -317,7 +386,7 @@ module porgy_apply
 
   always_ff @(posedge clk) begin
     sequence_preload <= issue_preload;
-    sequence_addr <= issue_addr + 7'd1;
+    sequence_addr <= issue_following;
     sequence_left <= issue_left - 3'd1;
     sequence_word <= (issue_word == 2'd2) ? 2'd0 : issue_word + 2'd1;
     sequence_line <= issue_line;
@@ -325,7 +394,7 @@ module porgy_apply
     read_preload <= issue_preload;
     read_word <= issue_word;
     read_column1 <= issue_column1;
-    read_last <= ~issue_preload & (issue_addr[5:0] == 6'd35);
+    read_last <= issue_last;
     data_word <= read_word;
     data_column1 <= read_column1;
     data_last <= read_last;
@@ -377,27 +446,13 @@ module porgy_apply
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_line) begin
-      current_column <= 4'd0;
-    end else if (shift) begin
-      current_column <= pixel_column;
-    end
-  end
-
   // COLUMN MOVES
-  // The column registers take enables decoded a cycle ahead, from pix_valid and the read port. A pixel's
-  // position and the current column are settled by then, because pixels are at least two cycles apart.
-  // Each 64-bit group has its own copy of the enables, kept because synthesis would otherwise merge the
-  // copies.
+  // The column registers take enables decoded in stage 0. Each 64-bit group has its own copy of the
+  // enables, kept because synthesis would otherwise merge the copies.
   localparam int GROUPS = 12;                 // 64-bit groups of a column register
 
-  logic              first_next;
-  logic              valid_next;
-  logic [3:0]        column_next;
   logic              load_next;
-  logic              shift_next;
-  logic              advance_next;            // a shift that refills column 1
+  logic              advance_next;            // a crossing that refills column 1
   logic              complete_next;           // column 1 completed from the read data
   logic [GROUPS-1:0] column_load;
   logic [GROUPS-1:0] column_move;
@@ -408,22 +463,9 @@ module porgy_apply
 
   assign fetched_bits = fetched_column;
   assign completed_bits = completed_column;
-  assign first_next = pix_sof | ~line_open_next;
-  assign valid_next = pix_valid & ~reset;
   assign load_next = valid_next & first_next;
-  assign shift_next = valid_next & ~first_next & (column_next != current_column);
-  assign advance_next = shift_next & (column_next != LAST_COLUMN);
+  assign advance_next = shift_next & (position_column != LAST_COLUMN);
   assign complete_next = ~reset & ~restart & read_valid & ~(fetch_cancel & ~read_preload) & read_column1;
-
-  always_comb begin
-    if (first_next || q_negative) begin
-      column_next = 4'd0;
-    end else if (q_right) begin
-      column_next = LAST_COLUMN;
-    end else begin
-      column_next = q_pos[15:12];
-    end
-  end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_column_move
     (* keep *) always_ff @(posedge clk) begin
@@ -502,9 +544,10 @@ module porgy_apply
   logic [STAGES-1:2]       stage_frame_end_q;
   logic [STAGES-1:2]       stage_enable_q;
   logic [STAGES-1:2][29:0] stage_data_q;
-  logic [1:0]              stage2_bin;
+  logic [3:0]              stage2_bin;
+  logic [9:0]              stage2_luma;
   logic [11:0]             stage2_fraction;
-  logic [5:2][8:0]         stage_weight;
+  logic [5:3][8:0]         stage_weight;
 
   assign stage_valid = {stage_valid_q, in_valid};
   assign stage_sof = {stage_sof_q, in_sof};
@@ -529,16 +572,27 @@ module porgy_apply
     stage_data_q <= stage_data[STAGES-2:1];
     stage_enable_q <= stage_enable[STAGES-2:1];
     stage2_bin <= pixel_bin;
+    stage2_luma <= luma;
     stage2_fraction <= pixel_fraction;
-    stage_weight[2] <= pixel_weight;
-    stage_weight[5:3] <= stage_weight[4:2];
+    stage_weight[5:4] <= stage_weight[4:3];
+  end
+
+  // LUMA WEIGHT
+  always_ff @(posedge clk) begin
+    if (stage2_luma < 10'd128) begin
+      stage_weight[3] <= 9'd0;
+    end else if (stage2_luma >= 10'd896) begin
+      stage_weight[3] <= 9'd256;
+    end else begin
+      stage_weight[3] <= {1'b0, ~stage2_luma[7], stage2_luma[6:0]};
+    end
   end
 
   // HORIZONTAL SELECT
   // One set of lanes serves both luma bins: bin b0 of the pixel in stage 2, then bin b0 + 1 in stage 3.
-  // The bin select is registered ahead in one copy per lane to keep its fan-out low. The copies carry
-  // keep, because synthesis would otherwise merge them.
-  logic [11:0][1:0]  select_bin;
+  // The one-hot bin select is registered ahead in one copy per lane to keep its fan-out low. The copies
+  // carry keep, because synthesis would otherwise merge them.
+  logic [11:0][3:0]  select_bin;
   logic [15:0]       left [COEFFS];
   logic [15:0]       right [COEFFS];
   logic [11:0][15:0] select_left;
@@ -549,16 +603,22 @@ module porgy_apply
       if (stage_valid[1]) begin
         select_bin[copy] <= pixel_bin;
       end else begin
-        select_bin[copy] <= stage2_bin + 2'd1;
+        select_bin[copy] <= {stage2_bin[2:0], 1'b0};
       end
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < COEFFS; k++) begin
-      left[k] = column0[192 * select_bin[k] + 16 * k +: 16];
-      right[k] = column1[192 * select_bin[k] + 16 * k +: 16];
+  for (genvar k = 0; k < COEFFS; k++) begin : g_select
+    logic [BINS-1:0][15:0] left_bins;
+    logic [BINS-1:0][15:0] right_bins;
+
+    for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+      assign left_bins[bin] = {16{select_bin[k][bin]}} & column0[192 * bin + 16 * k +: 16];
+      assign right_bins[bin] = {16{select_bin[k][bin]}} & column1[192 * bin + 16 * k +: 16];
     end
+
+    assign left[k] = left_bins[0] | left_bins[1] | left_bins[2] | left_bins[3];
+    assign right[k] = right_bins[0] | right_bins[1] | right_bins[2] | right_bins[3];
   end
 
   always_ff @(posedge clk) begin
@@ -570,12 +630,13 @@ module porgy_apply
 
   // HORIZONTAL PRODUCTS
   // Booth digits of the fraction times delta, plus the left coefficient and the rounding constant, in
-  // carry-save form modulo 2^29. The digits are registered while the pixel is in stage 2.
+  // carry-save form modulo 2^29. The digits are registered while the pixel is in stage 2, in one kept
+  // copy per lane.
   localparam int HDIGITS = 7;
 
-  logic [3:0][HDIGITS-1:0] hone;
-  logic [3:0][HDIGITS-1:0] htwo;
-  logic [3:0][HDIGITS-1:0] hnegative;
+  logic [11:0][HDIGITS-1:0] hone;
+  logic [11:0][HDIGITS-1:0] htwo;
+  logic [11:0][HDIGITS-1:0] hnegative;
   logic [HDIGITS-1:0] fraction_one;
   logic [HDIGITS-1:0] fraction_two;
   logic [HDIGITS-1:0] fraction_negative;
@@ -591,7 +652,7 @@ module porgy_apply
     .negative   (fraction_negative)
   );
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_fraction_copy
+  for (genvar copy = 0; copy < COEFFS; copy++) begin : g_fraction_copy
     (* keep *) always_ff @(posedge clk) begin
       if (stage_valid[2]) begin
         hone[copy] <= fraction_one;
@@ -602,27 +663,26 @@ module porgy_apply
   end
 
   for (genvar k = 0; k < COEFFS; k++) begin : g_horizontal
-    logic [HDIGITS+1:0][28:0] rows;
-    logic [28:0]              sum;
-    logic [28:0]              carry;
+    logic [HDIGITS:0][28:0] rows;
+    logic [28:0]            sum;
+    logic [28:0]            carry;
 
     porgy_booth_rows #(
       .DIGITS (HDIGITS),
       .WIDTH  (17),
-      .OUT    (29),
-      .ADD    (29'd2048)
+      .OUT    (29)
     ) u_rows (
-      .one          (hone[k / 3]),
-      .two          (htwo[k / 3]),
-      .negative     (hnegative[k / 3]),
+      .one          (hone[k]),
+      .two          (htwo[k]),
+      .negative     (hnegative[k]),
       .multiplicand (select_delta[k]),
-      .rows         (rows[HDIGITS:0])
+      .rows         (rows[HDIGITS-1:0])
     );
 
-    assign rows[HDIGITS+1] = {select_left[k][15], select_left[k], 12'd0};
+    assign rows[HDIGITS] = {select_left[k][15], select_left[k], 1'b1, 11'd0};
 
     porgy_carry_save #(
-      .ROWS  (HDIGITS + 2),
+      .ROWS  (HDIGITS + 1),
       .WIDTH (29)
     ) u_carry_save (
       .rows  (rows),
@@ -638,37 +698,39 @@ module porgy_apply
 
   // HORIZONTAL SUM
   // The first bin's sum is h0. The second bin subtracts h0, still in the register, so that the lane
-  // returns the bin difference h1 - h0 in 17 bits. Both fit the 29-bit wrap exactly.
-  logic [3:0]        second_sum;
+  // returns the bin difference h1 - h0 in 17 bits. Both fit the 29-bit wrap exactly. The subtraction
+  // touches bits 28:12 only, with its +1 in the free low bit of the carry word, so the low 12 bits
+  // go straight into the adder. Each lane has its own kept copy of the second-bin flag.
+  logic [11:0]       second_sum;
   logic [11:0][16:0] horizontal;              // h0, then h1 - h0
   logic [11:0][15:0] h0_held;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_sum_copy
+  for (genvar copy = 0; copy < COEFFS; copy++) begin : g_sum_copy
     (* keep *) always_ff @(posedge clk) begin
       second_sum[copy] <= stage_valid[4];
     end
   end
 
   for (genvar k = 0; k < COEFFS; k++) begin : g_horizontal_sum
-    logic [2:0][28:0] rows;
-    logic [28:0]      sum;
-    logic [28:0]      carry;
+    logic [2:0][16:0] rows;
+    logic [16:0]      sum;
+    logic [16:0]      carry;
     logic [28:0]      total;
 
-    assign rows[0] = hproduct_sum[k];
-    assign rows[1] = hproduct_carry[k];
-    assign rows[2] = second_sum[k / 3] ? {~horizontal[k], 12'hFFF} : 29'd0;
+    assign rows[0] = hproduct_sum[k][28:12];
+    assign rows[1] = hproduct_carry[k][28:12];
+    assign rows[2] = second_sum[k] ? ~horizontal[k] : 17'd0;
 
     porgy_carry_save #(
       .ROWS  (3),
-      .WIDTH (29)
+      .WIDTH (17)
     ) u_carry_save (
       .rows  (rows),
       .sum   (sum),
       .carry (carry)
     );
 
-    assign total = sum + {carry[28:1], second_sum[k / 3]};
+    assign total = {sum, hproduct_sum[k][11:0]} + {carry[16:1], second_sum[k], hproduct_carry[k][11:0]};
 
     always_ff @(posedge clk) begin
       horizontal[k] <= total[28:12];
@@ -685,23 +747,25 @@ module porgy_apply
 
   // LUMA PRODUCTS
   // Six lanes take the coefficients in two groups, the first while the pixel is in stage 6 and the
-  // second in stage 7. The groups are chosen so that the transform can start on the first.
+  // second in stage 7. The first group holds two products of every output channel, the second the third
+  // product and the offsets, so that each channel completes one stage after its last product. Each lane
+  // has its own kept copies of the weight digits and the group flag.
   localparam int LDIGITS = 5;
   localparam int LANES = 6;
-  localparam logic [23:0] FIRST_GROUP = {4'd9, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};     // lane l in [4l +: 4]
-  localparam logic [23:0] SECOND_GROUP = {4'd11, 4'd10, 4'd5, 4'd8, 4'd7, 4'd6};
+  localparam logic [23:0] FIRST_GROUP = {4'd7, 4'd6, 4'd4, 4'd3, 4'd1, 4'd0};    // lane l in [4l +: 4]
+  localparam logic [23:0] SECOND_GROUP = {4'd11, 4'd10, 4'd9, 4'd8, 4'd5, 4'd2};
 
-  logic [1:0][LDIGITS-1:0] lone;
-  logic [1:0][LDIGITS-1:0] ltwo;
-  logic [1:0][LDIGITS-1:0] lnegative;
-  logic [1:0]              second_group;
-  logic [LDIGITS-1:0]       weight_one;
-  logic [LDIGITS-1:0]       weight_two;
-  logic [LDIGITS-1:0]       weight_negative;
-  logic [LANES-1:0][16:0]   difference_held;
-  logic [LANES-1:0][23:0]   lproduct_sum;
-  logic [LANES-1:0][23:0]   lproduct_carry;
-  logic [LANES-1:0][15:0]   blended;          // first group, then second group
+  logic [LANES-1:0][LDIGITS-1:0] lone;
+  logic [LANES-1:0][LDIGITS-1:0] ltwo;
+  logic [LANES-1:0][LDIGITS-1:0] lnegative;
+  logic [LANES-1:0]              second_group;
+  logic [LDIGITS-1:0]            weight_one;
+  logic [LDIGITS-1:0]            weight_two;
+  logic [LDIGITS-1:0]            weight_negative;
+  logic [LANES-1:0][16:0]        difference_held;
+  logic [LANES-1:0][23:0]        lproduct_sum;
+  logic [LANES-1:0][23:0]        lproduct_carry;
+  logic [LANES-1:0][15:0]        blended;     // first group, then second group
 
   porgy_booth_encode #(
     .BITS (9)
@@ -712,7 +776,7 @@ module porgy_apply
     .negative   (weight_negative)
   );
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_weight_copy
+  for (genvar copy = 0; copy < LANES; copy++) begin : g_weight_copy
     (* keep *) always_ff @(posedge clk) begin
       if (stage_valid[5]) begin
         lone[copy] <= weight_one;
@@ -730,32 +794,31 @@ module porgy_apply
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_luma
-    logic [LDIGITS+1:0][23:0] rows;
-    logic [16:0]              difference;
-    logic [15:0]              low;
-    logic [23:0]              sum;
-    logic [23:0]              carry;
+    logic [LDIGITS:0][23:0] rows;
+    logic [16:0]            difference;
+    logic [15:0]            low;
+    logic [23:0]            sum;
+    logic [23:0]            carry;
 
-    assign difference = second_group[lane / 3] ? difference_held[lane] : horizontal[FIRST_GROUP[4 * lane +: 4]];
-    assign low = second_group[lane / 3] ? h0_held[SECOND_GROUP[4 * lane +: 4]] : h0_held[FIRST_GROUP[4 * lane +: 4]];
+    assign difference = second_group[lane] ? difference_held[lane] : horizontal[FIRST_GROUP[4 * lane +: 4]];
+    assign low = second_group[lane] ? h0_held[SECOND_GROUP[4 * lane +: 4]] : h0_held[FIRST_GROUP[4 * lane +: 4]];
 
     porgy_booth_rows #(
       .DIGITS (LDIGITS),
       .WIDTH  (17),
-      .OUT    (24),
-      .ADD    (24'd128)
+      .OUT    (24)
     ) u_rows (
-      .one          (lone[lane / 3]),
-      .two          (ltwo[lane / 3]),
-      .negative     (lnegative[lane / 3]),
+      .one          (lone[lane]),
+      .two          (ltwo[lane]),
+      .negative     (lnegative[lane]),
       .multiplicand (difference),
-      .rows         (rows[LDIGITS:0])
+      .rows         (rows[LDIGITS-1:0])
     );
 
-    assign rows[LDIGITS+1] = {low, 8'd0};
+    assign rows[LDIGITS] = {low, 8'd128};
 
     porgy_carry_save #(
-      .ROWS  (LDIGITS + 2),
+      .ROWS  (LDIGITS + 1),
       .WIDTH (24)
     ) u_carry_save (
       .rows  (rows),
@@ -770,51 +833,38 @@ module porgy_apply
   end
 
   // LUMA SUM
-  logic [23:0] luma_total [LANES];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_luma_sum
+    logic [23:0] total;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      luma_total[lane] = lproduct_sum[lane] + lproduct_carry[lane];
-    end
-  end
+    assign total = lproduct_sum[lane] + lproduct_carry[lane];
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      blended[lane] <= luma_total[lane][23:8];
+    always_ff @(posedge clk) begin
+      blended[lane] <= total[23:8];
     end
   end
 
   // TRANSFORM PRODUCTS
-  // Five lanes take the first group's products with R G B R G and the second group's with R G B B, so
-  // channel 0 completes on the first group and channel 2 on the second. Lanes 0 and 4 add the rounding
-  // constant, once to each channel.
+  // The first group's products go to carry-save form, lanes 2c and 2c + 1 of output channel c with R and
+  // G. The words are 28 bits wide, as the channel sums are, because a carry-save pair can't be sign
+  // extended.
   localparam int TDIGITS = 6;
-  localparam int PRODUCTS = 5;
-  localparam logic [9:0] FIRST_INPUT = {2'd1, 2'd0, 2'd2, 2'd1, 2'd0};   // lane l in [2l +: 2]
-  localparam logic [9:0] SECOND_INPUT = {2'd1, 2'd2, 2'd2, 2'd1, 2'd0};
 
-  logic [PRODUCTS-1:0][TDIGITS-1:0] tone;
-  logic [PRODUCTS-1:0][TDIGITS-1:0] ttwo;
-  logic [PRODUCTS-1:0][TDIGITS-1:0] tnegative;
-  logic [PRODUCTS-1:0][25:0]        tproduct;
-  logic [15:0]                      offset_first;   // o0, then o2
-  logic [15:0]                      offset_second;  // o1
+  logic [LANES-1:0][TDIGITS-1:0] tone;
+  logic [LANES-1:0][TDIGITS-1:0] ttwo;
+  logic [LANES-1:0][TDIGITS-1:0] tnegative;
+  logic [LANES-1:0][27:0]        tproduct_sum;
+  logic [LANES-1:0][27:0]        tproduct_carry;
 
-  for (genvar lane = 0; lane < PRODUCTS; lane++) begin : g_transform
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_transform
     logic [9:0]               first_input;
-    logic [9:0]               second_input;
     logic [TDIGITS-1:0]       first_one;
     logic [TDIGITS-1:0]       first_two;
     logic [TDIGITS-1:0]       first_negative;
-    logic [TDIGITS-1:0]       second_one;
-    logic [TDIGITS-1:0]       second_two;
-    logic [TDIGITS-1:0]       second_negative;
-    logic [TDIGITS:0][25:0]   rows;
-    logic [25:0]              sum;
-    logic [25:0]              carry;
+    logic [TDIGITS-1:0][27:0] rows;
+    logic [27:0]              sum;
+    logic [27:0]              carry;
 
-    assign first_input = stage_data[7][10 * (2 - int'(FIRST_INPUT[2 * lane +: 2])) +: 10];
-    assign second_input = stage_data[8][10 * (2 - int'(SECOND_INPUT[2 * lane +: 2])) +: 10];
+    assign first_input = stage_data[7][10 * (2 - lane % 2) +: 10];
 
     porgy_booth_encode #(
       .BITS (10)
@@ -825,32 +875,16 @@ module porgy_apply
       .negative   (first_negative)
     );
 
-    porgy_booth_encode #(
-      .BITS (10)
-    ) u_second_digits (
-      .multiplier (second_input),
-      .one        (second_one),
-      .two        (second_two),
-      .negative   (second_negative)
-    );
-
     always_ff @(posedge clk) begin
-      if (stage_valid[8]) begin
-        tone[lane] <= second_one;
-        ttwo[lane] <= second_two;
-        tnegative[lane] <= second_negative;
-      end else begin
-        tone[lane] <= first_one;
-        ttwo[lane] <= first_two;
-        tnegative[lane] <= first_negative;
-      end
+      tone[lane] <= first_one;
+      ttwo[lane] <= first_two;
+      tnegative[lane] <= first_negative;
     end
 
     porgy_booth_rows #(
       .DIGITS (TDIGITS),
       .WIDTH  (16),
-      .OUT    (26),
-      .ADD    ((lane == 0 || lane == 4) ? 26'd2048 : 26'd0)
+      .OUT    (28)
     ) u_rows (
       .one          (tone[lane]),
       .two          (ttwo[lane]),
@@ -860,56 +894,7 @@ module porgy_apply
     );
 
     porgy_carry_save #(
-      .ROWS  (TDIGITS + 1),
-      .WIDTH (26)
-    ) u_carry_save (
-      .rows  (rows),
-      .sum   (sum),
-      .carry (carry)
-    );
-
-    always_ff @(posedge clk) begin
-      tproduct[lane] <= sum + carry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    offset_first <= blended[5];
-    offset_second <= blended[4];
-  end
-
-  // CHANNEL SUMS, ROUND AND CLAMP
-  // Sum A gives channel 0 on the first group and channel 2 on the second. Sum B holds R and G of
-  // channel 1 on the first group and completes it on the second.
-  logic             second_channel;
-  logic [27:0]      channel_a;
-  logic [27:0]      channel_b;
-  logic [27:0]      partial;
-  logic [9:0]       clamped_a;
-  logic [9:0]       clamped_b;
-  logic [9:0]       channel0;
-
-  assign second_channel = stage_valid[10];
-
-  for (genvar unit = 0; unit < 2; unit++) begin : g_channel
-    logic [3:0][27:0] rows;
-    logic [27:0]      sum;
-    logic [27:0]      carry;
-
-    if (unit == 0) begin : g_first
-      assign rows[0] = 28'($signed(tproduct[0]));
-      assign rows[1] = 28'($signed(tproduct[1]));
-      assign rows[2] = 28'($signed(tproduct[2]));
-      assign rows[3] = {{4{offset_first[15]}}, offset_first, 8'd0};
-    end else begin : g_second
-      assign rows[0] = 28'($signed(tproduct[3]));
-      assign rows[1] = second_channel ? partial : 28'($signed(tproduct[4]));
-      assign rows[2] = second_channel ? {{4{offset_second[15]}}, offset_second, 8'd0} : 28'd0;
-      assign rows[3] = 28'd0;
-    end
-
-    porgy_carry_save #(
-      .ROWS  (4),
+      .ROWS  (TDIGITS),
       .WIDTH (28)
     ) u_carry_save (
       .rows  (rows),
@@ -917,34 +902,120 @@ module porgy_apply
       .carry (carry)
     );
 
-    if (unit == 0) begin : g_total_a
-      assign channel_a = sum + carry;
-    end else begin : g_total_b
-      assign channel_b = sum + carry;
+    always_ff @(posedge clk) begin
+      tproduct_sum[lane] <= sum;
+      tproduct_carry[lane] <= carry;
     end
   end
 
-  always_comb begin
-    if (channel_a[27]) begin
-      clamped_a = 10'd0;
-    end else if (channel_a[26:22] != 5'd0) begin
-      clamped_a = 10'd1023;
-    end else begin
-      clamped_a = channel_a[21:12];
+  // CHANNEL SUMS
+  // Channel c adds its two products of the first group, its offset and the rounding constant while the
+  // B product of the second group is being formed, and reduces both to a carry-save pair. Each channel
+  // has its own kept copy of the B digits.
+  logic [2:0][TDIGITS-1:0] bone;
+  logic [2:0][TDIGITS-1:0] btwo;
+  logic [2:0][TDIGITS-1:0] bnegative;
+  logic [TDIGITS-1:0]      blue_one;
+  logic [TDIGITS-1:0]      blue_two;
+  logic [TDIGITS-1:0]      blue_negative;
+  logic [2:0][27:0]        channel_sum;
+  logic [2:0][27:0]        channel_carry;
+
+  porgy_booth_encode #(
+    .BITS (10)
+  ) u_blue_digits (
+    .multiplier (stage_data[8][9:0]),
+    .one        (blue_one),
+    .two        (blue_two),
+    .negative   (blue_negative)
+  );
+
+  for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+    logic [5:0][27:0]         early;
+    logic [27:0]              early_sum;
+    logic [27:0]              early_carry;
+    logic [TDIGITS+1:0][27:0] rows;
+    logic [27:0]              sum;
+    logic [27:0]              carry;
+    logic [15:0]              offset;
+
+    (* keep *) always_ff @(posedge clk) begin
+      bone[channel] <= blue_one;
+      btwo[channel] <= blue_two;
+      bnegative[channel] <= blue_negative;
     end
-    if (channel_b[27]) begin
-      clamped_b = 10'd0;
-    end else if (channel_b[26:22] != 5'd0) begin
-      clamped_b = 10'd1023;
-    end else begin
-      clamped_b = channel_b[21:12];
+
+    assign offset = blended[3 + channel];
+    assign early[0] = tproduct_sum[2 * channel];
+    assign early[1] = tproduct_carry[2 * channel];
+    assign early[2] = tproduct_sum[2 * channel + 1];
+    assign early[3] = tproduct_carry[2 * channel + 1];
+    assign early[4] = {{4{offset[15]}}, offset, 8'd0};
+    assign early[5] = 28'd2048;
+
+    porgy_carry_save #(
+      .ROWS  (6),
+      .WIDTH (28)
+    ) u_early (
+      .rows  (early),
+      .sum   (early_sum),
+      .carry (early_carry)
+    );
+
+    porgy_booth_rows #(
+      .DIGITS (TDIGITS),
+      .WIDTH  (16),
+      .OUT    (28)
+    ) u_rows (
+      .one          (bone[channel]),
+      .two          (btwo[channel]),
+      .negative     (bnegative[channel]),
+      .multiplicand (blended[channel]),
+      .rows         (rows[TDIGITS-1:0])
+    );
+
+    assign rows[TDIGITS] = early_sum;
+    assign rows[TDIGITS+1] = early_carry;
+
+    porgy_carry_save #(
+      .ROWS  (TDIGITS + 2),
+      .WIDTH (28)
+    ) u_carry_save (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    always_ff @(posedge clk) begin
+      channel_sum[channel] <= sum;
+      channel_carry[channel] <= carry;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[9]) begin
-      partial <= channel_b;
-      channel0 <= clamped_a;
+  // ROUND AND CLAMP
+  // Each channel has its own kept copy of the apply enable for its output bits.
+  logic [2:0]      output_enable;
+  logic [2:0][9:0] clamped;
+
+  for (genvar channel = 0; channel < 3; channel++) begin : g_clamp
+    logic [27:0] total;
+    logic [15:0] high;
+
+    (* keep *) always_ff @(posedge clk) begin
+      output_enable[channel] <= stage_enable[9];
+    end
+
+    assign total = channel_sum[channel] + channel_carry[channel];
+    assign high = total[27:12];
+
+    always_comb begin
+      if (high[15]) begin
+        clamped[channel] = 10'd0;
+      end else if (high[14:10] != 5'd0) begin
+        clamped[channel] = 10'd1023;
+      end else begin
+        clamped[channel] = high[9:0];
+      end
     end
   end
 
@@ -962,7 +1033,9 @@ module porgy_apply
   always_ff @(posedge clk) begin
     out_sof <= stage_sof[STAGES-1];
     out_eol <= stage_eol[STAGES-1];
-    out_data <= stage_enable[STAGES-1] ? {channel0, clamped_b, clamped_a} : stage_data[STAGES-1];
+    out_data[29:20] <= output_enable[0] ? clamped[0] : stage_data[STAGES-1][29:20];
+    out_data[19:10] <= output_enable[1] ? clamped[1] : stage_data[STAGES-1][19:10];
+    out_data[9:0] <= output_enable[2] ? clamped[2] : stage_data[STAGES-1][9:0];
   end
 
   // PROTOCOL CHECKS

@@ -72,27 +72,41 @@ module porgy_moments
   logic [15:0] slot_busy;
   logic        slot_free;
   logic        solver_turn;
+  logic        solver_turn_next;
+  logic        phase_zero_next;
+  logic        pair_turn;
   logic        accept;
+  logic [15:0] slot_open;
 
+  assign phase_zero_next = reset_q | restart | (next_phase == 2'd0);
+  assign solver_turn_next = !flush & ((next_phase == 2'd0) ? moment_req : solver_turn);
+
+  // The pair's turn is registered from the next phase and solver turn, so pair_ready waits on the
+  // slot lookup alone.
   always_ff @(posedge clk) begin
-    if (flush) begin
-      solver_turn <= 1'b0;
-    end else if (next_phase == 2'd0) begin
-      solver_turn <= moment_req;
-    end
+    solver_turn <= solver_turn_next;
+    pair_turn <= phase_zero_next & !solver_turn_next & reset_n_sync;
   end
 
   assign slot_free = !pair_first | !slot_busy[pair_cell[3:0]];
   assign moment_gnt = moment_req & solver_turn & (phase == 2'd0);
-  assign pair_ready = (phase == 2'd0) & !solver_turn & slot_free & !reset_q;
+  assign pair_ready = pair_turn & slot_free;
   assign accept = pair_valid & pair_ready;
+
+  // A first pair opens its slot when that slot is free. Each slot tests its own busy bit, so the
+  // opening does not wait for the busy bit selected by pair_cell.
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) begin
+      slot_open[slot] = pair_valid & pair_first & pair_turn & !slot_busy[slot] & (pair_cell[3:0] == 4'(slot));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (flush | stats_start) begin
       slot_busy <= '0;
     end else begin
       for (int slot = 0; slot < 16; slot++) begin
-        if (accept & pair_first & (pair_cell[3:0] == 4'(slot))) begin
+        if (slot_open[slot]) begin
           slot_busy[slot] <= 1'b1;
         end else if (slot_release & (release_slot == 4'(slot))) begin
           slot_busy[slot] <= 1'b0;
@@ -102,21 +116,30 @@ module porgy_moments
   end
 
   // DATAPATH CLOCK GATE
+  logic       accepted;
   logic [4:0] active_count;
   logic       datapath_enable;
   logic       datapath_clk;
 
+  // The count loads a cycle after an accepted pair, one lower, so the accept does not reach the
+  // counter. The registered accept holds the enable in between.
+  always_ff @(posedge clk) begin
+    accepted <= accept;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       active_count <= '0;
-    end else if (accept | moment_gnt) begin
+    end else if (moment_gnt) begin
       active_count <= 5'(ACTIVE_CYCLES);
+    end else if (accepted) begin
+      active_count <= 5'(ACTIVE_CYCLES - 1);
     end else if (active_count != '0) begin
       active_count <= active_count - 5'd1;
     end
   end
 
-  assign datapath_enable = pair_valid | moment_req | (active_count != '0);
+  assign datapath_enable = pair_valid | moment_req | accepted | (active_count != '0);
 
   porgy_clock_gate u_datapath_gate (
     .clk     (clk),
@@ -128,10 +151,20 @@ module porgy_moments
   // INPUT STAGE
   logic        in_valid;
   logic [6:0]  in_cell;
+  logic [15:0] in_slot_select;                // one-hot in_cell[3:0]
   logic        in_inside;
   logic [29:0] in_src;
   logic [29:0] in_ref;
+  logic [11:0] pair_luma_sum;
+  logic [11:0] pair_luma_carry;
+  logic [11:0] in_luma_sum;                   // R + 2G + B of the source, in carry-save form
+  logic [11:0] in_luma_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] in_luma;                       // only the bin bits are kept
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  in_bin;
+  logic [1:0]  in_bin_q;
+  logic [1:0]  read_bin;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -141,31 +174,53 @@ module porgy_moments
     end
   end
 
+  // The luma's first adder level is taken on the way in, so the bin needs only the final add.
+  porgy_carry_save #(
+    .ROWS  (3),
+    .WIDTH (12)
+  ) u_luma (
+    .rows  ({12'(pair_src[9:0]), 12'({pair_src[19:10], 1'b0}), 12'(pair_src[29:20])}),
+    .sum   (pair_luma_sum),
+    .carry (pair_luma_carry)
+  );
+
   always_ff @(posedge datapath_clk) begin
     if (accept) begin
       in_cell <= pair_cell;
+      in_slot_select <= 16'(1) << pair_cell[3:0];
       in_inside <= pair_inside;
       in_src <= pair_src;
       in_ref <= pair_ref;
+      in_luma_sum <= pair_luma_sum;
+      in_luma_carry <= pair_luma_carry;
     end
   end
 
-  assign in_bin = 2'(({2'b00, in_src[29:20]} + {1'b0, in_src[19:10], 1'b0} + {2'b00, in_src[9:0]}) >> 10);
+  assign in_luma = in_luma_sum + in_luma_carry;
+  assign in_bin = in_luma[11:10];
+
+  // The bin is registered a cycle after the input stage, which keeps the luma adder off the SRAM
+  // address and the forward decision. With two cycles a pair the read address loads in that cycle,
+  // so it takes the bin unregistered.
+  always_ff @(posedge datapath_clk) begin
+    in_bin_q <= in_bin;
+  end
+
+  assign read_bin = (STATS_CYCLES > 2) ? in_bin_q : in_bin;
 
   // PRODUCTS
   // Product j is computed by multiplier j mod MULTIPLIERS in issue j / MULTIPLIERS, one issue a cycle
-  // in the STATS_CYCLES cycles after the input stage loads.
-  logic [1:0]  issue;
-  logic [1:0]  issue_q;
-  logic [9:0]  source [3];
-  logic [9:0]  reference [3];
-  logic [9:0]  factor_a [MULTIPLIERS];
-  logic [9:0]  factor_b [MULTIPLIERS];
-  logic [14:0] partial_low_q [MULTIPLIERS];
-  logic [14:0] partial_high_q [MULTIPLIERS];
-  logic [19:0] product_q [PRODUCTS];
+  // in the STATS_CYCLES cycles after the input stage loads. Each multiplier's factors are registered
+  // in the cycle before its issue, those of issue 0 from the pair being accepted, so the multipliers
+  // start from registers.
+  logic [1:0]                   issue;
+  logic [1:0]                   issue_q;
+  logic [5:0][9:0]              pair_operand; // R G B of the source, then of the reference
+  logic [5:0][9:0]              in_operand;
+  logic [MULTIPLIERS-1:0][19:0] partial_sum;
+  logic [MULTIPLIERS-1:0][19:0] partial_carry;
+  logic [19:0]                  product_q [PRODUCTS];
 
-  // The issue number follows the phase one behind, registered to keep the decode off the multipliers.
   always_ff @(posedge clk) begin
     if (reset_q | restart) begin
       issue <= 2'(STATS_CYCLES - 1);
@@ -174,46 +229,102 @@ module porgy_moments
     end
   end
 
-  assign source[0] = in_src[29:20];
-  assign source[1] = in_src[19:10];
-  assign source[2] = in_src[9:0];
-  assign reference[0] = in_ref[29:20];
-  assign reference[1] = in_ref[19:10];
-  assign reference[2] = in_ref[9:0];
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      pair_operand[k] = pair_src[10 * (2 - k) +: 10];
+      pair_operand[3 + k] = pair_ref[10 * (2 - k) +: 10];
+      in_operand[k] = in_src[10 * (2 - k) +: 10];
+      in_operand[3 + k] = in_ref[10 * (2 - k) +: 10];
+    end
+  end
 
   // RR RG RB GG GB BB, entry k in bits [2k +: 2]
   localparam logic [11:0] SQUARE_FIRST = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [11:0] SQUARE_SECOND = {2'd2, 2'd2, 2'd1, 2'd2, 2'd1, 2'd0};
 
-  always_comb begin
-    for (int m = 0; m < MULTIPLIERS; m++) begin
-      factor_a[m] = '0;
-      factor_b[m] = '0;
+  function automatic int first_operand(int product);
+    if (product < 6) begin
+      return int'(SQUARE_FIRST[2 * product +: 2]);
+    end
+    return (product - 6) / 3;
+  endfunction
+
+  function automatic int second_operand(int product);
+    if (product < 6) begin
+      return int'(SQUARE_SECOND[2 * product +: 2]);
+    end
+    return 3 + (product - 6) % 3;
+  endfunction
+
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+    logic [STATS_CYCLES-1:0] load_issue;      // one-hot, the issue whose factors load
+    logic [9:0]              factor_a_next;
+    logic [9:0]              factor_b_next;
+    logic [9:0]              factor_a;
+    logic [9:0]              factor_b;
+    logic [9:0][19:0]        rows;
+    logic [19:0]             row_sum;
+    logic [19:0]             row_carry;
+    logic [19:0]             sum_q;
+    logic [19:0]             carry_q;
+
+    // Each multiplier has its own copy of the issue select, which reaches only its 20 factor bits.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset_q | restart) begin
+        load_issue <= STATS_CYCLES'(1);
+      end else begin
+        load_issue <= STATS_CYCLES'(1) << next_phase;
+      end
+    end
+
+    always_comb begin
+      factor_a_next = '0;
+      factor_b_next = '0;
       for (int i = 0; i < STATS_CYCLES; i++) begin
-        if (issue == 2'(i) && i * MULTIPLIERS + m < 6) begin
-          factor_a[m] = source[SQUARE_FIRST[2 * (i * MULTIPLIERS + m) +: 2]];
-          factor_b[m] = source[SQUARE_SECOND[2 * (i * MULTIPLIERS + m) +: 2]];
-        end else if (issue == 2'(i) && i * MULTIPLIERS + m < PRODUCTS) begin
-          factor_a[m] = source[(i * MULTIPLIERS + m - 6) / 3];
-          factor_b[m] = reference[(i * MULTIPLIERS + m - 6) % 3];
+        if (i == 0) begin
+          factor_a_next = factor_a_next | ({10{load_issue[i]}} & pair_operand[first_operand(m)]);
+          factor_b_next = factor_b_next | ({10{load_issue[i]}} & pair_operand[second_operand(m)]);
+        end else if (i * MULTIPLIERS + m < PRODUCTS) begin
+          factor_a_next = factor_a_next | ({10{load_issue[i]}} & in_operand[first_operand(i * MULTIPLIERS + m)]);
+          factor_b_next = factor_b_next | ({10{load_issue[i]}} & in_operand[second_operand(i * MULTIPLIERS + m)]);
         end
       end
     end
+
+    always_comb begin
+      for (int k = 0; k < 10; k++) begin
+        rows[k] = factor_b[k] ? 20'(factor_a) << k : '0;
+      end
+    end
+
+    // The issue cycle reduces the ten rows to a sum and a carry word, and the next one adds them.
+    porgy_carry_save #(
+      .ROWS  (10),
+      .WIDTH (20)
+    ) u_rows (
+      .rows  (rows),
+      .sum   (row_sum),
+      .carry (row_carry)
+    );
+
+    always_ff @(posedge datapath_clk) begin
+      factor_a <= factor_a_next;
+      factor_b <= factor_b_next;
+      sum_q <= row_sum;
+      carry_q <= row_carry;
+    end
+
+    assign partial_sum[m] = sum_q;
+    assign partial_carry[m] = carry_q;
   end
 
   always_ff @(posedge datapath_clk) begin
     issue_q <= issue;
-    for (int m = 0; m < MULTIPLIERS; m++) begin
-      partial_low_q[m] <= factor_a[m] * factor_b[m][4:0];
-      partial_high_q[m] <= factor_a[m] * factor_b[m][9:5];
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
     for (int i = 0; i < STATS_CYCLES; i++) begin
       for (int m = 0; m < MULTIPLIERS; m++) begin
         if (issue_q == 2'(i) && i * MULTIPLIERS + m < PRODUCTS) begin
-          product_q[i * MULTIPLIERS + m] <= {5'b0, partial_low_q[m]} + {partial_high_q[m], 5'b0};
+          product_q[i * MULTIPLIERS + m] <= partial_sum[m] + partial_carry[m];
         end
       end
     end
@@ -228,16 +339,17 @@ module porgy_moments
   always_ff @(posedge datapath_clk) begin
     if (phase == 2'd0) begin
       add_cell <= in_cell;
-      add_bin <= in_bin;
+      add_bin <= in_bin_q;
       add_src <= in_src;
       add_ref <= in_ref;
     end
   end
 
   // SOLVER READ RESERVATION
-  logic       solver_pending;
-  logic [3:0] solver_slot;
-  logic [1:0] solver_bin;
+  logic        solver_pending;
+  logic [3:0]  solver_slot;
+  logic [15:0] solver_slot_select;            // one-hot solver_slot
+  logic [1:0]  solver_bin;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -252,13 +364,14 @@ module porgy_moments
   always_ff @(posedge clk) begin
     if (moment_gnt) begin
       solver_slot <= moment_slot;
+      solver_slot_select <= 16'(1) << moment_slot;
       solver_bin <= moment_bin;
     end
   end
 
   // SRAM ACCESS
   // Reads take phase 0 and writes any other phase, so the write of a sample lands after the read of
-  // the next one and the add stage forwards from the write register instead.
+  // the next one, which takes the write register instead.
   logic               add_valid;
   logic               write_pending;
   logic               write_now;
@@ -310,7 +423,7 @@ module porgy_moments
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (next_phase == 2'd0) begin
-        ram_addr[i] <= read_solver ? {solver_slot, solver_bin} : {in_cell[3:0], in_bin};
+        ram_addr[i] <= read_solver ? {solver_slot, solver_bin} : {in_cell[3:0], read_bin};
       end else if (add_valid) begin
         ram_addr[i] <= {add_cell[3:0], add_bin};
       end else begin
@@ -357,19 +470,37 @@ module porgy_moments
     .bist_error (bist_error[2])
   );
 
+  // VALID LOOKUPS
+  // The slots are also registered one-hot, so that each lookup is an AND-OR of the valid bits
+  // instead of a 64-way multiplexer, and the bin selects last among the slot's four bits.
+  logic [63:0] word_valid;
+  logic [3:0]  solver_bins;
+  logic [3:0]  in_bins;
+  logic        solver_word_valid;
+  logic        in_lookup;
+  logic        in_busy;
+
+  always_comb begin
+    solver_bins = '0;
+    in_bins = '0;
+    in_busy = 1'b0;
+    for (int slot = 0; slot < 16; slot++) begin
+      solver_bins = solver_bins | ({4{solver_slot_select[slot]}} & word_valid[4 * slot +: 4]);
+      in_bins = in_bins | ({4{in_slot_select[slot]}} & word_valid[4 * slot +: 4]);
+      in_busy = in_busy | (in_slot_select[slot] & slot_busy[slot]);
+    end
+  end
+
+  assign solver_word_valid = solver_bins[solver_bin];
+  assign in_lookup = in_bins[in_bin_q];
+
   // READ DATA
-  logic [MOMENT_W-1:0] read_word;
-  logic               read_mask;
-  logic               data_mask;
-  logic               rvalid_mask;
-  logic [63:0]        word_valid;
+  logic read_mask;
 
   always_ff @(posedge clk) begin
     if (next_phase == 2'd0) begin
-      read_mask <= word_valid[{solver_slot, solver_bin}];
+      read_mask <= solver_word_valid;
     end
-    data_mask <= read_mask;
-    rvalid_mask <= data_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -386,12 +517,6 @@ module porgy_moments
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (data_pair | data_solver) begin
-      read_word <= ram_rdata[MOMENT_W-1:0];
-    end
-  end
-
   // VALID BITS
 
   always_ff @(posedge clk) begin
@@ -400,7 +525,7 @@ module porgy_moments
     end else begin
       for (int slot = 0; slot < 16; slot++) begin
         for (int bin = 0; bin < 4; bin++) begin
-          if (accept & pair_first & (pair_cell[3:0] == 4'(slot))) begin
+          if (slot_open[slot]) begin
             word_valid[4 * slot + bin] <= 1'b0;
           end else if (add_valid & (add_cell[3:0] == 4'(slot)) & (add_bin == 2'(bin))) begin
             word_valid[4 * slot + bin] <= 1'b1;
@@ -410,81 +535,121 @@ module porgy_moments
     end
   end
 
-  assign moment_rdata = rvalid_mask ? moment_t'(read_word) : '0;
+  // FORWARD DECISION
+  // A clear valid bit starts the sums at zero, and a sample on the cell and bin of the last sample
+  // added takes the write register, whose word may not be in the SRAM yet. The choice is made as the
+  // read data is registered, so the adders start from a register. It is decided in the SRAM read
+  // cycle from the valid bits and write tags as they will stand a cycle later, when the input stage's
+  // tags have moved to the add stage. A flush is left out, since it also drops the read that the
+  // selects would serve.
+  logic       add_now;
+  logic [5:0] in_word;
+  logic [5:0] add_word;
+  logic       in_opened;
+  logic       in_set;
+  logic       in_word_valid;
+  logic [6:0] last_cell;
+  logic [1:0] last_bin;
+  logic       last_valid;
+  logic       in_forward;
+  logic       keep_read_next;
+  logic       keep_write_next;
 
-  // ADD AND FORWARD
-  // A clear valid bit starts the sums at zero, and a sample on the cell and bin of the sample
-  // before it takes the write register, whose word may not be in the SRAM yet. Both selects are
-  // registered in the cycle before the add, when the tags and the previous add are already settled.
-  // Each group of sums has its own copy of the two selects, because one select register driving all
-  // 690 bits of the multiplexer cost more than the add itself after placement.
-  localparam int GROUPS = 22;                 // the count, 6 sums and 15 products
+  // With two cycles a pair the previous sample is added in the read cycle, so its tags bypass the
+  // write register. With more, adds fall in a later phase and the bypass is left out.
+  assign add_now = (STATS_CYCLES == 2) & add_valid;
 
-  moment_t           sums;
-  moment_t           read_moment;
-  moment_t           write_moment;
-  logic [5:0][24:0]  base_sum;
-  logic [14:0][34:0] base_product;
-  logic [14:0]       base_count;
-  logic [5:0][24:0]  sum_next;
-  logic [14:0][34:0] product_next;
-  logic [GROUPS-1:0] base_zero;
-  logic [GROUPS-1:0] forward;
-  logic [5:0][24:0]  read_sum;
-  logic [5:0][24:0]  write_sum;
-  logic [14:0][34:0] read_product;
-  logic [14:0][34:0] write_product;
-  logic              zero_next;
-  logic              forward_next;
+  assign in_word = {in_cell[3:0], in_bin_q};
+  assign add_word = {add_cell[3:0], add_bin};
+  assign in_opened = pair_valid & pair_first & pair_turn & !in_busy & (pair_cell[3:0] == in_cell[3:0]);
+  assign in_set = add_now & (add_word == in_word);
+  assign in_word_valid = !in_opened & (in_lookup | in_set);
 
-  assign zero_next = !word_valid[{add_cell[3:0], add_bin}];
-  assign forward_next = write_tag_valid & (write_cell == add_cell) & (write_bin == add_bin);
+  assign last_cell = add_now ? add_cell : write_cell;
+  assign last_bin = add_now ? add_bin : write_bin;
+  assign last_valid = !stats_start & (add_now | write_tag_valid);
+  assign in_forward = last_valid & (last_cell == in_cell) & (last_bin == in_bin_q);
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_select
-    logic zero_copy;
-    logic forward_copy;
+  // A solver read keeps the word only when its valid bit is set, so the solver sees zero sums
+  // otherwise.
+  assign keep_read_next = read_owner_solver ? read_mask : in_word_valid & !in_forward;
+  assign keep_write_next = !read_owner_solver & in_word_valid & in_forward;
+
+  // BASE WORD
+  // Each group of 115 bits has its own copy of the two selects, which keeps their fan-out trees short
+  // on both sides of the copies.
+  localparam int KEEP_COPIES = 6;
+  localparam int KEEP_BITS = MOMENT_W / KEEP_COPIES;
+
+  logic [MOMENT_W-1:0] keep_read;
+  logic [MOMENT_W-1:0] keep_write;
+  logic [MOMENT_W-1:0] base_word;
+
+  for (genvar copy = 0; copy < KEEP_COPIES; copy++) begin : g_keep
+    logic keep_read_copy;
+    logic keep_write_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      zero_copy <= zero_next;
-      forward_copy <= forward_next;
+      keep_read_copy <= keep_read_next;
+      keep_write_copy <= keep_write_next;
     end
 
-    assign base_zero[group] = zero_copy;
-    assign forward[group] = forward_copy;
+    assign keep_read[KEEP_BITS * copy +: KEEP_BITS] = {KEEP_BITS{keep_read_copy}};
+    assign keep_write[KEEP_BITS * copy +: KEEP_BITS] = {KEEP_BITS{keep_write_copy}};
   end
 
-  assign read_moment = moment_t'(read_word);
-  assign write_moment = moment_t'(write_word);
-  assign read_sum = read_moment.sum;
-  assign write_sum = write_moment.sum;
-  assign read_product = read_moment.product;
-  assign write_product = write_moment.product;
-
-  // The members are selected and added through plain arrays, since Icarus cannot index a struct
-  // member in a loop.
-  always_comb begin
-    base_count = base_zero[0] ? '0 : (forward[0] ? write_moment.count : read_moment.count);
-    for (int i = 0; i < 6; i++) begin
-      base_sum[i] = base_zero[1 + i] ? '0 : (forward[1 + i] ? write_sum[i] : read_sum[i]);
-    end
-    for (int j = 0; j < PRODUCTS; j++) begin
-      base_product[j] = base_zero[7 + j] ? '0 : (forward[7 + j] ? write_product[j] : read_product[j]);
+  always_ff @(posedge datapath_clk) begin
+    if (data_pair | data_solver) begin
+      base_word <= (ram_rdata[MOMENT_W-1:0] & keep_read) | (write_word & keep_write);
     end
   end
+
+  assign moment_rdata = moment_t'(base_word);
+
+  // ADD
+  moment_t           sums;
+  moment_t           base_moment;
+  logic [5:0][24:0]  base_sum;
+  logic [14:0][34:0] base_product;
+  logic [5:0][24:0]  sum_next;
+  logic [14:0][34:0] product_next;
+  logic [5:0][9:0]   sum_addend;
+
+  // The members are added through plain arrays, since Icarus cannot index a struct member in a loop.
+  assign base_moment = moment_t'(base_word);
+  assign base_sum = base_moment.sum;
+  assign base_product = base_moment.product;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      sum_next[i] = base_sum[i] + 25'(add_src[10 * (2 - i) +: 10]);
-      sum_next[3 + i] = base_sum[3 + i] + 25'(add_ref[10 * (2 - i) +: 10]);
-    end
-    for (int j = 0; j < PRODUCTS; j++) begin
-      product_next[j] = base_product[j] + 35'(product_q[j]);
+      sum_addend[i] = add_src[10 * (2 - i) +: 10];
+      sum_addend[3 + i] = add_ref[10 * (2 - i) +: 10];
     end
   end
 
+  // Each add is split at the width of its addend, and the kept carry holds the mapper to that split,
+  // which leaves the upper bits an increment.
+  for (genvar i = 0; i < 6; i++) begin : g_sum
+    logic [10:0] low;
+    (* keep *) logic carry;
+
+    assign low = {1'b0, base_sum[i][9:0]} + {1'b0, sum_addend[i]};
+    assign carry = low[10];
+    assign sum_next[i] = {base_sum[i][24:10] + 15'(carry), low[9:0]};
+  end
+
+  for (genvar j = 0; j < PRODUCTS; j++) begin : g_product_add
+    logic [20:0] low;
+    (* keep *) logic carry;
+
+    assign low = {1'b0, base_product[j][19:0]} + {1'b0, product_q[j]};
+    assign carry = low[20];
+    assign product_next[j] = {base_product[j][34:20] + 15'(carry), low[19:0]};
+  end
+
   always_comb begin
-    sums.count = base_count + 15'd1;
+    sums.count = base_moment.count + 15'd1;
     sums.sum = sum_next;
     sums.product = product_next;
   end

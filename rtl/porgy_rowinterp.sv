@@ -69,10 +69,12 @@ module porgy_rowinterp
   logic        drained;
   logic        issue_done;
   logic        position_ready;
+  logic        in_setup;                      // state is SETUP, without its decode
+  logic        line_zero;                     // line is 0, without its compare
 
   logic line0_waiting;                        // line 0 is prepared or in preparation and not started
 
-  assign line0_waiting = target_valid & (line == 12'd0) & (state != NEXT) & ~(state == READY & line_start);
+  assign line0_waiting = target_valid & line_zero & (state != NEXT) & ~(state == READY & line_start);
   assign abort = restart | prep_line0 | (line0_stale & line0_waiting);
   assign drained = (outstanding == 4'd0) & ~lanes_busy & ~width_busy;
   assign fetch_next = ~abort & (((state == DIVIDE) & position_ready) | (fetch_active & ~((state == DRAIN) & drained)));
@@ -82,13 +84,18 @@ module porgy_rowinterp
       state <= IDLE;
       target_valid <= 1'b0;
       line <= '0;
+      line_zero <= 1'b1;
       line_ready <= 1'b0;
+      in_setup <= 1'b0;
     end else if (abort) begin
       state <= FLUSH;
       target_valid <= ~restart;
       line <= '0;
+      line_zero <= 1'b1;
       line_ready <= 1'b0;
+      in_setup <= 1'b0;
     end else begin
+      in_setup <= 1'b0;
       case (state)
         FLUSH: begin
           if (outstanding == 4'd0) begin
@@ -102,6 +109,7 @@ module porgy_rowinterp
         WAIT: begin
           if (!busy[line[0]]) begin
             state <= SETUP;
+            in_setup <= 1'b1;
           end
         end
         SETUP: begin
@@ -133,6 +141,7 @@ module porgy_rowinterp
           if ({1'b0, line} + 13'd1 < {1'b0, cfg_active.live_height}) begin
             state <= WAIT;
             line <= line + 12'd1;
+            line_zero <= line == 12'hFFF;
           end else begin
             state <= IDLE;
             target_valid <= 1'b0;
@@ -155,7 +164,7 @@ module porgy_rowinterp
   // Line 0 takes its fields from the shadow registers, which become active with the frame's first word.
   always_ff @(posedge clk) begin
     if (state == WAIT) begin
-      if (line == 12'd0) begin
+      if (line_zero) begin
         height <= cfg_shadow.live_height;
         ramp <= cfg_shadow.ramp;
         width <= cfg_shadow.live_width;
@@ -216,12 +225,11 @@ module porgy_rowinterp
   logic [14:0] quotient;
   logic [12:0] divisor;
   logic [13:0] trial;                         // within one divisor of zero
-  logic        divide_end;
+  logic        divide_end;                    // busy with a zero count, registered ahead
   logic [16:0] numerator;
 
   assign numerator = {1'b0, line, 4'b1000} - {5'd0, height};
   assign trial = {remainder, bits[14]} - {1'b0, divisor};
-  assign divide_end = divide_busy & (divide_count == 4'd0);
 
   always_comb begin
     divide_start = 1'b0;
@@ -229,9 +237,9 @@ module porgy_rowinterp
     divide_first = {1'b0, numerator[15:4]};
     divide_low = {numerator[3:0], 11'd0};
     divide_divisor = {1'b0, height};
-    if (state == SETUP) begin
+    if (in_setup) begin
       divide_start = 1'b1;
-    end else if (divide_end && job == JOB_LINE && line == 12'd0) begin
+    end else if (divide_end && job == JOB_LINE && line_zero) begin
       divide_start = 1'b1;
       divide_job = JOB_STEP;
       divide_first = 13'd1;                   // 49152 = 1 * 2^15 + 16384
@@ -250,10 +258,15 @@ module porgy_rowinterp
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       divide_busy <= 1'b0;
+      divide_end <= 1'b0;
     end else if (divide_start) begin
       divide_busy <= 1'b1;
-    end else if (divide_end) begin
-      divide_busy <= 1'b0;
+      divide_end <= (divide_job == JOB_LINE) & numerator[16];
+    end else begin
+      if (divide_end) begin
+        divide_busy <= 1'b0;
+      end
+      divide_end <= divide_busy & (divide_count == 4'd1);
     end
   end
 
@@ -304,7 +317,7 @@ module porgy_rowinterp
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       width_busy <= 1'b0;
-    end else if (position_ready && line == 12'd0) begin
+    end else if (position_ready && line_zero) begin
       width_busy <= 1'b1;
     end else if (divide_end && job == JOB_START) begin
       width_busy <= 1'b0;
@@ -353,7 +366,7 @@ module porgy_rowinterp
       read_column <= LAST_COLUMN;
       read_half <= 1'b0;
       read_gap <= '0;
-    end else if (state == SETUP) begin
+    end else if (in_setup) begin
       read_step <= READ_LOW;
       read_column <= LAST_COLUMN;
       read_half <= 1'b0;
@@ -429,7 +442,7 @@ module porgy_rowinterp
   assign feed_group = feed_first ? 3'd0 : 3'd6 - groups_left;
 
   always_ff @(posedge clk) begin
-    if (reset || abort || state == SETUP) begin
+    if (reset || abort || in_setup) begin
       return_high <= 1'b0;
       return_column <= LAST_COLUMN;
       return_half <= 1'b0;
@@ -466,7 +479,7 @@ module porgy_rowinterp
       end else begin
         active <= fetch_next;
       end
-      if (reset || abort || state == SETUP) begin
+      if (reset || abort || in_setup) begin
         high <= 1'b0;
       end else if (accept) begin
         high <= ~high;
@@ -488,12 +501,68 @@ module porgy_rowinterp
     end
   end
 
-  // DIFFERENCES
+  // OPERANDS
   // Lane 0 carries m00, m11 or m22, the only coefficients whose identity value is not 0.
   // The operand muxes take a one-hot group select registered ahead, which rotates with every group fed
   // and rests on group 0, so neither the state decode nor grid_rvalid reaches them. Group 0 of row r1
-  // comes straight from the read data. Each lane has its own copy of the select, kept because
-  // synthesis would otherwise merge the copies.
+  // comes straight from the read data. Each lane has its own copies of the select, one for each row,
+  // kept because synthesis would otherwise merge the copies. The selected words are registered before
+  // the subtractions, so a mux and a subtraction don't share a cycle.
+  logic                   operand_valid;
+  logic [3:0]             operand_column;
+  logic [1:0]             operand_bin;
+  logic [1:0]             operand_word;
+  logic [LANES-1:0][15:0] operand_low;        // g0
+  logic [LANES-1:0][15:0] operand_high;       // g1
+
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= feed;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    operand_column <= feed_first ? return_column : group_column;
+    operand_bin <= {feed_first ? return_half : group_half, feed_group >= 3'd3};
+    operand_word <= (feed_group >= 3'd3) ? 2'(feed_group - 3'd3) : feed_group[1:0];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    logic [5:0]  select_low;                  // one-hot group
+    logic [5:0]  select_high;
+    logic [15:0] low;
+    logic [15:0] high;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset || abort || in_setup) begin
+        select_low <= 6'b000001;
+        select_high <= 6'b000001;
+      end else if (feed) begin
+        select_low <= {select_low[4:0], select_low[5]};
+        select_high <= {select_high[4:0], select_high[5]};
+      end
+    end
+
+    always_comb begin
+      low = '0;
+      high = {16{select_high[0]}} & grid_rdata[16 * lane +: 16];
+      for (int group = 0; group < 6; group++) begin
+        low = low | ({16{select_low[group]}} & low_word[64 * group + 16 * lane +: 16]);
+      end
+      for (int group = 1; group < 6; group++) begin
+        high = high | ({16{select_high[group]}} & high_rest[64 * group + 16 * lane +: 16]);
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      operand_low[lane] <= low;
+      operand_high[lane] <= high;
+    end
+  end
+
+  // DIFFERENCES
   logic                   difference_valid;
   logic [3:0]             difference_column;
   logic [1:0]             difference_bin;
@@ -505,39 +574,22 @@ module porgy_rowinterp
     if (reset || abort) begin
       difference_valid <= 1'b0;
     end else begin
-      difference_valid <= feed;
+      difference_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    difference_column <= feed_first ? return_column : group_column;
-    difference_bin <= {feed_first ? return_half : group_half, feed_group >= 3'd3};
-    difference_word <= (feed_group >= 3'd3) ? 2'(feed_group - 3'd3) : feed_group[1:0];
+    difference_column <= operand_column;
+    difference_bin <= operand_bin;
+    difference_word <= operand_word;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_difference
-    logic [5:0]  select;                      // one-hot group
-    logic [15:0] low;                         // g0
-    logic [15:0] high;                        // g1
+    logic [15:0] low;
+    logic [15:0] high;
 
-    (* keep *) always_ff @(posedge clk) begin
-      if (reset || abort || state == SETUP) begin
-        select <= 6'b000001;
-      end else if (feed) begin
-        select <= {select[4:0], select[5]};
-      end
-    end
-
-    always_comb begin
-      low = '0;
-      high = {16{select[0]}} & grid_rdata[16 * lane +: 16];
-      for (int group = 0; group < 6; group++) begin
-        low = low | ({16{select[group]}} & low_word[64 * group + 16 * lane +: 16]);
-      end
-      for (int group = 1; group < 6; group++) begin
-        high = high | ({16{select[group]}} & high_rest[64 * group + 16 * lane +: 16]);
-      end
-    end
+    assign low = operand_low[lane];
+    assign high = operand_high[lane];
 
     always_ff @(posedge gclk) begin
       offset[lane] <= {low[15], low} - ((lane == 0) ? 17'(MATRIX_ONE) : 17'd0);
@@ -547,13 +599,18 @@ module porgy_rowinterp
 
   // VERTICAL PRODUCTS
   // Booth digits of the line fraction times delta, the offset and the rounding constant in carry-save
-  // form. Only bits 28:12 of the total are kept, so the words are 29 bits wide and wrap.
+  // form. Only bits 28:12 of the total are kept, so the words are 29 bits wide and wrap. The fraction
+  // and the ramp are settled before the first word returns, so their digits are registered on the
+  // datapath clock, one copy per lane.
   localparam int VDIGITS = 7;
   localparam int RDIGITS = 5;
 
   logic [VDIGITS-1:0]     fraction_one;
   logic [VDIGITS-1:0]     fraction_two;
   logic [VDIGITS-1:0]     fraction_negative;
+  logic [LANES-1:0][VDIGITS-1:0] vone;
+  logic [LANES-1:0][VDIGITS-1:0] vtwo;
+  logic [LANES-1:0][VDIGITS-1:0] vnegative;
   logic                   vproduct_valid;
   logic [3:0]             vproduct_column;
   logic [1:0]             vproduct_bin;
@@ -571,27 +628,32 @@ module porgy_rowinterp
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vertical
-    logic [VDIGITS+1:0][28:0] rows;
-    logic [28:0]              sum;
-    logic [28:0]              carry;
+    logic [VDIGITS:0][28:0] rows;
+    logic [28:0]            sum;
+    logic [28:0]            carry;
+
+    (* keep *) always_ff @(posedge gclk) begin
+      vone[lane] <= fraction_one;
+      vtwo[lane] <= fraction_two;
+      vnegative[lane] <= fraction_negative;
+    end
 
     porgy_booth_rows #(
       .DIGITS (VDIGITS),
       .WIDTH  (17),
-      .OUT    (29),
-      .ADD    (29'd2048)
+      .OUT    (29)
     ) u_rows (
-      .one          (fraction_one),
-      .two          (fraction_two),
-      .negative     (fraction_negative),
+      .one          (vone[lane]),
+      .two          (vtwo[lane]),
+      .negative     (vnegative[lane]),
       .multiplicand (delta[lane]),
-      .rows         (rows[VDIGITS:0])
+      .rows         (rows[VDIGITS-1:0])
     );
 
-    assign rows[VDIGITS+1] = {offset[lane], 12'd0};
+    assign rows[VDIGITS] = {offset[lane], 1'b1, 11'd0};
 
     porgy_carry_save #(
-      .ROWS  (VDIGITS + 2),
+      .ROWS  (VDIGITS + 1),
       .WIDTH (29)
     ) u_carry_save (
       .rows  (rows),
@@ -654,6 +716,9 @@ module porgy_rowinterp
   logic [RDIGITS-1:0]     ramp_one;
   logic [RDIGITS-1:0]     ramp_two;
   logic [RDIGITS-1:0]     ramp_negative;
+  logic [LANES-1:0][RDIGITS-1:0] rone;
+  logic [LANES-1:0][RDIGITS-1:0] rtwo;
+  logic [LANES-1:0][RDIGITS-1:0] rnegative;
   logic                   rproduct_valid;
   logic [3:0]             rproduct_column;
   logic [1:0]             rproduct_bin;
@@ -675,18 +740,25 @@ module porgy_rowinterp
     logic [23:0]            sum;
     logic [23:0]            carry;
 
+    (* keep *) always_ff @(posedge gclk) begin
+      rone[lane] <= ramp_one;
+      rtwo[lane] <= ramp_two;
+      rnegative[lane] <= ramp_negative;
+    end
+
     porgy_booth_rows #(
       .DIGITS (RDIGITS),
       .WIDTH  (17),
-      .OUT    (24),
-      .ADD    ((lane == 0) ? 24'(MATRIX_ONE * 256 + 128) : 24'd128)
+      .OUT    (24)
     ) u_rows (
-      .one          (ramp_one),
-      .two          (ramp_two),
-      .negative     (ramp_negative),
+      .one          (rone[lane]),
+      .two          (rtwo[lane]),
+      .negative     (rnegative[lane]),
       .multiplicand (vertical[lane]),
-      .rows         (rows)
+      .rows         (rows[RDIGITS-1:0])
     );
+
+    assign rows[RDIGITS] = (lane == 0) ? 24'(MATRIX_ONE * 256 + 128) : 24'd128;
 
     porgy_carry_save #(
       .ROWS  (RDIGITS + 1),
@@ -750,7 +822,7 @@ module porgy_rowinterp
     row_wdata <= row_next;
   end
 
-  assign lanes_busy = (groups_left != 3'd0) | difference_valid | vproduct_valid | vertical_valid
+  assign lanes_busy = (groups_left != 3'd0) | operand_valid | difference_valid | vproduct_valid | vertical_valid
                     | rproduct_valid | (write_count != WRITE_SETTLE);
 
   // PROTOCOL CHECKS

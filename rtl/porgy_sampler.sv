@@ -119,6 +119,9 @@ module porgy_sampler
   // ADVANCE
   logic front_advance;
   logic back_advance;
+  logic walk_advance;                         // copies of front_advance for the walk, the reads and the writes
+  logic take_advance;
+  logic beat_advance;
 
   // POSITION GENERATOR
   logic               sample_ready;
@@ -135,7 +138,7 @@ module porgy_sampler
   porgy_warp u_warp (
     .clk               (clk),
     .clear             (clear),
-    .advance           (front_advance),
+    .advance           (walk_advance),
     .tiles_x           (cfg_stats.tiles_x),
     .tiles_y           (cfg_stats.tiles_y),
     .tile_valid        (tile_valid && queue_space),
@@ -159,32 +162,111 @@ module porgy_sampler
     .position_ay       (position_ay)
   );
 
+  // HEAD TILES
+  // The entries at queue_issue and queue_out are copied into registers a cycle behind the pointers,
+  // with the bounds and bases that the address stage needs. A pointer moves with a tile's last sample,
+  // the next tile's first sample comes at least STATS_CYCLES cycles later, and a tile is pushed long
+  // before its first sample, so a copy is always current when it is used.
+  typedef struct packed {
+    logic [6:0]  cell_index;
+    logic        first_of_cell;
+    logic        last_of_cell;
+    logic        window;
+    logic [10:0] x_low;                       // xbase
+    logic [11:0] x_high;                      // xbase + xspan
+    logic [10:0] y_low;                       // ybase
+    logic [11:0] y_high;                      // ybase + yspan
+    logic [2:0]  word_base;                   // -xbase / 8, modulo 8
+    logic [4:0]  slot_base;                   // ref_slot - ybase / 2, modulo 32
+    logic [4:0]  src_slot;
+  } head_t;
+
+  tile_info_t out_tile;
+  logic [3:0] out_slot [4];                   // one-hot queue_out, a copy for each quarter of the entry bits
+  head_t      head;
+  logic [5:0] issue_rows;
+  logic [6:0] issue_rows_less;                // issue_rows - 1
+
+  assign issue_info = queue[queue_issue[1:0]];
+
+  always_comb begin
+    for (int j = 0; j < $bits(tile_info_t); j++) begin
+      out_tile[j] = 1'b0;
+      for (int slot = 0; slot < 4; slot++) begin
+        out_tile[j] = out_tile[j] | (out_slot[j * 4 / $bits(tile_info_t)][slot] & queue[slot][j]);
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 4; copy++) begin
+      if (clear) begin
+        out_slot[copy] <= 4'b0001;
+      end else if (take && out_tile_last) begin
+        out_slot[copy] <= {out_slot[copy][2:0], out_slot[copy][3]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_rows <= issue_info.window ? 6'(issue_info.yspan) + 6'd1 : 6'd0;
+    issue_rows_less <= issue_info.window ? 7'(issue_info.yspan) : 7'h7F;
+    head.cell_index <= out_tile.cell_index;
+    head.first_of_cell <= out_tile.first_of_cell;
+    head.last_of_cell <= out_tile.last_of_cell;
+    head.window <= out_tile.window;
+    head.x_low <= {out_tile.xbase_beat, 3'b000};
+    head.x_high <= {1'b0, out_tile.xbase_beat, 3'b000} + 12'(out_tile.xspan);
+    head.y_low <= {out_tile.ybase_pair, 1'b0};
+    head.y_high <= {1'b0, out_tile.ybase_pair, 1'b0} + 12'(out_tile.yspan);
+    head.word_base <= 3'(-out_tile.xbase_beat[2:0]);
+    head.slot_base <= out_tile.ref_slot - out_tile.ybase_pair[4:0];
+    head.src_slot <= out_tile.src_slot;
+  end
+
   // ROWS RECEIVED
   // A tile's first sample waits for its whole reference window, a row's first sample for its source row.
+  // The rows that an issue uses are taken off the counts a cycle later. The counts are compared only at
+  // the next tile's or row's first sample, which is many samples later.
   logic [6:0] ref_rows_ready;
   logic [5:0] src_rows_ready;
   logic       ref_row_done;
   logic       src_row_done;
-  logic [5:0] issue_rows;
+  logic [6:0] window_taken;                   // rows of the window taken in the last cycle
+  logic [6:0] window_taken_less;              // the same less one
+  logic       row_taken;
+  logic [6:0] ref_rows_kept;                  // ref_rows_ready after the taken window
+  logic [6:0] ref_rows_grown;                 // the same with one more row
   logic       window_ready;
   logic       row_ready;
   logic       issue;
 
-  assign issue_info = queue[queue_issue[1:0]];
-  assign issue_rows = issue_info.window ? 6'(issue_info.yspan) + 6'd1 : 6'd0;
   assign window_ready = ref_rows_ready >= 7'(issue_rows);
   assign row_ready = src_rows_ready != 6'd0;
   assign sample_go = (!sample_tile_first || window_ready) && (!sample_row_first || row_ready);
-  assign issue = sample_ready && sample_go && front_advance;
+  assign issue = sample_ready && sample_go && walk_advance;
+  assign ref_rows_kept = ref_rows_ready - window_taken;
+  assign ref_rows_grown = ref_rows_ready - window_taken_less;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       ref_rows_ready <= '0;
       src_rows_ready <= '0;
+      window_taken <= '0;
+      window_taken_less <= 7'h7F;
+      row_taken <= 1'b0;
       queue_issue <= '0;
     end else begin
-      ref_rows_ready <= ref_rows_ready + 7'(ref_row_done) - ((issue && sample_tile_first) ? 7'(issue_rows) : 7'd0);
-      src_rows_ready <= src_rows_ready + 6'(src_row_done) - 6'(issue && sample_row_first);
+      window_taken <= (issue && sample_tile_first) ? 7'(issue_rows) : 7'd0;
+      window_taken_less <= (issue && sample_tile_first) ? issue_rows_less : 7'h7F;
+      row_taken <= issue && sample_row_first;
+      ref_rows_ready <= ref_row_done ? ref_rows_grown : ref_rows_kept;
+      if (src_row_done && !row_taken) begin
+        src_rows_ready <= src_rows_ready + 6'd1;
+      end else if (!src_row_done && row_taken) begin
+        src_rows_ready <= src_rows_ready - 6'd1;
+      end
       if (issue && sample_tile_last) begin
         queue_issue <= queue_issue + 3'd1;
       end
@@ -192,38 +274,41 @@ module porgy_sampler
   end
 
   // ADDRESS STAGE
-  tile_info_t         out_tile;
+  // With xbase a multiple of 8 and ybase even, the window offsets dx and dy keep the low bits of the
+  // position, and the rest of the offset is folded into the bases of the head copy.
   logic [3:0]         out_col;
   logic [3:0]         out_row;
   logic               take;
   logic               out_tile_last;
-  logic signed [14:0] dx;
-  logic signed [14:0] dy;
+  logic signed [14:0] x_wide;
+  logic signed [14:0] y_wide;
   logic               in_window;
-  logic [6:0]         offset_x [2];
-  logic [5:0]         offset_y [2];
+  logic               x_odd;
+  logic               y_odd;
   logic [2:0]         ref_word [2];
   logic [1:0]         ref_lane [2];
   logic [4:0]         ref_pair_slot [2];
   logic [4:0]         src_row_slot;
 
-  assign out_tile = queue[queue_out[1:0]];
-  assign take = position_valid && front_advance;
+  assign take = position_valid && take_advance;
   assign out_tile_last = out_col == 4'd15 && out_row == 4'd14;
-  assign dx = 15'(position_xi) - 15'({out_tile.xbase_beat, 3'b000});
-  assign dy = 15'(position_yi) - 15'({out_tile.ybase_pair, 1'b0});
-  assign in_window = out_tile.window && dx >= 0 && dx < 15'(out_tile.xspan) && dy >= 0 && dy < 15'(out_tile.yspan);
-  assign src_row_slot = out_tile.src_slot + 5'(out_row);
+  assign x_wide = 15'(position_xi);
+  assign y_wide = 15'(position_yi);
+  assign in_window = head.window && x_wide >= $signed({4'd0, head.x_low}) && x_wide < $signed({3'd0, head.x_high})
+                     && y_wide >= $signed({4'd0, head.y_low}) && y_wide < $signed({3'd0, head.y_high});
+  assign x_odd = position_xi[0];
+  assign y_odd = position_yi[0];
+  assign src_row_slot = head.src_slot + 5'(out_row);
 
   // Bank {q, p} holds the neighbour with y parity q and x parity p, in the row pair and beat word of that pixel.
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      offset_x[parity] = dx[6:0] + 7'(dx[0] != 1'(parity));
-      offset_y[parity] = dy[5:0] + 6'(dy[0] != 1'(parity));
-      ref_word[parity] = offset_x[parity][5:3];
-      ref_lane[parity] = offset_x[parity][2:1];
-      ref_pair_slot[parity] = out_tile.ref_slot + offset_y[parity][5:1];
+      ref_lane[parity] = 2'((3'(position_xi[2:0]) + 3'(x_odd != 1'(parity))) >> 1);
     end
+    ref_word[0] = position_xi[5:3] + head.word_base + 3'(position_xi[2:0] == 3'd7);
+    ref_word[1] = position_xi[5:3] + head.word_base;
+    ref_pair_slot[0] = head.slot_base + 5'(position_yi[5:1]) + 5'(y_odd);
+    ref_pair_slot[1] = head.slot_base + 5'(position_yi[5:1]);
   end
 
   always_ff @(posedge clk) begin
@@ -255,7 +340,7 @@ module porgy_sampler
       ref_slots_free <= 1'b0;
     end else begin
       src_row_free <= take && out_col == 4'd15 && !clear;
-      ref_slots_free <= take && out_tile_last && out_tile.window && !clear;
+      ref_slots_free <= take && out_tile_last && head.window && !clear;
     end
   end
 
@@ -288,9 +373,9 @@ module porgy_sampler
   logic         write_ref;
   logic         write_src;
 
-  assign write_ref = front_advance && !take && beat_valid && beat_ref;
-  assign write_src = front_advance && !take && beat_valid && !beat_ref;
-  assign beat_ready = front_advance && !take && (beat_ref || src_half);
+  assign write_ref = beat_advance && !position_valid && beat_valid && beat_ref;
+  assign write_src = beat_advance && !position_valid && beat_valid && !beat_ref;
+  assign beat_ready = beat_advance && !position_valid && (beat_ref || src_half);
   assign ref_row_done = write_ref && beat_last;
   assign src_row_done = write_src && src_half && beat_last;
 
@@ -299,7 +384,7 @@ module porgy_sampler
       ref_ce <= '0;
       src_ce <= '0;
       src_half <= 1'b0;
-    end else if (front_advance) begin
+    end else if (take_advance) begin
       if (take) begin
         ref_ce <= 4'b1111;
         src_ce <= {out_col[1], !out_col[1]};
@@ -314,8 +399,8 @@ module porgy_sampler
   end
 
   always_ff @(posedge clk) begin
-    if (front_advance) begin
-      if (take) begin
+    if (take_advance) begin
+      if (position_valid) begin
         ref_we <= '0;
         src_we <= 1'b0;
         for (int bank = 0; bank < 4; bank++) begin
@@ -405,13 +490,13 @@ module porgy_sampler
   always_ff @(posedge clk) begin
     if (take) begin
       read_meta.in_window <= in_window;
-      read_meta.cell_index <= out_tile.cell_index;
-      read_meta.first <= out_tile.first_of_cell && out_col == 4'd0 && out_row == 4'd0;
-      read_meta.last <= out_tile.last_of_cell && out_tile_last;
+      read_meta.cell_index <= head.cell_index;
+      read_meta.first <= head.first_of_cell && out_col == 4'd0 && out_row == 4'd0;
+      read_meta.last <= head.last_of_cell && out_tile_last;
       read_meta.ax <= position_ax;
       read_meta.ay <= position_ay;
-      read_meta.odd_x <= dx[0];
-      read_meta.odd_y <= dy[0];
+      read_meta.odd_x <= x_odd;
+      read_meta.odd_y <= y_odd;
       read_meta.lane_even <= ref_lane[0];
       read_meta.lane_odd <= ref_lane[1];
       read_meta.src_macro <= out_col[1];
@@ -427,9 +512,76 @@ module porgy_sampler
     end
   end
 
+  // CARRY-SAVE ADDERS
+  // The bilinear sums are kept modulo 2^22, which holds every result in full.
+  typedef struct packed {
+    logic [21:0] carry;
+    logic [21:0] sum;
+  } carry_save_t;
+
+  function automatic carry_save_t compress(input logic [21:0] x, input logic [21:0] y, input logic [21:0] z);
+    compress.sum = x ^ y ^ z;
+    compress.carry = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // Radix-4 Booth digits of an unsigned weight: digit k is -2 * w[2k+1] + w[2k] + w[2k-1], and the
+  // top digit is never negative.
+  typedef struct packed {
+    logic [6:0] one;                          // digit is +1 or -1
+    logic [6:0] two;                          // digit is +2 or -2
+    logic [6:0] negative;
+  } digits_t;
+
+  function automatic digits_t booth(input logic [11:0] weight);
+    logic [14:0] bits;
+    bits = {2'b00, weight, 1'b0};
+    for (int k = 0; k < 7; k++) begin
+      booth.one[k] = bits[2 * k + 1] ^ bits[2 * k];
+      booth.two[k] = (bits[2 * k + 2] && !bits[2 * k + 1] && !bits[2 * k])
+                     || (!bits[2 * k + 2] && bits[2 * k + 1] && bits[2 * k]);
+      booth.negative[k] = bits[2 * k + 2];
+    end
+  endfunction
+
+  // Booth rows of digits times a signed value, shifted left by shift + 2k. A negative row is the
+  // complement, and its +1 goes into the next row's empty low bits.
+  function automatic logic [21:0] booth_row(input digits_t digits, input logic signed [11:0] value,
+                                            input int k, input int shift);
+    logic [21:0] multiple;
+    multiple = (digits.one[k] ? 22'(value) : 22'd0) | (digits.two[k] ? 22'(value) << 1 : 22'd0);
+    booth_row = (multiple ^ {22{digits.negative[k]}}) << (shift + 2 * k);
+    if (k > 0) begin
+      booth_row = booth_row | (22'(digits.negative[k - 1]) << (shift + 2 * k - 2));
+    end
+  endfunction
+
+  // SAMPLE WEIGHTS
+  // The bilinear sum is taken as 4096 p00 + 64 ax d0 + 64 ay e + ax ay f + 2048, with d0 = p10 - p00,
+  // e = p01 - p00 and f = p11 - p10 - p01 + p00, which is the separable form expanded. The weight
+  // ax * ay is multiplied out in carry-save form in the hold stage and resolved in the capture stage.
+  logic [11:0] weight_rows [6];
+  carry_save_t       weight_first [2];
+  carry_save_t       weight_second;
+  carry_save_t       weight_third;
+  logic [11:0] hold_weight_sum;
+  logic [11:0] hold_weight_carry;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      weight_rows[i] = read_meta.ay[i] ? 12'(read_meta.ax) << i : 12'd0;
+    end
+    for (int g = 0; g < 2; g++) begin
+      weight_first[g] = compress(22'(weight_rows[3 * g]), 22'(weight_rows[3 * g + 1]), 22'(weight_rows[3 * g + 2]));
+    end
+    weight_second = compress(weight_first[0].sum, weight_first[0].carry, weight_first[1].sum);
+    weight_third = compress(weight_second.sum, weight_second.carry, weight_first[1].carry);
+  end
+
   always_ff @(posedge clk) begin
     if (back_advance) begin
       hold_meta <= read_meta;
+      hold_weight_sum <= weight_third.sum[11:0];
+      hold_weight_carry <= weight_third.carry[11:0];
     end
   end
 
@@ -444,8 +596,9 @@ module porgy_sampler
 
   logic [29:0]  capture_ref [4];
   logic         capture_valid;
-  logic [5:0]   capture_ax;
-  logic [5:0]   capture_ay;
+  digits_t      capture_ax;
+  digits_t      capture_ay;
+  digits_t      capture_axy;
   logic         capture_odd_x;
   logic         capture_odd_y;
   pair_meta_t   capture_meta;
@@ -469,8 +622,9 @@ module porgy_sampler
       capture_meta.cell_index <= hold_meta.cell_index;
       capture_meta.first <= hold_meta.first;
       capture_meta.last <= hold_meta.last;
-      capture_ax <= hold_meta.ax;
-      capture_ay <= hold_meta.ay;
+      capture_ax <= booth(12'(hold_meta.ax));
+      capture_ay <= booth(12'(hold_meta.ay));
+      capture_axy <= booth(hold_weight_sum + hold_weight_carry);
       capture_odd_x <= hold_meta.odd_x;
       capture_odd_y <= hold_meta.odd_y;
     end
@@ -486,10 +640,16 @@ module porgy_sampler
   logic       pass_on;
   logic [1:0] pass;
   logic       pass_last;
+  logic [1:0] next_pass;
+  logic       next_odd_x;
+  logic       next_odd_y;
 
   assign pass_on = capture_valid || pass_count != 2'd0;
   assign pass = capture_valid ? 2'd0 : pass_count;
   assign pass_last = pass == 2'(PASSES - 1);
+  assign next_pass = hold_valid ? 2'd0 : (pass_on && !pass_last) ? pass + 2'd1 : 2'd0;
+  assign next_odd_x = hold_valid ? hold_meta.odd_x : capture_odd_x;
+  assign next_odd_y = hold_valid ? hold_meta.odd_y : capture_odd_y;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -499,28 +659,57 @@ module porgy_sampler
     end
   end
 
-  // BILINEAR 1: NEIGHBOURS AND ROW DIFFERENCES
-  logic [9:0]         neighbour [4][3];       // p00 p10 p01 p11, channel R G B
+  // NEIGHBOUR SELECTS
+  // One select bit for each neighbour, bank and channel, registered with the pass that uses it, so
+  // that the first bilinear stage is a single AND-OR ahead of its subtracters. Several are equal, and
+  // are kept apart to split the loads.
+  logic [11:0] neighbour_select [LANES][4];   // bit 3 * bank + channel
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (back_advance) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            for (int channel = 0; channel < 3; channel++) begin
+              neighbour_select[lane][k][3 * bank + channel] <=
+                2'(bank) == {next_odd_y ^ 1'(k / 2), next_odd_x ^ 1'(k % 2)}
+                && 2'(channel) == 2'(next_pass * 2'(LANES) + 2'(lane));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // BILINEAR 1: NEIGHBOURS AND FIRST DIFFERENCES
+  logic [9:0]         neighbour [LANES][4];   // p00 p10 p01 p11
   logic [1:0]         lane_channel [LANES];
   logic               b1_valid;
   logic               b1_last;
   logic [1:0]         b1_channel [LANES];
   logic [9:0]         b1_p00 [LANES];
-  logic [9:0]         b1_p01 [LANES];
-  logic signed [10:0] b1_d0 [LANES];
-  logic signed [10:0] b1_d1 [LANES];
-  logic [5:0]         b1_ax;
-  logic [5:0]         b1_ay;
+  logic signed [10:0] b1_d0 [LANES];          // p10 - p00
+  logic signed [10:0] b1_e [LANES];           // p01 - p00
+  logic signed [10:0] b1_d1 [LANES];          // p11 - p01
+  digits_t            b1_ax;
+  digits_t            b1_ay;
+  digits_t            b1_axy;
   pair_meta_t         b1_meta;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        neighbour[k][channel] = capture_ref[{capture_odd_y ^ k[1], capture_odd_x ^ k[0]}][20 - 10 * channel +: 10];
-      end
-    end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_channel[lane] = 2'(pass * 2'(LANES) + 2'(lane));
+      for (int k = 0; k < 4; k++) begin
+        neighbour[lane][k] = '0;
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int channel = 0; channel < 3; channel++) begin
+            if (neighbour_select[lane][k][3 * bank + channel]) begin
+              neighbour[lane][k] = neighbour[lane][k] | capture_ref[bank][20 - 10 * channel +: 10];
+            end
+          end
+        end
+      end
     end
   end
 
@@ -537,25 +726,48 @@ module porgy_sampler
       b1_last <= pass_last;
       for (int lane = 0; lane < LANES; lane++) begin
         b1_channel[lane] <= lane_channel[lane];
-        b1_p00[lane] <= neighbour[0][lane_channel[lane]];
-        b1_p01[lane] <= neighbour[2][lane_channel[lane]];
-        b1_d0[lane] <= 11'(neighbour[1][lane_channel[lane]]) - 11'(neighbour[0][lane_channel[lane]]);
-        b1_d1[lane] <= 11'(neighbour[3][lane_channel[lane]]) - 11'(neighbour[2][lane_channel[lane]]);
+        b1_p00[lane] <= neighbour[lane][0];
+        b1_d0[lane] <= 11'(neighbour[lane][1]) - 11'(neighbour[lane][0]);
+        b1_e[lane] <= 11'(neighbour[lane][2]) - 11'(neighbour[lane][0]);
+        b1_d1[lane] <= 11'(neighbour[lane][3]) - 11'(neighbour[lane][2]);
       end
       b1_ax <= capture_ax;
       b1_ay <= capture_ay;
+      b1_axy <= capture_axy;
       b1_meta <= capture_meta;
     end
   end
 
-  // BILINEAR 2: HORIZONTAL
+  // BILINEAR 2: SECOND DIFFERENCE AND THE ax AND ay PRODUCTS
+  // Rows: p00 * 4096 + 2048, four rows of 64 ax d0 and four of 64 ay e, reduced to four.
+  logic [21:0]        linear_rows [LANES][9];
+  carry_save_t              linear_first [LANES][3];
+  carry_save_t              linear_second [LANES][2];
   logic               b2_valid;
   logic               b2_last;
   logic [1:0]         b2_channel [LANES];
-  logic signed [17:0] b2_h0 [LANES];
-  logic signed [17:0] b2_h1 [LANES];
-  logic [5:0]         b2_ay;
+  logic signed [11:0] b2_f [LANES];
+  logic [21:0]        b2_partial [LANES][4];
+  digits_t            b2_axy;
   pair_meta_t         b2_meta;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      linear_rows[lane][0] = {b1_p00[lane], 1'b1, 11'd0};
+      for (int k = 0; k < 4; k++) begin
+        linear_rows[lane][1 + k] = booth_row(b1_ax, 12'(b1_d0[lane]), k, 6);
+        linear_rows[lane][5 + k] = booth_row(b1_ay, 12'(b1_e[lane]), k, 6);
+      end
+      for (int g = 0; g < 3; g++) begin
+        linear_first[lane][g] = compress(linear_rows[lane][3 * g], linear_rows[lane][3 * g + 1],
+                                         linear_rows[lane][3 * g + 2]);
+      end
+      linear_second[lane][0] = compress(linear_first[lane][0].sum, linear_first[lane][0].carry,
+                                        linear_first[lane][1].sum);
+      linear_second[lane][1] = compress(linear_first[lane][1].carry, linear_first[lane][2].sum,
+                                        linear_first[lane][2].carry);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -570,22 +782,43 @@ module porgy_sampler
       b2_last <= b1_last;
       for (int lane = 0; lane < LANES; lane++) begin
         b2_channel[lane] <= b1_channel[lane];
-        b2_h0[lane] <= $signed({2'b00, b1_p00[lane], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d0[lane];
-        b2_h1[lane] <= $signed({2'b00, b1_p01[lane], 6'd0}) + $signed({1'b0, b1_ax}) * b1_d1[lane];
+        b2_f[lane] <= 12'(b1_d1[lane]) - 12'(b1_d0[lane]);
+        b2_partial[lane][0] <= linear_second[lane][0].sum;
+        b2_partial[lane][1] <= linear_second[lane][0].carry;
+        b2_partial[lane][2] <= linear_second[lane][1].sum;
+        b2_partial[lane][3] <= linear_second[lane][1].carry;
       end
-      b2_ay <= b1_ay;
+      b2_axy <= b1_axy;
       b2_meta <= b1_meta;
     end
   end
 
-  // BILINEAR 3: VERTICAL DIFFERENCE
+  // BILINEAR 3: THE ax ay PRODUCT
+  // Seven rows of ax ay f join the four partial sums, which are first reduced to three.
+  logic [21:0]        cross_rows [LANES][7];
+  carry_save_t              cross_early [LANES];
+  carry_save_t              cross_first [LANES][3];
+  carry_save_t              cross_second [LANES][2];
   logic               b3_valid;
   logic               b3_last;
   logic [1:0]         b3_channel [LANES];
-  logic signed [17:0] b3_h0 [LANES];
-  logic signed [17:0] b3_dh [LANES];
-  logic [5:0]         b3_ay;
+  logic [21:0]        b3_partial [LANES][5];
   pair_meta_t         b3_meta;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 7; k++) begin
+        cross_rows[lane][k] = booth_row(b2_axy, b2_f[lane], k, 0);
+      end
+      cross_early[lane] = compress(b2_partial[lane][0], b2_partial[lane][1], b2_partial[lane][2]);
+      cross_first[lane][0] = compress(cross_rows[lane][0], cross_rows[lane][1], cross_rows[lane][2]);
+      cross_first[lane][1] = compress(cross_rows[lane][3], cross_rows[lane][4], cross_rows[lane][5]);
+      cross_first[lane][2] = compress(cross_rows[lane][6], cross_early[lane].sum, cross_early[lane].carry);
+      cross_second[lane][0] = compress(cross_first[lane][0].sum, cross_first[lane][0].carry, cross_first[lane][1].sum);
+      cross_second[lane][1] = compress(cross_first[lane][1].carry, cross_first[lane][2].sum,
+                                       cross_first[lane][2].carry);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -600,22 +833,34 @@ module porgy_sampler
       b3_last <= b2_last;
       for (int lane = 0; lane < LANES; lane++) begin
         b3_channel[lane] <= b2_channel[lane];
-        b3_h0[lane] <= b2_h0[lane];
-        b3_dh[lane] <= b2_h1[lane] - b2_h0[lane];
+        b3_partial[lane][0] <= cross_second[lane][0].sum;
+        b3_partial[lane][1] <= cross_second[lane][0].carry;
+        b3_partial[lane][2] <= cross_second[lane][1].sum;
+        b3_partial[lane][3] <= cross_second[lane][1].carry;
+        b3_partial[lane][4] <= b2_partial[lane][3];
       end
-      b3_ay <= b2_ay;
       b3_meta <= b2_meta;
     end
   end
 
-  // BILINEAR 4: VERTICAL PARTIAL PRODUCTS
+  // BILINEAR 4: REDUCTION TO TWO
+  carry_save_t              final_first [LANES];
+  carry_save_t              final_second [LANES];
+  carry_save_t              final_third [LANES];
   logic               b4_valid;
   logic               b4_last;
   logic [1:0]         b4_channel [LANES];
-  logic signed [17:0] b4_h0 [LANES];
-  logic signed [20:0] b4_low [LANES];        // ay[2:0] * dh
-  logic signed [20:0] b4_high [LANES];       // ay[5:3] * dh
+  logic [21:0]        b4_sum [LANES];
+  logic [21:0]        b4_carry [LANES];
   pair_meta_t         b4_meta;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      final_first[lane] = compress(b3_partial[lane][0], b3_partial[lane][1], b3_partial[lane][2]);
+      final_second[lane] = compress(final_first[lane].sum, final_first[lane].carry, b3_partial[lane][3]);
+      final_third[lane] = compress(final_second[lane].sum, final_second[lane].carry, b3_partial[lane][4]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -630,23 +875,22 @@ module porgy_sampler
       b4_last <= b3_last;
       for (int lane = 0; lane < LANES; lane++) begin
         b4_channel[lane] <= b3_channel[lane];
-        b4_h0[lane] <= b3_h0[lane];
-        b4_low[lane] <= $signed({1'b0, b3_ay[2:0]}) * b3_dh[lane];
-        b4_high[lane] <= $signed({1'b0, b3_ay[5:3]}) * b3_dh[lane];
+        b4_sum[lane] <= final_third[lane].sum;
+        b4_carry[lane] <= final_third[lane].carry;
       end
       b4_meta <= b3_meta;
     end
   end
 
-  // BILINEAR 5: VERTICAL SUM
-  logic signed [24:0] vertical [LANES];
+  // BILINEAR 5: SUM
+  logic [21:0]        vertical [LANES];
   logic [29:0]        sample_early;          // channels of the passes before the last
   logic [29:0]        sample;
 
   always_comb begin
     sample = sample_early;
     for (int lane = 0; lane < LANES; lane++) begin
-      vertical[lane] = (25'(b4_h0[lane]) <<< 6) + (25'(b4_high[lane]) <<< 3) + 25'(b4_low[lane]) + 25'sd2048;
+      vertical[lane] = b4_sum[lane] + b4_carry[lane];
       for (int channel = 0; channel < 3; channel++) begin
         if (b4_channel[lane] == 2'(channel)) begin
           sample[20 - 10 * channel +: 10] = vertical[lane][21:12];
@@ -717,6 +961,20 @@ module porgy_sampler
     end
   end
 
+  // Copies of advance_early, each for one group of loads
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      walk_advance <= 1'b1;
+      take_advance <= 1'b1;
+      beat_advance <= 1'b1;
+    end else begin
+      walk_advance <= (out_count_next <= 2'd1);
+      take_advance <= (out_count_next <= 2'd1);
+      beat_advance <= (out_count_next <= 2'd1);
+    end
+  end
+
   always_comb begin
     push_pair.cell_index = b4_meta.cell_index;
     push_pair.first = b4_meta.first;
@@ -747,10 +1005,30 @@ module porgy_sampler
   assign unused = scan_en;
 
   // ASSERTIONS
+  // Registers start at any value, so the checks wait until a clear has acted. The initial value serves
+  // simulation only, and synthesis removes these flops with the assertions.
+  logic checks_armed = 1'b0;
+  logic out_moved;
+  logic issue_moved;
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (clear) begin
+      checks_armed <= 1'b1;
+    end
+    out_moved <= (take && out_tile_last) || (tile_push && queue_write[1:0] == queue_out[1:0]);
+    issue_moved <= (issue && sample_tile_last) || (tile_push && queue_write[1:0] == queue_issue[1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !clear) begin
       assert (!(out_push && out_count == 2'd3 && !out_pop))
         else $error("sampler output queue overflow");
+      assert (!(take && out_moved))
+        else $error("sampler take from a stale head copy");
+      assert (!(issue && sample_tile_first && issue_moved))
+        else $error("sampler window check on a stale row count");
+      assert (out_slot[0] == 4'b0001 << queue_out[1:0])
+        else $error("sampler head select out of step");
     end
   end
 

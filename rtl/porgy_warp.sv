@@ -60,15 +60,19 @@ module porgy_warp
   endfunction
 
   // NODE SPACING
+  // Registered here, away from the configuration registers. The tile counts change only with a stats
+  // start, which also clears this unit, and the first tile is divided two cycles later at the earliest.
   logic [6:0]  spacing_x;
   logic [6:0]  spacing_y;
   logic [12:0] recip_x;
   logic [12:0] recip_y;
 
-  assign spacing_x = 7'(({3'd0, tiles_x} << 3) + ({3'd0, tiles_x} << 2));
-  assign spacing_y = 7'(({3'd0, tiles_y} << 3) + ({3'd0, tiles_y} << 2));
-  assign recip_x = recip(tiles_x);
-  assign recip_y = recip(tiles_y);
+  always_ff @(posedge clk) begin
+    spacing_x <= 7'(({3'd0, tiles_x} << 3) + ({3'd0, tiles_x} << 2));
+    spacing_y <= 7'(({3'd0, tiles_y} << 3) + ({3'd0, tiles_y} << 2));
+    recip_x <= recip(tiles_x);
+    recip_y <= recip(tiles_y);
+  end
 
   // NODE BANK
   // The 3x3 nodes around one tile, held until the setup has finished the tile's last row.
@@ -91,36 +95,81 @@ module porgy_warp
   logic [15:0] acc_fy;
   logic [3:0]  read_count;
   logic [3:0]  return_count;
-  logic [10:0] trial_x;
+  logic [10:0] trial_x;                        // spacing shifted to the quotient bit of the step
   logic [10:0] trial_y;
-  logic [1:0]  divide_bit;
-  logic [2:0]  mult_bit;
-  logic        dividing;
+  logic [11:0] reduced_x;                      // rem_x - trial_x, with the borrow in bit 11
+  logic [11:0] reduced_y;
+  logic        dividing;                       // load_step is 0 to 3
+  logic        multiply_step;                  // load_step is 4 to 10
+  logic        read_step;                      // load_step is 4
+  logic        multiplying;
   logic [3:0]  next_read;
   logic [6:0]  first_span;
 
   assign tile_ready = !load_busy;
-  assign divide_bit = 2'(3 - load_step[1:0]);
-  assign mult_bit = 3'(4'd10 - load_step);
-  assign dividing = load_step < 4'd4;
-  assign trial_x = 11'(spacing_x) << divide_bit;
-  assign trial_y = 11'(spacing_y) << divide_bit;
-  assign load_wait = load_step == 4'd4 && bank_full;
+  assign load_wait = read_step && bank_full;
   assign load_done = load_busy && load_step == 4'd11 && return_count == 4'd9;
   assign next_read = read_count + 4'd1;
   assign first_span = spacing_x - rem_x[6:0];
+  assign reduced_x = {1'b0, rem_x} - {1'b0, trial_x};
+  assign reduced_y = {1'b0, rem_y} - {1'b0, trial_y};
 
-  // Node k of the 3x3 block, clamped to the mesh. A clamped node is never used by a sample.
-  function automatic logic [7:0] node_address(input logic [3:0] row0, input logic [3:0] col0,
-                                              input logic [3:0] k);
-    logic [3:0] row;
-    logic [4:0] col;
-    row = (k >= 4'd6) ? row0 + 4'd2 : (k >= 4'd3) ? row0 + 4'd1 : row0;
-    col = 5'(col0) + ((k == 4'd1 || k == 4'd4 || k == 4'd7) ? 5'd1 : (k == 4'd2 || k == 4'd5 || k == 4'd8) ? 5'd2 : 5'd0);
-    if (row > 4'd10) row = 4'd10;
-    if (col > 5'd16) col = 5'd16;
-    node_address = 8'({row, 4'b0000}) + 8'(row) + 8'(col);
+  // NODE READ ADDRESSES
+  // The 3x3 block is read row by row, clamped to the mesh. A clamped node is never used by a sample.
+  // Its rows and columns are registered with the first read, so that a later address is one add.
+  logic [3:0] read_rows [3];
+  logic [4:0] read_columns [3];
+  logic [1:0] read_row;
+  logic [1:0] read_column;
+  logic [1:0] next_row;
+  logic [1:0] next_column;
+  logic [3:0] first_row;
+
+  function automatic logic [3:0] clamp_row(input logic [3:0] row);
+    clamp_row = (row > 4'd10) ? 4'd10 : row;
   endfunction
+
+  function automatic logic [4:0] clamp_column(input logic [4:0] column);
+    clamp_column = (column > 5'd16) ? 5'd16 : column;
+  endfunction
+
+  // Row times 17, for a clamped row
+  function automatic logic [7:0] node_address(input logic [3:0] row, input logic [4:0] column);
+    node_address = {row, row} + 8'(column);
+  endfunction
+
+  // read_row and read_column index the read after the one in flight. The row index stops at 2, so the
+  // address after the last read repeats the block's last row.
+  assign next_column = (read_column == 2'd2) ? 2'd0 : read_column + 2'd1;
+  assign next_row = (read_column == 2'd2 && read_row != 2'd2) ? read_row + 2'd1 : read_row;
+  assign first_row = clamp_row(node_r);
+  assign multiplying = multiply_step && !load_wait;
+
+  // Divide by the node spacing, one quotient bit a step, then multiply the remainders by RECIP.
+  // The multiply steps rotate the low seven remainder bits left, so that the next multiplier bit is
+  // always bit 6. The seventh rotation restores them for the row state.
+  always_ff @(posedge clk) begin
+    if (!load_busy) begin
+      rem_x <= tile_sx;
+      rem_y <= tile_sy;
+      trial_x <= 11'(spacing_x) << 3;
+      trial_y <= 11'(spacing_y) << 3;
+      acc_fx <= '0;
+      acc_fy <= '0;
+    end else if (dividing) begin
+      rem_x <= reduced_x[11] ? rem_x : reduced_x[10:0];
+      rem_y <= reduced_y[11] ? rem_y : reduced_y[10:0];
+      node_c <= {node_c[2:0], !reduced_x[11]};
+      node_r <= {node_r[2:0], !reduced_y[11]};
+      trial_x <= trial_x >> 1;
+      trial_y <= trial_y >> 1;
+    end else if (multiplying) begin
+      acc_fx <= (acc_fx << 1) + (rem_x[6] ? 16'(recip_x) : 16'd0);
+      acc_fy <= (acc_fy << 1) + (rem_y[6] ? 16'(recip_y) : 16'd0);
+      rem_x[6:0] <= {rem_x[5:0], rem_x[6]};
+      rem_y[6:0] <= {rem_y[5:0], rem_y[6]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -130,42 +179,32 @@ module porgy_warp
       if (tile_valid) begin
         load_busy <= 1'b1;
         load_step <= '0;
-        rem_x <= tile_sx;
-        rem_y <= tile_sy;
-        node_c <= '0;
-        node_r <= '0;
-        acc_fx <= '0;
-        acc_fy <= '0;
+        dividing <= 1'b1;
+        multiply_step <= 1'b0;
+        read_step <= 1'b0;
         read_count <= '0;
         return_count <= '0;
       end
     end else if (!load_wait) begin
-      // Divide by the node spacing, one quotient bit a step, then multiply the remainders by RECIP.
       if (load_step != 4'd11) begin
         load_step <= load_step + 4'd1;
-      end
-      if (dividing) begin
-        if (rem_x >= trial_x) begin
-          rem_x <= rem_x - trial_x;
-          node_c[divide_bit] <= 1'b1;
-        end
-        if (rem_y >= trial_y) begin
-          rem_y <= rem_y - trial_y;
-          node_r[divide_bit] <= 1'b1;
-        end
-      end else if (load_step != 4'd11) begin
-        acc_fx <= (acc_fx << 1) + (rem_x[4'(mult_bit)] ? 16'(recip_x) : 16'd0);
-        acc_fy <= (acc_fy << 1) + (rem_y[4'(mult_bit)] ? 16'(recip_y) : 16'd0);
+        dividing <= load_step < 4'd3;
+        multiply_step <= load_step >= 4'd3 && load_step < 4'd10;
+        read_step <= load_step == 4'd3;
       end
 
       // Node reads, once the bank is free
-      if (load_step == 4'd4) begin
+      if (read_step) begin
         mesh_req <= 1'b1;
-        mesh_addr <= node_address(node_r, node_c, 4'd0);
+        mesh_addr <= node_address(first_row, 5'(node_c));
+        for (int j = 0; j < 3; j++) begin
+          read_rows[j] <= clamp_row(node_r + 4'(j));
+          read_columns[j] <= clamp_column(5'(node_c) + 5'(j));
+        end
       end else if (mesh_req && mesh_gnt) begin
         read_count <= next_read;
         mesh_req <= next_read != 4'd9;
-        mesh_addr <= node_address(node_r, node_c, next_read);
+        mesh_addr <= node_address(read_rows[read_row], read_columns[read_column]);
       end
       if (mesh_rvalid) begin
         return_count <= return_count + 4'd1;
@@ -174,6 +213,16 @@ module porgy_warp
       if (load_done) begin
         load_busy <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!load_busy) begin
+      read_row <= '0;
+      read_column <= 2'd1;
+    end else if (mesh_req && mesh_gnt && !read_step) begin
+      read_row <= next_row;
+      read_column <= next_column;
     end
   end
 
@@ -243,25 +292,27 @@ module porgy_warp
 
   localparam int STEPS = 22;
 
+  // The second segment's starts (steps 2 and 3) need neither q nor fxy0. They come early, so that
+  // step 6, the first to multiply by fxy0, follows step 1 by the five cycles that the pipeline needs.
   function automatic step_t decode(input logic [4:0] number);
     decode = '{MUL_ONE, KIND_FY, 1'b0, 1'b0, BASE_ACC, DEST_NONE};
     case (number)
       5'd0:  decode = '{MUL_RECIP, KIND_FY, 1'b0, 1'b0, BASE_ZERO, DEST_G};
       5'd1:  decode = '{MUL_FX0, KIND_FY, 1'b0, 1'b0, BASE_ZERO, DEST_P};
-      5'd2:  decode = '{MUL_FX0, KIND_B, 1'b0, 1'b0, BASE_A, DEST_NONE};
-      5'd3:  decode = '{MUL_FY, KIND_C, 1'b0, 1'b0, BASE_ACC, DEST_NONE};
-      5'd4:  decode = '{MUL_FXY0, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_START_X};
-      5'd5:  decode = '{MUL_FX0, KIND_B, 1'b1, 1'b0, BASE_A, DEST_NONE};
-      5'd6:  decode = '{MUL_FY, KIND_C, 1'b1, 1'b0, BASE_ACC, DEST_NONE};
-      5'd7:  decode = '{MUL_FXY0, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_START_Y};
-      5'd8:  decode = '{MUL_RECIP, KIND_B, 1'b0, 1'b0, BASE_ZERO, DEST_NONE};
-      5'd9:  decode = '{MUL_Q, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_STEP0_X};
-      5'd10: decode = '{MUL_ONE, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_STEP1_X};
-      5'd11: decode = '{MUL_RECIP, KIND_B, 1'b1, 1'b0, BASE_ZERO, DEST_NONE};
-      5'd12: decode = '{MUL_Q, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_STEP0_Y};
-      5'd13: decode = '{MUL_ONE, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_STEP1_Y};
-      5'd14: decode = '{MUL_FY, KIND_C, 1'b0, 1'b1, BASE_A, DEST_START_X};
-      5'd15: decode = '{MUL_FY, KIND_C, 1'b1, 1'b1, BASE_A, DEST_START_Y};
+      5'd2:  decode = '{MUL_FY, KIND_C, 1'b0, 1'b1, BASE_A, DEST_START_X};
+      5'd3:  decode = '{MUL_FY, KIND_C, 1'b1, 1'b1, BASE_A, DEST_START_Y};
+      5'd4:  decode = '{MUL_FX0, KIND_B, 1'b0, 1'b0, BASE_A, DEST_NONE};
+      5'd5:  decode = '{MUL_FY, KIND_C, 1'b0, 1'b0, BASE_ACC, DEST_NONE};
+      5'd6:  decode = '{MUL_FXY0, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_START_X};
+      5'd7:  decode = '{MUL_FX0, KIND_B, 1'b1, 1'b0, BASE_A, DEST_NONE};
+      5'd8:  decode = '{MUL_FY, KIND_C, 1'b1, 1'b0, BASE_ACC, DEST_NONE};
+      5'd9:  decode = '{MUL_FXY0, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_START_Y};
+      5'd10: decode = '{MUL_RECIP, KIND_B, 1'b0, 1'b0, BASE_ZERO, DEST_NONE};
+      5'd11: decode = '{MUL_Q, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_STEP0_X};
+      5'd12: decode = '{MUL_ONE, KIND_D, 1'b0, 1'b0, BASE_ACC, DEST_STEP1_X};
+      5'd13: decode = '{MUL_RECIP, KIND_B, 1'b1, 1'b0, BASE_ZERO, DEST_NONE};
+      5'd14: decode = '{MUL_Q, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_STEP0_Y};
+      5'd15: decode = '{MUL_ONE, KIND_D, 1'b1, 1'b0, BASE_ACC, DEST_STEP1_Y};
       5'd16: decode = '{MUL_RECIP, KIND_B, 1'b0, 1'b1, BASE_ZERO, DEST_NONE};
       5'd17: decode = '{MUL_Q, KIND_D, 1'b0, 1'b1, BASE_ACC, DEST_STEP0_X};
       5'd18: decode = '{MUL_ONE, KIND_D, 1'b0, 1'b1, BASE_ACC, DEST_STEP1_X};
@@ -274,9 +325,10 @@ module porgy_warp
 
   // Row state of the setup
   logic        setup_active;
-  logic [4:0]  setup_step;
+  logic [4:0]  setup_ahead;                    // number of the step after the one decoded in this cycle
   logic [3:0]  setup_row;
   logic [6:0]  setup_j;
+  logic        setup_j_last;                   // setup_j is the last row of the node cell
   logic [15:0] setup_fy;
   logic        setup_dr;
   logic        setup_entry;
@@ -288,34 +340,36 @@ module porgy_warp
   logic        walk_pop;
   logic [12:0] setup_q;
   logic [15:0] setup_fxy0;
-  logic [4:0]  setup_next;
-  step_t       next_step;
   step_t       current_step;
 
   assign setup_start = !setup_active && bank_full && !entry_busy[setup_entry];
-  assign setup_end = setup_active && setup_step == 5'(STEPS - 1);
+  assign setup_end = setup_active && setup_ahead == 5'(STEPS + 1);
   assign bank_release = setup_end && setup_row == 4'd14;
-  assign setup_next = setup_start ? 5'd0 : setup_step + 5'd1;
-  assign next_step = decode(setup_next);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       setup_active <= 1'b0;
+      setup_ahead <= 5'd1;
       setup_entry <= 1'b0;
       setup_row <= '0;
     end else begin
       if (setup_start) begin
         setup_active <= 1'b1;
-        setup_step <= '0;
-      end else if (setup_active) begin
-        setup_step <= setup_step + 5'd1;
-      end
-      if (setup_end) begin
+        setup_ahead <= 5'd2;
+      end else if (setup_end) begin
         setup_active <= 1'b0;
+        setup_ahead <= 5'd1;
         setup_entry <= !setup_entry;
         setup_row <= (setup_row == 4'd14) ? 4'd0 : setup_row + 4'd1;
+      end else if (setup_active) begin
+        setup_ahead <= setup_ahead + 5'd1;
       end
     end
+  end
+
+  // setup_j changes only with load_done or setup_end, at least a row setup before the next setup_end.
+  always_ff @(posedge clk) begin
+    setup_j_last <= 7'(setup_j + 7'd1) == spacing_y;
   end
 
   always_ff @(posedge clk) begin
@@ -326,7 +380,7 @@ module porgy_warp
       bank_fx <= acc_fx;
       bank_cross <= (first_span < 7'd16) ? 5'(first_span) : 5'd16;
     end else if (setup_end) begin
-      if (7'(setup_j + 7'd1) == spacing_y) begin
+      if (setup_j_last) begin
         setup_j <= '0;
         setup_fy <= '0;
         setup_dr <= 1'b1;
@@ -338,56 +392,87 @@ module porgy_warp
   end
 
   // STEP DECODE
-  // The step and its node selects are registered a cycle ahead, so the operand stage is only the node
-  // mux and the first differences. setup_dr holds from setup_start to setup_end, so the corner is known
-  // a cycle early.
+  // The step after the current one is decoded a cycle early. Its node selects are one-hot rows and
+  // columns of the node that each operand reads (a, u, v, w, z). A row's first step is decoded while
+  // the setup is idle. setup_dr holds from setup_start to setup_end.
   // Select bit 2 * k + axis picks one half of node k.
-  logic [3:0]  next_corner;
-  logic [3:0]  next_u;
-  logic [3:0]  next_v;
-  logic [3:0]  next_w;
-  logic        next_d;
-  logic [17:0] a_select;
-  logic [17:0] u_select;
-  logic [17:0] v_select;
-  logic [17:0] w_select;
-  logic [17:0] z_select;
+  typedef struct packed {
+    logic [4:0][2:0] rows;
+    logic [4:0][2:0] columns;
+  } places_t;
 
-  assign next_corner = 4'(setup_dr ? 3 : 0) + 4'(next_step.column);
-  assign next_u = next_corner + ((next_step.kind == KIND_B) ? 4'd1 : (next_step.kind == KIND_C) ? 4'd3 : 4'd4);
-  assign next_v = next_corner + ((next_step.kind == KIND_D) ? 4'd1 : 4'd0);
-  assign next_w = next_corner + 4'd3;
-  assign next_d = next_step.kind == KIND_D;
+  function automatic logic [2:0] one_hot(input logic [1:0] index);
+    one_hot = 3'b001 << index;
+  endfunction
+
+  // b = P10 - P00 reads (u, v) = (P10, P00), c reads (P01, P00), d reads (P11, P10, P01, P00).
+  // An fy step reads no node, as fy itself goes into u.
+  function automatic places_t node_places(input step_t step, input logic dr);
+    logic [1:0] row;
+    logic [1:0] column;
+    logic       d;
+    logic       fy;
+    row = 2'(dr);
+    column = 2'(step.column);
+    d = step.kind == KIND_D;
+    fy = step.kind == KIND_FY;
+    node_places.rows[0] = one_hot(row);
+    node_places.columns[0] = one_hot(column);
+    node_places.rows[1] = fy ? 3'd0 : one_hot(row + 2'(step.kind != KIND_B));
+    node_places.columns[1] = one_hot(column + 2'(step.kind != KIND_C));
+    node_places.rows[2] = fy ? 3'd0 : one_hot(row);
+    node_places.columns[2] = one_hot(column + 2'(d));
+    node_places.rows[3] = d ? one_hot(row + 2'd1) : 3'd0;
+    node_places.columns[3] = one_hot(column);
+    node_places.rows[4] = d ? one_hot(row) : 3'd0;
+    node_places.columns[4] = one_hot(column);
+  endfunction
+
+  step_t       ahead_step;
+  step_t       next_step;
+  places_t     next_places;
+  logic [17:0] node_select [5];                // a u v w z
+
+  always_ff @(posedge clk) begin
+    ahead_step <= decode(setup_ahead);
+  end
+
+  assign next_step = setup_active ? ahead_step : decode(5'd0);
+  assign next_places = node_places(next_step, setup_dr);
 
   always_ff @(posedge clk) begin
     if (setup_start || setup_active) begin
       current_step <= next_step;
-      for (int k = 0; k < 9; k++) begin
-        for (int axis = 0; axis < 2; axis++) begin
-          a_select[2 * k + axis] <= next_corner == 4'(k) && next_step.axis == 1'(axis);
-          u_select[2 * k + axis] <= next_u == 4'(k) && next_step.axis == 1'(axis);
-          v_select[2 * k + axis] <= next_v == 4'(k) && next_step.axis == 1'(axis);
-          w_select[2 * k + axis] <= next_d && next_w == 4'(k) && next_step.axis == 1'(axis);
-          z_select[2 * k + axis] <= next_d && next_corner == 4'(k) && next_step.axis == 1'(axis);
+      for (int operand = 0; operand < 5; operand++) begin
+        for (int k = 0; k < 9; k++) begin
+          for (int axis = 0; axis < 2; axis++) begin
+            node_select[operand][2 * k + axis] <= next_places.rows[operand][k / 3]
+                                                  && next_places.columns[operand][k % 3]
+                                                  && next_step.axis == 1'(axis);
+          end
         end
       end
     end
   end
 
-  // OPERAND STAGE
+  // NODE STAGE
   // b = P10 - P00, c = P01 - P00 and d = (P11 - P10) - (P01 - P00), all as (u - v) - (w - z).
-  // w and z are zero unless the step is a d step.
-  logic [15:0]        a_node;
-  logic [15:0]        u_node;
-  logic [15:0]        v_node;
-  logic [15:0]        w_node;
-  logic [15:0]        z_node;
-  logic               operand_valid;
-  logic               operand_entry;
-  step_t              operand_step;
-  logic [15:0]        operand_a;
-  logic signed [16:0] operand_uv;
-  logic signed [16:0] operand_wz;
+  // w and z are zero unless the step is a d step. An fy step has u = fy and v = 0, which is unsigned.
+  logic [15:0] a_node;
+  logic [15:0] u_node;
+  logic [15:0] v_node;
+  logic [15:0] w_node;
+  logic [15:0] z_node;
+  logic        node_valid;
+  logic        node_entry;
+  step_t       node_step;
+  logic [15:0] node_a;
+  logic [15:0] node_u;
+  logic        node_u_sign;
+  logic [15:0] node_v;
+  logic [15:0] node_w;
+  logic [15:0] node_z;
+  logic [5:0]  node_multiplier;                // one-hot multiplier_t
 
   always_comb begin
     a_node = '0;
@@ -397,55 +482,95 @@ module porgy_warp
     z_node = '0;
     for (int k = 0; k < 9; k++) begin
       for (int axis = 0; axis < 2; axis++) begin
-        a_node = a_node | (a_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        u_node = u_node | (u_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        v_node = v_node | (v_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        w_node = w_node | (w_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        z_node = z_node | (z_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        a_node = a_node | (node_select[0][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        u_node = u_node | (node_select[1][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        v_node = v_node | (node_select[2][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        w_node = w_node | (node_select[3][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        z_node = z_node | (node_select[4][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      operand_valid <= 1'b0;
+      node_valid <= 1'b0;
     end else begin
-      operand_valid <= setup_active;
+      node_valid <= setup_active;
     end
   end
 
   always_ff @(posedge clk) begin
     if (setup_active) begin
-      operand_entry <= setup_entry;
-      operand_step <= current_step;
-      operand_a <= a_node;
-      operand_uv <= 17'($signed(u_node)) - 17'($signed(v_node));
-      operand_wz <= 17'($signed(w_node)) - 17'($signed(z_node));
+      node_entry <= setup_entry;
+      node_step <= current_step;
+      node_a <= a_node;
+      node_u <= u_node | ((current_step.kind == KIND_FY) ? setup_fy : 16'd0);
+      node_u_sign <= u_node[15];
+      node_v <= v_node;
+      node_w <= w_node;
+      node_z <= z_node;
+      node_multiplier <= 6'b000001 << current_step.multiplier;
+    end
+  end
+
+  // OPERAND STAGE
+  logic               operand_valid;
+  logic               operand_entry;
+  step_t              operand_step;
+  logic [15:0]        operand_a;
+  logic signed [16:0] operand_uv;
+  logic signed [16:0] operand_wz;
+  logic [5:0]         operand_multiplier;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= node_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_valid) begin
+      operand_entry <= node_entry;
+      operand_step <= node_step;
+      operand_a <= node_a;
+      operand_uv <= $signed({node_u_sign, node_u}) - 17'($signed(node_v));
+      operand_wz <= 17'($signed(node_w)) - 17'($signed(node_z));
+      operand_multiplier <= node_multiplier;
     end
   end
 
   // STAGE 0: MULTIPLIER INPUTS
-  // The multiplier is selected here, a cycle after the step, as setup_q and setup_fxy0 are written by
-  // stage 2 only just in time for the steps that use them.
+  // The multiplier is selected here, as setup_q and setup_fxy0 are written only just in time for the
+  // steps that use them. It leaves this stage as radix-4 Booth digits: digit k of the unsigned 16-bit
+  // multiplier is -2 * m[2k+1] + m[2k] + m[2k-1], with one select bit for each of +1, +2, -1 and -2.
+  // The top digit, m[15], is never negative. The selects have a copy for each half of the row, and the
+  // multiplicand one for each two rows, to split their loads.
+  localparam int DIGITS = 9;
+
   logic signed [17:0] difference;
   logic [15:0]        multiplier;
+  logic [18:0]        multiplier_bits;         // multiplier with zeros below and above
   logic               s0_valid;
   logic               s0_entry;
   step_t              s0_step;
   logic [15:0]        s0_a;
-  logic [15:0]        s0_multiplier;
-  logic signed [17:0] s0_multiplicand;
+  logic [DIGITS-1:0]  s0_plus_one [2];
+  logic [DIGITS-1:0]  s0_plus_two [2];
+  logic [DIGITS-1:0]  s0_minus_one [2];
+  logic [DIGITS-1:0]  s0_minus_two [2];
+  logic signed [17:0] s0_multiplicand [5];     // copies for each two rows
 
   always_comb begin
     difference = 18'(operand_uv) - 18'(operand_wz);
-    case (operand_step.multiplier)
-      MUL_RECIP: multiplier = 16'(recip_x);
-      MUL_FY:    multiplier = setup_fy;
-      MUL_FX0:   multiplier = bank_fx;
-      MUL_FXY0:  multiplier = setup_fxy0;
-      MUL_Q:     multiplier = 16'(setup_q);
-      default:   multiplier = 16'd1;
-    endcase
+    multiplier = (operand_multiplier[MUL_RECIP] ? 16'(recip_x) : 16'd0)
+                 | (operand_multiplier[MUL_FY] ? setup_fy : 16'd0)
+                 | (operand_multiplier[MUL_FX0] ? bank_fx : 16'd0)
+                 | (operand_multiplier[MUL_FXY0] ? setup_fxy0 : 16'd0)
+                 | (operand_multiplier[MUL_Q] ? 16'(setup_q) : 16'd0)
+                 | (operand_multiplier[MUL_ONE] ? 16'd1 : 16'd0);
+    multiplier_bits = {2'b00, multiplier, 1'b0};
   end
 
   always_ff @(posedge clk) begin
@@ -461,18 +586,79 @@ module porgy_warp
       s0_entry <= operand_entry;
       s0_step <= operand_step;
       s0_a <= operand_a;
-      s0_multiplier <= multiplier;
-      s0_multiplicand <= (operand_step.kind == KIND_FY) ? $signed({2'b00, setup_fy}) : difference;
     end
   end
 
-  // STAGE 1: HALF PRODUCTS
-  logic               s1_valid;
-  logic               s1_entry;
-  step_t              s1_step;
-  logic [15:0]        s1_a;
-  logic signed [25:0] s1_low;
-  logic signed [25:0] s1_high;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      for (int group = 0; group < 5; group++) begin
+        s0_multiplicand[group] <= difference;
+      end
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 0; k < DIGITS; k++) begin
+          s0_plus_one[half][k] <= !multiplier_bits[2 * k + 2] && (multiplier_bits[2 * k + 1] ^ multiplier_bits[2 * k]);
+          s0_plus_two[half][k] <= !multiplier_bits[2 * k + 2] && multiplier_bits[2 * k + 1] && multiplier_bits[2 * k];
+          s0_minus_one[half][k] <= multiplier_bits[2 * k + 2] && (multiplier_bits[2 * k + 1] ^ multiplier_bits[2 * k]);
+          s0_minus_two[half][k] <= multiplier_bits[2 * k + 2] && !multiplier_bits[2 * k + 1] && !multiplier_bits[2 * k];
+        end
+      end
+    end
+  end
+
+  // CARRY-SAVE ADDERS
+  // Sums modulo 2^34 are all that the position bits need.
+  typedef struct packed {
+    logic [33:0] carry;
+    logic [33:0] sum;
+  } carry_save_t;
+
+  function automatic carry_save_t compress(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    compress.sum = x ^ y ^ z;
+    compress.carry = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // STAGE 1: PARTIAL PRODUCTS
+  // Nine Booth rows, reduced to four. A negative row is the complement, and its +1 goes into the next
+  // row's empty low bits. The rows are 19 bits wide, not sign-extended: each carries its inverted sign
+  // bit and a constant one above it, and row 0 the pattern ~s s s, which together add the extension.
+  logic [18:0] multiplicand [5];
+  logic [18:0] double [5];
+  logic [18:0] multiple [DIGITS];
+  logic [33:0] product_rows [DIGITS];
+  carry_save_t       first_level [3];
+  carry_save_t       second_level [2];
+  logic        s1_valid;
+  logic        s1_entry;
+  step_t       s1_step;
+  logic [1:0]  s1_accumulate;                  // copies for the sum and carry halves
+  logic [33:0] s1_base;
+  logic [33:0] s1_partial [4];
+
+  always_comb begin
+    for (int group = 0; group < 5; group++) begin
+      multiplicand[group] = 19'(s0_multiplicand[group]);
+      double[group] = multiplicand[group] << 1;
+    end
+    for (int k = 0; k < DIGITS; k++) begin
+      for (int j = 0; j < 19; j++) begin
+        multiple[k][j] = (s0_plus_one[j / 10][k] && multiplicand[k / 2][j])
+                         || (s0_plus_two[j / 10][k] && double[k / 2][j])
+                         || (s0_minus_one[j / 10][k] && !multiplicand[k / 2][j])
+                         || (s0_minus_two[j / 10][k] && !double[k / 2][j]);
+      end
+    end
+    product_rows[0] = 34'({!multiple[0][18], multiple[0][18], multiple[0]});
+    for (int k = 1; k < DIGITS; k++) begin
+      product_rows[k] = 34'({1'b1, !multiple[k][18], multiple[k][17:0]}) << (2 * k);
+      product_rows[k][2 * k - 2] = s0_minus_one[0][k - 1] || s0_minus_two[0][k - 1];
+    end
+    for (int g = 0; g < 3; g++) begin
+      first_level[g] = compress(product_rows[3 * g], product_rows[3 * g + 1], product_rows[3 * g + 2]);
+    end
+    second_level[0] = compress(first_level[0].sum, first_level[0].carry, first_level[1].sum);
+    second_level[1] = compress(first_level[1].carry, first_level[2].sum, first_level[2].carry);
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -482,28 +668,87 @@ module porgy_warp
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      s1_accumulate[0] <= s0_step.base == BASE_ACC;
+      s1_accumulate[1] <= s0_step.base == BASE_ACC;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s0_valid) begin
       s1_entry <= s0_entry;
       s1_step <= s0_step;
-      s1_a <= s0_a;
-      s1_low <= $signed({1'b0, s0_multiplier[7:0]}) * s0_multiplicand;
-      s1_high <= $signed({1'b0, s0_multiplier[15:8]}) * s0_multiplicand;
+      s1_base <= (s0_step.base == BASE_A) ? {{2{s0_a[15]}}, s0_a, 16'd8192} : 34'd0;
+      s1_partial[0] <= second_level[0].sum;
+      s1_partial[1] <= second_level[0].carry;
+      s1_partial[2] <= second_level[1].sum;
+      s1_partial[3] <= second_level[1].carry;
     end
   end
 
   // STAGE 2: ACCUMULATE
-  logic [33:0] accumulator;
-  logic [33:0] base;
-  logic [33:0] total;
+  // The accumulator stays in carry-save form, so that a step that adds to the one before it is three
+  // carry-save adders away from it.
+  logic [33:0] base_sum;
+  logic [33:0] base_carry;
+  carry_save_t       product_level;
+  carry_save_t       base_level;
+  carry_save_t       mixed_level;
+  carry_save_t       total_level;
+  logic        s2_valid;
+  logic        s2_entry;
+  step_t       s2_step;
+  logic [33:0] accumulator_sum;
+  logic [33:0] accumulator_carry;
 
   always_comb begin
-    case (s1_step.base)
-      BASE_ZERO: base = '0;
-      BASE_A:    base = {{2{s1_a[15]}}, s1_a, 16'd8192};
-      default:   base = accumulator;
-    endcase
-    total = base + (34'(s1_high) << 8) + 34'(s1_low);
+    base_sum = s1_accumulate[0] ? accumulator_sum : s1_base;
+    base_carry = s1_accumulate[1] ? accumulator_carry : 34'd0;
+    product_level = compress(s1_partial[0], s1_partial[1], s1_partial[2]);
+    base_level = compress(s1_partial[3], base_sum, base_carry);
+    mixed_level = compress(product_level.sum, product_level.carry, base_level.sum);
+    total_level = compress(mixed_level.sum, mixed_level.carry, base_level.carry);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_entry <= s1_entry;
+      s2_step <= s1_step;
+      accumulator_sum <= total_level.sum;
+      accumulator_carry <= total_level.carry;
+    end
+  end
+
+  // STAGE 3: TOTAL
+  logic        s3_valid;
+  logic        s3_entry;
+  step_t       s3_step;
+  logic [33:0] total;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_entry <= s2_entry;
+      s3_step <= s2_step;
+      total <= accumulator_sum + accumulator_carry;
+    end
   end
 
   // ROW TABLE
@@ -511,36 +756,35 @@ module porgy_warp
   logic [33:0] row_start [2][2][2];             // entry, segment, axis
   logic [31:0] row_step0 [2][2][2];
   logic [31:0] row_step1 [2][2][2];
-  logic [15:0] row_fraction [2];                // low half of fx * fy at the first sample
   logic [15:0] row_increment [2];               // low half of RECIP * fy
+  logic [16:0] row_first_fraction [2];          // low half of fx * fy at the first sample, plus the above
   logic [4:0]  row_cross [2];
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      accumulator <= total;
-      if (s1_step.dest == DEST_G) begin
+    if (s3_valid) begin
+      if (s3_step.dest == DEST_G) begin
         setup_q <= total[28:16];
       end
-      if (s1_step.dest == DEST_P) begin
+      if (s3_step.dest == DEST_P) begin
         setup_fxy0 <= total[31:16];
       end
       for (int e = 0; e < 2; e++) begin
-        if (s1_entry == 1'(e)) begin
-          if (s1_step.dest == DEST_G) begin
+        if (s3_entry == 1'(e)) begin
+          if (s3_step.dest == DEST_G) begin
             row_increment[e] <= total[15:0];
             row_cross[e] <= bank_cross;
           end
-          if (s1_step.dest == DEST_P) begin
-            row_fraction[e] <= total[15:0];
+          if (s3_step.dest == DEST_P) begin
+            row_first_fraction[e] <= 17'(total[15:0]) + 17'(row_increment[e]);
           end
           for (int s = 0; s < 2; s++) begin
-            if (s1_step.column == 1'(s)) begin
-              if (s1_step.dest == DEST_START_X) row_start[e][s][0] <= total;
-              if (s1_step.dest == DEST_START_Y) row_start[e][s][1] <= total;
-              if (s1_step.dest == DEST_STEP0_X) row_step0[e][s][0] <= total[31:0];
-              if (s1_step.dest == DEST_STEP0_Y) row_step0[e][s][1] <= total[31:0];
-              if (s1_step.dest == DEST_STEP1_X) row_step1[e][s][0] <= total[31:0];
-              if (s1_step.dest == DEST_STEP1_Y) row_step1[e][s][1] <= total[31:0];
+            if (s3_step.column == 1'(s)) begin
+              if (s3_step.dest == DEST_START_X) row_start[e][s][0] <= total;
+              if (s3_step.dest == DEST_START_Y) row_start[e][s][1] <= total;
+              if (s3_step.dest == DEST_STEP0_X) row_step0[e][s][0] <= total[31:0];
+              if (s3_step.dest == DEST_STEP0_Y) row_step0[e][s][1] <= total[31:0];
+              if (s3_step.dest == DEST_STEP1_X) row_step1[e][s][0] <= total[31:0];
+              if (s3_step.dest == DEST_STEP1_Y) row_step1[e][s][1] <= total[31:0];
             end
           end
         end
@@ -548,10 +792,23 @@ module porgy_warp
     end
   end
 
+  // A row is marked valid by stage 0 of its last step, three cycles before the last table writes land.
+  // Those are the second segment's steps, which the walk reads for its third sample at the earliest,
+  // 2 * STATS_CYCLES - 1 cycles after the first, so a valid row is always complete in time.
+  // walk_ready follows entry_valid[walk_entry], so that an issue waits on a register.
+  logic [1:0] entry_set;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_set[e] = s0_valid && s0_entry == 1'(e) && s0_step.dest == DEST_STEP1_Y && s0_step.column;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       entry_busy <= '0;
       entry_valid <= '0;
+      walk_ready <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         if (setup_start && setup_entry == 1'(e)) begin
@@ -559,11 +816,16 @@ module porgy_warp
         end else if (walk_pop && walk_entry == 1'(e)) begin
           entry_busy[e] <= 1'b0;
         end
-        if (s1_valid && s1_entry == 1'(e) && s1_step.dest == DEST_STEP1_Y && s1_step.column) begin
+        if (entry_set[e]) begin
           entry_valid[e] <= 1'b1;
         end else if (walk_pop && walk_entry == 1'(e)) begin
           entry_valid[e] <= 1'b0;
         end
+      end
+      if (walk_pop) begin
+        walk_ready <= entry_set[!walk_entry] || entry_valid[!walk_entry];
+      end else begin
+        walk_ready <= entry_set[walk_entry] || walk_ready;
       end
     end
   end
@@ -577,20 +839,35 @@ module porgy_warp
   logic               row_first;
   logic               tile_last;
   logic               segment;
+  logic               walk_ready;              // entry_valid[walk_entry]
+  logic               phase_zero;
+  logic               at_first;                // the sample at col is the row's first
+  logic               at_cross;                // the sample at col starts the second segment
   logic [15:0]        fraction;                // low half of fx * fy at the next sample
-  logic               carry;
   logic [31:0]        increment [2];
   logic [33:0]        position [2];
+  logic [33:0]        position_sum [2];        // position + increment
+  logic [1:0]         start_entry;             // copies of walk_entry for the start positions, by axis
+  logic [19:0]        position_out [2];        // copy of position bits 33 to 14 for the ports
 
   assign row_first = col == 4'd0;
   assign tile_first = row_first && row == 4'd0;
   assign tile_last = col == 4'd15 && row == 4'd14;
-  assign sample_ready = entry_valid[walk_entry] && phase == '0;
+  assign sample_ready = walk_ready && phase_zero;
   assign sample_row_first = row_first;
   assign sample_tile_first = tile_first;
   assign sample_tile_last = tile_last;
   assign issue = sample_ready && sample_go && advance;
   assign walk_pop = issue && col == 4'd15;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      start_entry <= '0;
+    end else if (advance && walk_pop) begin
+      start_entry <= ~start_entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -598,8 +875,10 @@ module porgy_warp
       col <= '0;
       row <= '0;
       phase <= '0;
+      phase_zero <= 1'b1;
     end else if (advance) begin
       phase <= (phase == PHASE_W'(STATS_CYCLES - 1)) ? '0 : phase + 1'b1;
+      phase_zero <= phase == PHASE_W'(STATS_CYCLES - 1);
       if (issue) begin
         col <= col + 4'd1;
         if (col == 4'd15) begin
@@ -610,48 +889,74 @@ module porgy_warp
     end
   end
 
-  // The fraction is kept one step ahead, so the carry of the next step is a register and the step
-  // itself is selected in the cycle after each issue, before the next one.
+  // The fraction is kept one step ahead, so the carry of the next step is known at each issue, which
+  // loads the step for the next one. The sums for the next issue are registered in the cycle between.
   // The row's fraction fields are copied every cycle, since a row's first issue comes at least two
-  // cycles after its entry was selected.
+  // cycles after its entry was selected. The position selects at_first and at_cross are registered in
+  // the same way, as col and walk_entry change only with an issue.
   logic [15:0] walk_increment;
-  logic [15:0] walk_fraction;
+  logic [16:0] walk_first;
   logic [16:0] ahead_sum;
-  logic [16:0] first_sum;
 
-  assign ahead_sum = 17'(fraction) + 17'(walk_increment);
-  assign first_sum = 17'(walk_fraction) + 17'(walk_increment);
+  logic        next_segment;
+  logic [15:0] next_fraction;
+  logic        next_carry;
+  logic [33:0] next_position [2];
+
+  always_comb begin
+    if (at_first) begin
+      next_segment = 1'b0;
+      next_fraction = walk_first[15:0];
+      next_carry = walk_first[16];
+      for (int axis = 0; axis < 2; axis++) begin
+        next_position[axis] = row_start[start_entry[axis]][0][axis];
+      end
+    end else if (at_cross) begin
+      next_segment = 1'b1;
+      next_fraction = walk_increment;
+      next_carry = 1'b0;
+      for (int axis = 0; axis < 2; axis++) begin
+        next_position[axis] = row_start[start_entry[axis]][1][axis];
+      end
+    end else begin
+      next_segment = segment;
+      next_fraction = ahead_sum[15:0];
+      next_carry = ahead_sum[16];
+      for (int axis = 0; axis < 2; axis++) begin
+        next_position[axis] = position_sum[axis];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     walk_increment <= row_increment[walk_entry];
-    walk_fraction <= row_fraction[walk_entry];
+    walk_first <= row_first_fraction[walk_entry];
+    ahead_sum <= 17'(fraction) + 17'(walk_increment);
+    at_first <= col == 4'd0;
+    at_cross <= 5'(col) == row_cross[walk_entry];
     for (int axis = 0; axis < 2; axis++) begin
-      increment[axis] <= carry ? row_step1[walk_entry][segment][axis] : row_step0[walk_entry][segment][axis];
+      position_sum[axis] <= position[axis] + 34'(signed'(increment[axis]));
+    end
+  end
+
+  // The ports read a copy of the position, so that their loads stay off the adders.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      for (int axis = 0; axis < 2; axis++) begin
+        position_out[axis] <= next_position[axis][33:14];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      if (row_first) begin
-        segment <= 1'b0;
-        fraction <= first_sum[15:0];
-        carry <= first_sum[16];
-        for (int axis = 0; axis < 2; axis++) begin
-          position[axis] <= row_start[walk_entry][0][axis];
-        end
-      end else if (5'(col) == row_cross[walk_entry]) begin
-        segment <= 1'b1;
-        fraction <= walk_increment;
-        carry <= 1'b0;
-        for (int axis = 0; axis < 2; axis++) begin
-          position[axis] <= row_start[walk_entry][1][axis];
-        end
-      end else begin
-        fraction <= ahead_sum[15:0];
-        carry <= ahead_sum[16];
-        for (int axis = 0; axis < 2; axis++) begin
-          position[axis] <= position[axis] + 34'(signed'(increment[axis]));
-        end
+      segment <= next_segment;
+      fraction <= next_fraction;
+      position <= next_position;
+      for (int axis = 0; axis < 2; axis++) begin
+        increment[axis] <= next_carry ? row_step1[walk_entry][next_segment][axis]
+                                      : row_step0[walk_entry][next_segment][axis];
       end
     end
   end
@@ -664,9 +969,27 @@ module porgy_warp
     end
   end
 
-  assign position_xi = position[0][33:20];
-  assign position_ax = position[0][19:14];
-  assign position_yi = position[1][33:20];
-  assign position_ay = position[1][19:14];
+  // ASSERTIONS
+  // Registers start at any value, so the checks wait until a clear has acted. The initial value serves
+  // simulation only, and synthesis removes this flop with the assertions.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !clear) begin
+      assert (walk_ready == entry_valid[walk_entry])
+        else $error("warp walk_ready out of step");
+    end
+  end
+
+  assign position_xi = position_out[0][19:6];
+  assign position_ax = position_out[0][5:0];
+  assign position_yi = position_out[1][19:6];
+  assign position_ay = position_out[1][5:0];
 
 endmodule

@@ -127,7 +127,7 @@ class Connectivity:
             master, pins = self.instances[name]
             if SCAN_FLOP.match(master) and pin == "SI":
                 sinks.append(("flop", name, 0))
-            elif PASS_CELLS.match(master) and depth < 8:
+            elif PASS_CELLS.match(master) and depth < 64:
                 output = next(iter(self.outputs[master]))
                 inversion = 1 if master.startswith("INV") else 0
                 for kind, sink, parity in self.scan_sinks(pins[output], depth + 1):
