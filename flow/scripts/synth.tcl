@@ -49,7 +49,17 @@ puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
 set clock_period [string trim [exec cat $::env(SDC_FILE_CLOCK_PERIOD)]]
-abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$lib_args {*}$dont_use_args \
+
+# The stock speed script ends by downsizing every gate up to the mapper's own critical path, timed
+# without wires, which placement then has to undo. It runs here without that last step: on the
+# accumulator alone, worst slack with estimated wires went from -34 to +4 ps for 1% more area.
+set stock [open $::env(SCRIPTS_DIR)/abc_speed.script]
+set commands [lsearch -all -inline -not -exact [split [read $stock] "\n"] "dnsize -c"]
+close $stock
+set script [open $::env(OBJECTS_DIR)/abc_speed.script w]
+puts $script [join $commands "\n"]
+close $script
+abc -script $::env(OBJECTS_DIR)/abc_speed.script {*}$lib_args {*}$dont_use_args \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $clock_period
 
 splitnets
