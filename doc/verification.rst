@@ -105,7 +105,8 @@ runs take about 15 seconds. The review cases are those of the Porgy design revie
    * - ``config``
      - a ``RAMP`` write before a first word and a ``LIVE_SIZE`` write after it in the
        middle of a line, ``RAMP`` and ``LIVE_SIZE`` written between the last line and the
-       first word (line 0 prepared again), 128 by 12 and 112 by 10 frames, apply disabled,
+       first word (line 0 prepared again), 128 by 12 and 99 by 10 frames (the odd width
+       leaves a remainder in every column step), apply disabled,
        dropped status and reserved packets, an empty packet and an unlisted address, then
        one packet running from ``CONTROL`` into ``COMMAND`` with row buffer 2 given a
        stuck bit in a word that no line uses: the memory test names group 2 alone and the
@@ -196,35 +197,54 @@ Mutants
 -------
 
 The sign-off's mutants check draws 30 mutants over the whole design and 20 in control
-logic. On commit 40ad4e9 both draws pass, and five control mutants survive. We found no
-legal input that makes any of them change an output, so none has a test:
+logic. On commit c129bd4 both draws pass with eight survivors.
+
+Mutant 7, bit 5 of the apply's column remainder stuck at 1 when a step does not wrap,
+moves pixel positions only at widths whose remainder walk reaches a sum below the width
+with that bit clear. None of the run widths did: 96 and 128 divide 49152, so their
+remainder never carries, and at 112 the only such sum is 96. The ``config`` run's frame
+is now 99 pixels wide, and the mutant fails it at pixel 17 of line 0 of that frame.
+
+We found no legal input that makes any of the other seven change an output, so none has
+a test:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no output changes
-   * - 91, solver ``coeff_busy`` from ``result_full & result_fitted`` inverted
+   * - 1, moments ``accepted`` inverted
+     - The registered accept only reloads ``active_count`` and holds the datapath clock
+       gate open. Inverted, it is high in every cycle that follows no accept, so the count
+       never reaches zero and the gate stays open, as with 112.
+   * - 33, row interpolator ``job == JOB_LINE`` with ``job[1]`` stuck at 0, where a
+       finished division of line 0 starts the column step division
+     - The end of the column start division also starts the step division, so the
+       divider repeats both while line 0 is current. Both divide ``width``, which changes
+       only in the wait state after an abort, and the abort stops the divider first. The
+       column registers are rewritten with the values they hold, and the setup of line 1
+       restarts the divider.
+   * - 93, solver ``coeff_busy`` from ``result_full & result_fitted`` inverted
      - The filter finishes at most 24 cycles after a result, and the next bin's program
        reaches its first coefficient write 97 cycles after it starts, so the hold that
        the term raises is never needed.
-   * - 103, solver coefficient write with ``write_back`` stuck at 1
+   * - 104, solver coefficient write with ``write_back`` stuck at 1
      - The extra writes land in coefficients that are overwritten a cycle later or that
        the next program rewrites before it reads them.
-   * - 104, warp node load with ``load_busy`` stuck at 1
+   * - 105, warp node load of the sampler with ``load_busy`` stuck at 1
      - Mesh data outside a node load comes only after a clear cuts a load short, and it
        lands in a node that the next tile's nine reads overwrite first.
-   * - 107, moments ``phase`` reset with ``reset_q`` stuck at 0
+   * - 108, moments ``phase`` reset with ``reset_q`` stuck at 0
      - The restart pulse follows the end of reset by 4 cycles and clears ``phase``
        before any pair or solver read can arrive.
-   * - 111, moments ``active_count != 0`` stuck at 1
+   * - 112, moments ``active_count != 0`` stuck at 1
      - It only keeps the datapath clock gate open. The extra clock edges reload values
        that are unchanged or unused, so it costs power only.
 
-Each was run through all 12 runs from a zero start, and a hash of every output port in
-every cycle matched the design's. The same comparison catches mutant 16, which the
-``mbist_fault`` run now catches too. The solver's interlock (91, 103) is therefore
-redundant logic.
+Each of the seven was applied to a copy of the RTL and run through all 12 runs, and a
+hash of every output port in every cycle matched the design's. The same comparison
+caught mutant 16 of an earlier draw, which the ``mbist_fault`` run now catches too. The
+solver's interlock (93, 104) is therefore redundant logic.
 
 Running
 -------

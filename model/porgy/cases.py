@@ -334,8 +334,10 @@ def configuration(h):
     s.live_size(96, 16)
     s.frame(102)
     s.wait()
+    # Width 99 leaves a remainder in the column step, and the remainder's low six bits take both
+    # values along a line.
     s.config(registers.RAMP, [256])
-    s.live_size(112, 10)
+    s.live_size(99, 10)
     s.frame(103)
 
     # apply disabled, after a blanking gap
