@@ -156,7 +156,7 @@ FINAL := $(RESULTS)/6_final.odb
 signoff: finish
 	@failed=0; \
 	$(MAKE) --no-print-directory power-sources || failed=1; \
-	signoff run signoff/porgy.toml 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/porgy.toml -D build=$(BUILD) 2>&1 | tee $(BUILD)/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	$(MAKE) --no-print-directory checks CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef || failed=1; \
 	$(MAKE) --no-print-directory checks-selftest CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef || failed=1; \

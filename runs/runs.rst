@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row a run, newest last. Slack is setup at the slow corner in ``func``, from the
-flow's own report at the stage reached; hold is at the fast corner.
+One row a run, newest last. Slack is setup at the slow corner in ``func``, and hold at
+the fast corner, from our own timing of the stage named in the column (placement
+parasitics, constraints of ``func``), unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +74,36 @@ flow's own report at the stage reached; hold is at the fast corner.
      - 120,683
      - 72,671
      - flow-4
+   * - flow-5
+     - 70202f2
+     - resize after global placement, stopped in repair_design
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 121,255
+     - 73,497
+     - flow-5
+   * - flow-6
+     - be4aa6e (flow of b5bee54)
+     - detailed route (running)
+     - -646 at placement, -772 after the tree
+     - -684 at placement
+     - -160 after the tree
+     - 0 at global route
+     - running
+     - 149,653 after hold repair
+     - 73,497
+     - flow-6
+   * - flow-7
+     - c129bd4
+     - placement, setup repair running
+     - -324 at placement
+     - -149
+     - not timed
+     - not routed
+     - not routed
+     - 122,215
+     - 75,163
+     - flow-7

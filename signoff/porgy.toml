@@ -2,10 +2,13 @@ include = ["signoff/porgy.limits.toml", "signoff/porgy.sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/porgy"                  # the flow's build folder: signoff run ... -D build=build/other
+
 [files]
-synth = "build/porgy/results/1_synth.v"
-odb = "build/porgy/results/6_final.odb"
-gds = "build/porgy/results/6_final.gds"
+synth = "$build/results/1_synth.v"
+odb = "$build/results/6_final.odb"
+gds = "$build/results/6_final.gds"
 
 # MODES
 [[mode]]

@@ -8,46 +8,55 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Floorplan and placement by unit](doc/layout.png)
 
-The picture shows the legal detailed placement of run flow-4: macros in dark grey, flops and
-the cells that kept a unit's name coloured by unit, and the cells that synthesis renamed
-in light grey.
+The picture shows run flow-6 after its clock tree and hold repair: macros in dark grey,
+flops and the cells that kept a unit's name coloured by unit, and the cells that
+synthesis, the tree and repair named on their own in light grey.
 
 ## Targets and results
 
 The block is not signed off. Figures name the run that made them; runs are listed in
-`runs/runs.rst`. Bench figures come from the bench at commit 97aa7cd.
+`runs/runs.rst`. Bench figures come from the bench at commit cc9d73f.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload |
-| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.045 | bench workload |
+| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.042 | bench workload |
 | Pixel latency | constant, at most 18 cycles | 16 | every bench run |
-| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,136 cycles | bench mbist |
-| Size | about 50,000 cells | 121,255 cells at synthesis | synth-5 |
-| Outline | 2:1, 54% starting utilization | 384.48 x 192.24 um, 54.1% | flow-3 |
-| Scan | 16 chains within 10% | 16 chains of 1,341 to 1,342 flops | flow-3 |
-| SLVT share | at most 28% | 6.68% at detailed placement | flow-4 |
-| Setup at SS, `func` | WNS no worse than -42 ps at placement | -928 ps before repair | flow-4 |
-| SRAM reserve | 42 ps on every functional macro path | not measured on a repaired placement | none |
-| Hold, routing, DRC, LVS, IR (3%) | clean, 3% per rail | not run yet | none |
+| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,146 cycles | bench mbist |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.5% branches (on 40ad4e9) | sign-off coverage |
+| Size | about 50,000 cells | 122,215 cells at synthesis | flow-7 |
+| Outline | 2:1, 54% starting utilization | 390.96 x 195.48 um, 54% | flow-7 |
+| Scan | 16 chains within 10% | 16 chains of 1,519 to 1,520 flops | flow-7 |
+| SLVT share | at most 28% | 3.13% after placement's buffering | flow-7 |
+| Setup at SS, `func` | WNS no worse than -42 ps at placement | -324 ps before setup repair | flow-7 |
+| SRAM reserve | 42 ps on every functional macro path | 263 ps or more at placement, ideal clock | flow-6 |
+| Hold at FF, `func` | met | -160 ps, 6,559 endpoints after the tree | flow-6 |
+| Global route | no overflow | 0 | flow-6 |
+| Detailed route, DRC, LVS, IR (3%), power | clean, 3% per rail | routing running; not run yet | flow-6 |
 
 ## Status
 
 The RTL is complete at full size: every unit, all 21 macros behind BIST-muxed wrappers,
 four March C- controllers, and `STATS_CYCLES` set to 3. The self-checking bench passes
-all 12 runs against the bit-accurate model, mutants pass their bars, the four-state run
-passes, and the flow reaches placement on the planned floorplan. `signoff run --early`
-passes on the placed database.
+all 12 runs against the bit-accurate model, coverage and mutants pass their bars, and
+the four-state run passes. The flow runs from synthesis through the clock tree, global
+and detailed routing to GDS (`make finish`), and `make signoff` runs the whole sign-off
+and the project's own checks on the routed block.
 
 Open, with the work that each needs:
 
-- Size: 120,683 cells against the planned 50,000. The largest units were reworked once;
-  the remaining bulk is the arithmetic that the plan's formulas need at the stated rates.
-- Placed timing: -928 ps before repair in flow-4, on the netlist from before the timing
-  fixes to six units that flow-3 called for. The worst paths by unit are in the records of
-  flow-3 and flow-4; the next placement, of the current RTL, has not run yet.
-- Not run: clock tree, routing, GDS, hold, power, IR, DRC, LVS and the full sign-off, and
-  the SRAM reserve on a repaired placement. The RTL is not frozen.
+- Size: 122,215 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
+  its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
+  rates, and the per-lane register copies that timing needs.
+- Placed timing: -324 ps before setup repair in flow-7, after the RTL fixes to five
+  units. The solver holds most of the remaining groups; the sampler's window compare,
+  the fetch's response bookkeeping and the `mem_rready`/`mem_arvalid` outputs follow.
+- Clock tree: the flops' arrivals spread over about 280 ps, because the tree builder
+  pads free branches against clock-gate branches without matching them. Hold repair then
+  needs over 25,000 buffers. The chains now group flops by clock gate, and the SRAM clock
+  taps moved one level up; neither has run through a tree yet.
+- The first full pass (flow-6) is in detailed routing; GDS, DRC, LVS, IR, power and the
+  full sign-off have not run on it yet. The RTL is not frozen.
 
 ## Tools
 
@@ -62,11 +71,13 @@ Python 3. `.ci/run` installs the Debian packages it needs.
 make ci
 ```
 
-It runs `signoff run signoff/porgy.toml --only lock,design,bench,mutants`, the flow
+It runs `signoff run signoff/porgy.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with the flow's own constraint, macro and supply checks,
 `signoff run --early` on the placed database, and the floorplan check with its failing
-case. `make flow` builds through placement, `make checks` runs the project's own
-checks, and `make checks-selftest` shows each of them failing on a bad input.
+case. `make flow` builds to GDS (stages synth, floorplan, global_place, place, cts,
+global_route, route, finish), `make signoff` runs the whole sign-off and the project's own
+checks on the routed block, `make checks` runs the project's own checks, and
+`make checks-selftest` shows each of them failing on a bad input.
 
 ## Repository
 
