@@ -393,9 +393,11 @@ macros a tree of their own, clocked well ahead of the flops. Once the register t
 stands, each SRAM clock pin is tapped from the net one level above the nearest leaf
 buffer that drives flops and is reached from ``clk`` without a clock gate, so the macro is
 clocked two buffers ahead of the flops beside it. This early clock serves the macros'
-hold times. Scan chains group the flops of each clock gate within every 21.6 um step of
-a strip, so that most shift paths stay on one branch of the tree. The constraints are then read again, so the port budgets count from the
+hold times. The constraints are then read again, so the port budgets count from the
 registers' mean clock arrival, and setup and hold are repaired at both corners.
+
+Within each strip, a chain keeps the flops of one clock gate together in every 21.6 um
+step, so that most shift paths join two flops on one branch of the clock tree.
 
 Size
 ----
@@ -434,7 +436,10 @@ Yosys counts before and after:
 
 The block stays well above the planned size. The remaining bulk is arithmetic that the
 plan's bit-exact formulas need at the stated rates: 24 horizontal products a pixel in
-the apply, the 36-bit solver, and two position generators.
+the apply, the 36-bit solver, and two position generators. The timing rework of five
+units (run flow-7) added per-lane copies of their selects and carry-save stages, and the
+flow's synthesis now keeps ABC's gate sizes: 122,215 cells and 24,315 flops, within the
+sign-off's ceiling of 1.5 times 100,000.
 
 Timing budget
 -------------
@@ -478,8 +483,9 @@ Floorplan
 
 The outline is a 2:1 rectangle sized on the netlist that placement starts from, after
 the scan swap: cells and macros take 54% of the core. With 17,574 um2 of cells (21,457
-flops as SDFH) and 21,261 um2 of macros, the die is 384.48 x 192.24 um and the core
-382.32 x 190.08 um at 54.1% (run flow-3).
+flops as SDFH) and 21,261 um2 of macros, the die was 384.48 x 192.24 um and the core
+382.32 x 190.08 um at 54.1% (run flow-3). The netlist of run flow-7 gives a die of
+390.96 x 195.48 um and a core of 388.80 x 193.32 um.
 
 Two 84 um macros do not fit one above the other in a 190 um core, so the tall macros
 stand on the north edge in one column and on the south edge in another. The core is cut

@@ -80,3 +80,28 @@ Global route
 
 No overflow after the extra iterations; 1,156,120 um of wire on M2 to M7, usage 34% on
 M2 and 30% on M3.
+
+Detailed route
+--------------
+
+The router's first pass took 1 hour 50 minutes on 8 threads and peaked at 44 GB, which
+needed a swap file on this 48 GB machine. It left 42,191 violations, most of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer      M1     M2     M3     M4     M5     M6     M7
+   EOL              0   1919    423    168     16     14      0
+   Metal Spacing  247   1057   2380    229    207    154      6
+   Recheck         46   8520   5516   1133    155     51      3
+   Short            0   4154   1115    210    136    159      7
+   eolKeepOut       0  10974   1466    749     78     51      3
+
+The second pass covered 10% of the die in 25 minutes, so the run was stopped: it would
+not have finished within the day. No GDS, DRC, LVS, IR or power figure comes from this
+run, and the full sign-off has not run.
+
+Global route had seen M2 at 34% and no overflow, so the misses come from pin access in
+the densest cell clusters, which the hold buffers made denser (149,653 cells against
+124,156 before the tree). The next pass needs fewer hold buffers (the chain order and
+SRAM taps of b5bee54), spreading of the dense clusters (cell padding or a lower placement
+density), and a check of the router at global route before committing to it.

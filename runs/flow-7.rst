@@ -46,7 +46,44 @@ The worst groups now:
    -211.9    1 u_reset_sync.reset_n_sync -> mem_rready
    -209.4  138 u_moments.moment_rvalid -> u_solver.moment_q
 
-The solver, which this run did not touch, holds most of the remaining groups. The
-sampler's window compare and the fetch's response bookkeeping come next, and the
-``mem_rready`` and ``mem_arvalid`` outputs miss their 35% budget through the reset gate
-on their path. The flow's ``repair_timing -setup`` was left running on this placement.
+The solver, which this run did not touch, held most of these groups.
+
+Setup repair
+------------
+
+The flow's ``repair_timing -setup`` then ran to its end in 45 minutes (1,500 iterations,
+2,038 resized cells, 102 buffers, 18 clones), from -79 ps to -31 ps on the flow's
+constraints, and detailed placement legalized the result. Our own timing of that
+database (``func``, SS, placement parasitics, ideal clock, 5% derates and 25 ps of
+uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After repair
+   * - WNS ps
+     - -31.1 (target -42)
+   * - TNS ns
+     - -3.56
+   * - failing endpoints
+     - 291
+   * - SLVT share
+     - 4.48% of 118,510 cells
+   * - SRAM reserve
+     - all 21 macros keep 42 ps: inputs 399 ps and more, outputs 224 ps and more
+
+.. code-block:: text
+
+   -31.1   17 u_apply.second_group -> u_apply.lproduct_sum
+   -30.8    6 u_apply.channel_sum -> u_apply.out_data
+   -29.6   10 u_apply.second_sum -> u_apply.horizontal
+   -29.1   19 u_apply.select_bin -> u_apply.select_delta
+   -28.9   21 u_moments.moment_rdata -> u_moments.write_word
+   -28.8   33 u_rowinterp.vtwo -> u_rowinterp.vproduct_sum
+
+The placement is within 5% of the period in ``func`` at SS. The apply's luma and channel
+sums, the accumulator's add-and-forward and the row interpolator's products are the
+closest; the clock tree, with its present spread, will move these figures, which is the
+next run's subject. The SRAM figures are estimates with ideal clocks, since the macro
+models are abstract.

@@ -87,20 +87,20 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - flow-5
    * - flow-6
      - be4aa6e (flow of b5bee54)
-     - detailed route (running)
+     - detailed route, stopped in its second pass
      - -646 at placement, -772 after the tree
      - -684 at placement
      - -160 after the tree
      - 0 at global route
-     - running
+     - 42,191 after the first pass
      - 149,653 after hold repair
      - 73,497
      - flow-6
    * - flow-7
      - c129bd4
-     - placement, setup repair running
-     - -324 at placement
-     - -149
+     - placement with setup repair
+     - -31.1 (-324 before repair)
+     - -3.56 (-149 before repair)
      - not timed
      - not routed
      - not routed

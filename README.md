@@ -27,12 +27,13 @@ The block is not signed off. Figures name the run that made them; runs are liste
 | Size | about 50,000 cells | 122,215 cells at synthesis | flow-7 |
 | Outline | 2:1, 54% starting utilization | 390.96 x 195.48 um, 54% | flow-7 |
 | Scan | 16 chains within 10% | 16 chains of 1,519 to 1,520 flops | flow-7 |
-| SLVT share | at most 28% | 3.13% after placement's buffering | flow-7 |
-| Setup at SS, `func` | WNS no worse than -42 ps at placement | -324 ps before setup repair | flow-7 |
-| SRAM reserve | 42 ps on every functional macro path | 263 ps or more at placement, ideal clock | flow-6 |
+| SLVT share | at most 28% | 4.48% after placement repair | flow-7 |
+| Setup at SS, `func` | WNS no worse than -42 ps at placement | -31.1 ps, TNS -3.56 ns, after placement repair | flow-7 |
+| SRAM reserve | 42 ps on every functional macro path | inputs 399 ps, outputs 224 ps or more at placement, ideal clock | flow-7 |
 | Hold at FF, `func` | met | -160 ps, 6,559 endpoints after the tree | flow-6 |
 | Global route | no overflow | 0 | flow-6 |
-| Detailed route, DRC, LVS, IR (3%), power | clean, 3% per rail | routing running; not run yet | flow-6 |
+| Detailed route | clean | 42,191 violations after the first pass, stopped | flow-6 |
+| DRC, LVS, IR (3%), power, full sign-off | clean, 3% per rail | not run | none |
 
 ## Status
 
@@ -48,15 +49,17 @@ Open, with the work that each needs:
 - Size: 122,215 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- Placed timing: -324 ps before setup repair in flow-7, after the RTL fixes to five
-  units. The solver holds most of the remaining groups; the sampler's window compare,
-  the fetch's response bookkeeping and the `mem_rready`/`mem_arvalid` outputs follow.
+- Placed timing meets the placement target in flow-7 (-31.1 ps against -42 ps) with
+  ideal clocks; the clock tree and routing have not run on that netlist, and the tree's
+  present spread will move it.
 - Clock tree: the flops' arrivals spread over about 280 ps, because the tree builder
   pads free branches against clock-gate branches without matching them. Hold repair then
   needs over 25,000 buffers. The chains now group flops by clock gate, and the SRAM clock
   taps moved one level up; neither has run through a tree yet.
-- The first full pass (flow-6) is in detailed routing; GDS, DRC, LVS, IR, power and the
-  full sign-off have not run on it yet. The RTL is not frozen.
+- Routing: the first full pass (flow-6) routed globally without overflow, but its
+  detailed router left 42,191 violations after its first pass (mostly M2 pin access in
+  dense clusters, which 25,497 hold buffers made denser) and was stopped. GDS, DRC, LVS,
+  IR, power and the full sign-off have not run. The RTL is not frozen.
 
 ## Tools
 
