@@ -87,3 +87,49 @@ sums, the accumulator's add-and-forward and the row interpolator's products are 
 closest; the clock tree, with its present spread, will move these figures, which is the
 next run's subject. The SRAM figures are estimates with ideal clocks, since the macro
 models are abstract.
+
+Clock tree
+----------
+
+The same database through the clock tree with the chain order and SRAM taps of commit
+b5bee54, without setup repair (``PORGY_SETUP_REPAIR=0``), 8 threads:
+
+.. code-block:: text
+
+   CLOCK flops  24315 sinks  insertion min 649.2 mean 753.2 max 875.4  spread 226.2 ps
+   CLOCK gates    314 sinks  insertion min 308.2 mean 655.2 max 741.1  spread 432.8 ps
+   CLOCK srams     25 sinks  insertion min 716.1 mean 788.6 max 912.9  spread 196.7 ps
+   [INFO RSZ-0046] Found 12457 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-6
+     - flow-7
+   * - flops' spread ps
+     - 276
+     - 226
+   * - endpoints failing hold before repair
+     - 20,312
+     - 12,457
+   * - cells added by the tree and hold repair
+     - 25,497
+     - 16,978
+   * - worst hold after repair ps
+     - -210
+     - -238
+   * - setup WNS after the tree ps (flow constraints)
+     - -772
+     - -380
+
+Grouping the chains by clock took 8,000 endpoints off the hold list. The worst hold
+misses are now the moment macros' data inputs: the SRAMs still come out 35 ps after the
+flops' mean, and their write-data flops sit early in the tree, so those inputs need over
+200 ps of delay on 768 bits, which repair gave up on. The tree also costs setup: -31 ps
+at placement became -380 ps once the spread and the clock's derates came in.
+
+The SRAM clocks need a branch of their own whose delay the tree builder balances against
+the flops that feed them, and the spread between gated and free branches has to come
+down before setup and hold repair after the tree can close.

@@ -98,10 +98,10 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - flow-6
    * - flow-7
      - c129bd4
-     - placement with setup repair
-     - -31.1 (-324 before repair)
-     - -3.56 (-149 before repair)
-     - not timed
+     - clock tree (global route running)
+     - -31.1 at placement (-324 before repair)
+     - -3.56 at placement (-149 before repair)
+     - -238 after the tree (both corners)
      - not routed
      - not routed
      - 122,215
