@@ -133,3 +133,10 @@ at placement became -380 ps once the spread and the clock's derates came in.
 The SRAM clocks need a branch of their own whose delay the tree builder balances against
 the flops that feed them, and the spread between gated and free branches has to come
 down before setup and hold repair after the tree can close.
+
+A trial on this placement chose each SRAM's tap by measured arrival instead: the buffer
+output within 60 um whose arrival lay nearest 40 ps ahead of the flops within 50 um. The
+taps hit their targets within 5 ps, but the macros then came out 102 ps after the flops
+on average (up to 1,017 ps), because the stub to each macro loads an upper-level net of
+the tree. A buffer beside each macro, driven from such a tap, is the next step; the trial
+script was not committed.
