@@ -7,7 +7,7 @@ from porgy.solver import fit_bin
 
 W = 72
 MASK = (1 << W) - 1
-DIV_LAT = 16      # div op O at t, quotient readable at t + DIV_LAT
+DIV_LAT = 17      # div op O at t, quotient readable at t + DIV_LAT
 DIV_SPACING = 15  # next div op O at >= t + 15
 MAC_LAT = 5       # last pass O at t, result readable at t + 5
 

@@ -163,16 +163,47 @@ for cand in range(ts - 30, ts + 1):
         print("safe op start", cand, [ops[i]["dest"] for i in order if ops[i]["t"] == cand])
 
 # ROM EMISSION
-def a_src(v):
+# The table has one entry per pass, and one issues every cycle. An entry's operands are read in the
+# cycle before it issues. A MAC result is in the result register during the cycle MAC_LAT after its last
+# pass issues and in its register from the next cycle, so a read in that cycle takes the result
+# register, and an operand needed at issue in that cycle is forwarded. A quotient needed exactly
+# DIV_LAT after its divide is read from the divider's output. A stall at the sync operation would move
+# such a read away from its source, so none crosses it, and the sync operation reads no operand.
+last_pass = {ops[i]["dest"]: ops[i]["t"] + length(ops[i]) - 1 for i in order
+             if ops[i]["dest"] and ops[i]["kind"] != "div"}
+divided = {ops[i]["dest"]: ops[i]["t"] for i in order if ops[i]["kind"] == "div"}
+def quotient_read(v, when):
+    """True when quotient v is read from the divider's output."""
+    return v in divided and when == divided[v] + DIV_LAT
+def result_read(v, when):
+    """0 when v is forwarded at issue, 1 when it is read from the result register, else None."""
+    if v not in last_pass:
+        return None
+    return {last_pass[v] + MAC_LAT: 0, last_pass[v] + MAC_LAT + 1: 1}.get(when)
+for i in order:
+    o = ops[i]
+    for v, when in reads(o, o["t"]):
+        if result_read(v, when) is not None:
+            assert (last_pass[v] < ts) == (o["t"] < ts), ("result register read across the sync operation", v, o)
+        if quotient_read(v, when):
+            assert (divided[v] < ts) == (o["t"] < ts), ("divider output read across the sync operation", v, o)
+    if i == first_coef:
+        assert o["a"] == "ZERO" and o["b"] == "ZERO" and not o["c"], ("the sync operation reads operands", o)
+def a_src(v, when):
     if v is None or v == "ZERO": return "A_ZERO"
-    if v in assign: return "A_REG + 5'd%d" % assign[v]
-    if v[0] == "P": return "A_PRODUCT"
-    if v[0] == "K": return "A_SUM + 5'd%s" % v[1:]
+    if result_read(v, when) == 0: return "A_FORWARD"
+    if result_read(v, when) == 1: return "A_RESULT"
+    if v in assign: return "A_REG + 6'd%d" % assign[v]
+    if v[0] == "P": return "A_PRODUCT + 6'd%s" % v[1:]
+    if v[0] == "K": return "A_SUM + 6'd%s" % v[1:]
     if v == "N": return "A_COUNT"
     raise Exception(v)
-def b_src(v):
+def b_src(v, when):
     table = {"F1": "B_F1", "F2": "B_F2", "G": "B_G", "LAMBDA": "B_LAMBDA", "N": "B_COUNT", "C4096": "B_4096",
              "ZERO": "B_ZERO", "Q0": "B_Q0", "Q1": "B_Q1", "Q2": "B_Q2", "QN": "B_QN"}
+    if result_read(v, when) == 0: return "B_FORWARD"
+    if result_read(v, when) == 1: return "B_RESULT"
+    if quotient_read(v, when): return "B_QUOTIENT"
     if v in table: return table[v]
     if v[0] == "K": return "B_SUM + 5'd%s" % v[1:]
     if v[0] == "C": return "B_COEF + 5'd%s" % v[1:]
@@ -204,29 +235,61 @@ def pretty(v):
     return {"N2": "n2", "F1": "f1", "F2": "f2", "G": "g", "Q0": "q0", "Q1": "q1", "Q2": "q2", "QN": "qn",
             "W0": "w[0]", "W1": "w[1]", "W2": "w[2]"}[v]
 lines = []
-for index, i in enumerate(order):
+issue_times = sorted(t for i in order for t in range(ops[i]["t"], ops[i]["t"] + length(ops[i])))
+assert issue_times == list(range(end)), "the hardware issues an entry every cycle, so the schedule has no gap"
+for i in order:
     o = ops[i]
     label = pretty(o["dest"]) if o["dest"] else ""
+    t = o["t"]
     if o["kind"] == "div":
-        text = "divide(%s, %s)" % (a_src(o["a"]), dest(o["dest"]))
+        passes = [(t, "divide(%s, %s)" % (a_src(o["a"], t), dest(o["dest"])))]
     else:
-        text = "operation(%s, %s, %s, %s, 1'b%d, 1'b%d, 1'b%d, 1'b%d, 6'd%d, %s, %s)" % (
-            a_src(o["a"]), a_src(o["c"]), b_src(o["b"]), BASE[o["base"]], o["neg"], o["passes"] == 2,
-            o["rnd"], o["narrow"], o["shift"], VAR[o["var"]], dest(o["dest"]))
-    flags = []
-    if i == first_coef: flags.append("op.sync = 1'b1;")
-    if i == last_moment: flags.append("op.moment_done = 1'b1;")
-    lines.append((index, text, flags, label, o["t"]))
+        fields = "1'b%d, %s, 6'd%d, %s, %s" % (o["neg"], "%s", o["shift"], VAR[o["var"]], "%s")
+        single = "1'b0, 1'b0, 1'b%d, 1'b%d" % (o["rnd"], o["narrow"])
+        if o["passes"] == 1:
+            passes = [(t, "operation(%s, %s, %s, %s)" % (a_src(o["a"], t), b_src(o["b"], t), BASE[o["base"]],
+                                                          fields % (single, dest(o["dest"]))))]
+        else:
+            upper = "1'b1, 1'b0, 1'b0, 1'b%d" % o["narrow"]
+            lower = "1'b0, 1'b1, 1'b%d, 1'b%d" % (o["rnd"], o["narrow"])
+            passes = [(t, "operation(%s, %s, %s, %s)" % (a_src(o["a"], t), b_src(o["b"], t), BASE[o["base"]],
+                                                          fields % (upper, "D_NONE"))),
+                      (t + 1, "operation(%s, %s, BASE_TOTAL18, %s)" % (a_src(o["c"], t + 1), b_src(o["b"], t + 1),
+                                                                      fields % (lower, dest(o["dest"]))))]
+    for number, (when, text) in enumerate(passes):
+        flags = []
+        if when == 0: flags.append("op.first = 1'b1;")
+        if i == first_coef and number == 0: flags.append("op.sync = 1'b1;")
+        if i == last_moment and number == len(passes) - 1: flags.append("op.moment_done = 1'b1;")
+        lines.append((len(lines), text, flags, label if number == len(passes) - 1 else "", when))
+first = ops[order[0]]
+assert first["a"] == "N" and first["b"] == "N" and length(first) == 1, ("the first entry reads the count at issue", first)
+assert len(lines) + 3 <= 160, "the one-hot program counter covers ten groups of sixteen entries"
+
+# FILTER READS
+# The filter reads coefficient k in the cycle end + 2 + k, end being the issue of the final entry, and
+# a coefficient is in its register from MAC_LAT + 1 cycles after its last pass issues.
+for i in order:
+    d = ops[i]["dest"] or ""
+    if d.startswith("C"):
+        assert last_pass[d] + MAC_LAT + 1 <= end + 2 + int(d[1:]), ("coefficient late for the filter", d)
+
+def write_entry(f, index, text, flags, label):
+    if flags:
+        f.write("      8'd%d: begin\n        op = %s;\n" % (index, text))
+        for fl in flags:
+            f.write("        %s\n" % fl)
+        f.write("      end\n")
+    else:
+        f.write("      8'd%d: op = %s;%s\n" % (index, text, ("  // " + label) if label else ""))
+
+# The final entry is followed by the first two again, where the end of a program leaves the sequencer.
 with open(sys.argv[1] if len(sys.argv) > 1 else "rom.sv", "w") as f:
     for index, text, flags, label, t in lines:
-        if flags:
-            f.write("      7'd%d: begin\n        op = %s;\n" % (index, text))
-            for fl in flags:
-                f.write("        %s\n" % fl)
-            f.write("      end\n")
-        else:
-            f.write("      7'd%d: op = %s;%s\n" % (index, text, ("  // " + label) if label else ""))
-    f.write("      7'd%d: op = finish();\n" % len(lines))
-print("entries", len(lines) + 1)
+        write_entry(f, index, text, flags, label)
+    f.write("      8'd%d: op = finish();\n" % len(lines))
+    for index, text, flags, label, t in lines[:2]:
+        write_entry(f, len(lines) + 1 + index, text, flags, "")
+print("entries", len(lines) + 3)
 for index, text, flags, label, t in lines:
     print(t, index, label)
