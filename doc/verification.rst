@@ -197,7 +197,9 @@ Mutants
 -------
 
 The sign-off's mutants check draws 30 mutants over the whole design and 20 in control
-logic. On commit c129bd4 both draws pass with eight survivors.
+logic. On commit c129bd4 both draws pass with eight survivors. On commit e5a79ae, with
+the reworked solver, they pass with seven: 1, 33, 94 (93 before), 105, 108, 112 and a new
+one, 113. The solver's coefficient write (104 before) is no longer drawn.
 
 Mutant 7, bit 5 of the apply's column remainder stuck at 1 when a step does not wrap,
 moves pixel positions only at widths whose remainder walk reaches a sum below the width
@@ -241,10 +243,17 @@ a test:
      - It only keeps the datapath clock gate open. The extra clock edges reload values
        that are unchanged or unused, so it costs power only.
 
-Each of the seven was applied to a copy of the RTL and run through all 12 runs, and a
-hash of every output port in every cycle matched the design's. The same comparison
-caught mutant 16 of an earlier draw, which the ``mbist_fault`` run now catches too. The
-solver's interlock (93, 104) is therefore redundant logic.
+Each of the seven was applied to a copy of the RTL of c129bd4 and run through all 12
+runs, and a hash of every output port in every cycle matched the design's. The same
+comparison caught mutant 16 of an earlier draw, which the ``mbist_fault`` run now
+catches too. The solver's interlock (93, 104) is therefore redundant logic.
+
+Mutant 113, the reset term of a memory-test controller's clock enable stuck at 0, has no
+test and is a weakness. With it, the controller's clock stays gated during reset, so its
+registers keep their power-up values. The bench runs two-state with every register at
+zero, so it cannot see that. The four-state run would show it as unknown controller
+outputs after reset, but that run does not compile in Icarus on the current RTL (see
+Running), and 113 has not been applied to it.
 
 Running
 -------
@@ -257,3 +266,10 @@ From the project root::
 
 The script builds with Verilator in ``build/bench`` and prints each run's verdict, its
 figures and its first failures. ``+verbose`` prints every frame and status packet.
+
+``scripts/four_state.sh`` (``make check-four-state``) runs the RTL in Icarus with
+four-state values and fails if a control output is unknown after reset. It passed on the
+RTL before commit 39a6d77. Since then it fails to compile: Icarus stops on constructs of
+the reworked position generator and sampler (a struct member indexed in a loop, arrays of
+structs, a register used ahead of its declaration). Until those are rewritten, the
+four-state check does not run, and the bench's two-state runs stand alone.

@@ -140,3 +140,10 @@ taps hit their targets within 5 ps, but the macros then came out 102 ps after th
 on average (up to 1,017 ps), because the stub to each macro loads an upper-level net of
 the tree. A buffer beside each macro, driven from such a tap, is the next step; the trial
 script was not committed.
+
+Global route
+------------
+
+No overflow, with M2 at 32% and M3 at 30% of their resources (flow-6: 34% and 30%). The
+detailed router was not started: flow-6's first pass left 42,191 violations at a similar
+global-route picture, so the next run needs the cluster spreading first.

@@ -98,11 +98,11 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - flow-6
    * - flow-7
      - c129bd4
-     - clock tree (global route running)
+     - global route
      - -31.1 at placement (-324 before repair)
      - -3.56 at placement (-149 before repair)
      - -238 after the tree (both corners)
-     - not routed
+     - 0
      - not routed
      - 122,215
      - 75,163
