@@ -15,15 +15,15 @@ synthesis, the tree and repair named on their own in light grey.
 ## Targets and results
 
 The block is not signed off. Figures name the run that made them; runs are listed in
-`runs/runs.rst`. Bench figures come from the bench at commit cc9d73f.
+`runs/runs.rst`. Bench figures come from the bench at commit e5a79ae.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload |
 | Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.042 | bench workload |
 | Pixel latency | constant, at most 18 cycles | 16 | every bench run |
-| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,146 cycles | bench mbist |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.5% branches (on 40ad4e9) | sign-off coverage |
+| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,136 to 5,146 cycles | bench mbist |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | sign-off coverage, e5a79ae |
 | Size | about 50,000 cells | 122,215 cells at synthesis | flow-7 |
 | Outline | 2:1, 54% starting utilization | 390.96 x 195.48 um, 54% | flow-7 |
 | Scan | 16 chains within 10% | 16 chains of 1,519 to 1,520 flops | flow-7 |
@@ -39,8 +39,7 @@ The block is not signed off. Figures name the run that made them; runs are liste
 
 The RTL is complete at full size: every unit, all 21 macros behind BIST-muxed wrappers,
 four March C- controllers, and `STATS_CYCLES` set to 3. The self-checking bench passes
-all 12 runs against the bit-accurate model, coverage and mutants pass their bars, and
-the four-state run passes. The flow runs from synthesis through the clock tree, global
+all 12 runs against the bit-accurate model, and coverage and mutants pass their bars. The flow runs from synthesis through the clock tree, global
 and detailed routing to GDS (`make finish`), and `make signoff` runs the whole sign-off
 and the project's own checks on the routed block.
 
@@ -50,8 +49,12 @@ Open, with the work that each needs:
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
 - Placed timing meets the placement target in flow-7 (-31.1 ps against -42 ps) with
-  ideal clocks; the clock tree and routing have not run on that netlist, and the tree's
-  present spread will move it.
+  ideal clocks. The tree's present spread takes it to -380 ps, and the solver has been
+  reworked since (commit e5a79ae) without a new placement.
+- Own checks: the four-state Icarus run no longer compiles on the reworked position
+  generator and sampler (since 39a6d77). Mutant 113 (a memory-test controller's clock
+  enable without its reset term) has no test. The bench's 12 runs take about 100 s on the
+  loaded machine, against 40 s.
 - Clock tree: the flops' arrivals spread over about 280 ps, because the tree builder
   pads free branches against clock-gate branches without matching them. Hold repair then
   needs over 25,000 buffers. The chains now group flops by clock gate, and the SRAM clock
