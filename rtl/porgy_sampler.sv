@@ -198,6 +198,9 @@ module porgy_sampler
     end
   end
 
+  logic               take;
+  logic               out_tile_last;
+
   (* keep *)
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 4; copy++) begin
@@ -278,8 +281,6 @@ module porgy_sampler
   // position, and the rest of the offset is folded into the bases of the head copy.
   logic [3:0]         out_col;
   logic [3:0]         out_row;
-  logic               take;
-  logic               out_tile_last;
   logic signed [14:0] x_wide;
   logic signed [14:0] y_wide;
   logic               in_window;
@@ -532,15 +533,20 @@ module porgy_sampler
     logic [6:0] negative;
   } digits_t;
 
+  // The digits are formed in plain vectors, since Icarus cannot index a struct member in a loop.
   function automatic digits_t booth(input logic [11:0] weight);
     logic [14:0] bits;
+    logic [6:0]  one;
+    logic [6:0]  two;
+    logic [6:0]  negative;
     bits = {2'b00, weight, 1'b0};
     for (int k = 0; k < 7; k++) begin
-      booth.one[k] = bits[2 * k + 1] ^ bits[2 * k];
-      booth.two[k] = (bits[2 * k + 2] && !bits[2 * k + 1] && !bits[2 * k])
-                     || (!bits[2 * k + 2] && bits[2 * k + 1] && bits[2 * k]);
-      booth.negative[k] = bits[2 * k + 2];
+      one[k] = bits[2 * k + 1] ^ bits[2 * k];
+      two[k] = (bits[2 * k + 2] && !bits[2 * k + 1] && !bits[2 * k])
+               || (!bits[2 * k + 2] && bits[2 * k + 1] && bits[2 * k]);
+      negative[k] = bits[2 * k + 2];
     end
+    booth = {one, two, negative};
   endfunction
 
   // Booth rows of digits times a signed value, shifted left by shift + 2k. A negative row is the
@@ -548,10 +554,16 @@ module porgy_sampler
   function automatic logic [21:0] booth_row(input digits_t digits, input logic signed [11:0] value,
                                             input int k, input int shift);
     logic [21:0] multiple;
-    multiple = (digits.one[k] ? 22'(value) : 22'd0) | (digits.two[k] ? 22'(value) << 1 : 22'd0);
-    booth_row = (multiple ^ {22{digits.negative[k]}}) << (shift + 2 * k);
+    logic [6:0]  one;
+    logic [6:0]  two;
+    logic [6:0]  negative;
+    one = digits.one;
+    two = digits.two;
+    negative = digits.negative;
+    multiple = (one[k] ? 22'(value) : 22'd0) | (two[k] ? 22'(value) << 1 : 22'd0);
+    booth_row = (multiple ^ {22{negative[k]}}) << (shift + 2 * k);
     if (k > 0) begin
-      booth_row = booth_row | (22'(digits.negative[k - 1]) << (shift + 2 * k - 2));
+      booth_row = booth_row | (22'(negative[k - 1]) << (shift + 2 * k - 2));
     end
   endfunction
 
@@ -560,21 +572,23 @@ module porgy_sampler
   // e = p01 - p00 and f = p11 - p10 - p01 + p00, which is the separable form expanded. The weight
   // ax * ay is multiplied out in carry-save form in the hold stage and resolved in the capture stage.
   logic [11:0] weight_rows [6];
-  carry_save_t       weight_first [2];
+  logic [5:0]  meta_ay;                        // read_meta.ay, which Icarus cannot index in a loop
+  carry_save_t       weight_first0;
+  carry_save_t       weight_first1;
   carry_save_t       weight_second;
   carry_save_t       weight_third;
   logic [11:0] hold_weight_sum;
   logic [11:0] hold_weight_carry;
 
   always_comb begin
+    meta_ay = read_meta.ay;
     for (int i = 0; i < 6; i++) begin
-      weight_rows[i] = read_meta.ay[i] ? 12'(read_meta.ax) << i : 12'd0;
+      weight_rows[i] = meta_ay[i] ? 12'(read_meta.ax) << i : 12'd0;
     end
-    for (int g = 0; g < 2; g++) begin
-      weight_first[g] = compress(22'(weight_rows[3 * g]), 22'(weight_rows[3 * g + 1]), 22'(weight_rows[3 * g + 2]));
-    end
-    weight_second = compress(weight_first[0].sum, weight_first[0].carry, weight_first[1].sum);
-    weight_third = compress(weight_second.sum, weight_second.carry, weight_first[1].carry);
+    weight_first0 = compress(22'(weight_rows[0]), 22'(weight_rows[1]), 22'(weight_rows[2]));
+    weight_first1 = compress(22'(weight_rows[3]), 22'(weight_rows[4]), 22'(weight_rows[5]));
+    weight_second = compress(weight_first0.sum, weight_first0.carry, weight_first1.sum);
+    weight_third = compress(weight_second.sum, weight_second.carry, weight_first1.carry);
   end
 
   always_ff @(posedge clk) begin
@@ -741,8 +755,11 @@ module porgy_sampler
   // BILINEAR 2: SECOND DIFFERENCE AND THE ax AND ay PRODUCTS
   // Rows: p00 * 4096 + 2048, four rows of 64 ax d0 and four of 64 ay e, reduced to four.
   logic [21:0]        linear_rows [LANES][9];
-  carry_save_t              linear_first [LANES][3];
-  carry_save_t              linear_second [LANES][2];
+  carry_save_t        linear_step;             // one adder's result, split into the plain arrays below
+  logic [21:0]        linear_first_sum [LANES][3];
+  logic [21:0]        linear_first_carry [LANES][3];
+  logic [21:0]        linear_second_sum [LANES][2];
+  logic [21:0]        linear_second_carry [LANES][2];
   logic               b2_valid;
   logic               b2_last;
   logic [1:0]         b2_channel [LANES];
@@ -759,13 +776,17 @@ module porgy_sampler
         linear_rows[lane][5 + k] = booth_row(b1_ay, 12'(b1_e[lane]), k, 6);
       end
       for (int g = 0; g < 3; g++) begin
-        linear_first[lane][g] = compress(linear_rows[lane][3 * g], linear_rows[lane][3 * g + 1],
-                                         linear_rows[lane][3 * g + 2]);
+        linear_step = compress(linear_rows[lane][3 * g], linear_rows[lane][3 * g + 1],
+                               linear_rows[lane][3 * g + 2]);
+        linear_first_sum[lane][g] = linear_step.sum;
+        linear_first_carry[lane][g] = linear_step.carry;
       end
-      linear_second[lane][0] = compress(linear_first[lane][0].sum, linear_first[lane][0].carry,
-                                        linear_first[lane][1].sum);
-      linear_second[lane][1] = compress(linear_first[lane][1].carry, linear_first[lane][2].sum,
-                                        linear_first[lane][2].carry);
+      linear_step = compress(linear_first_sum[lane][0], linear_first_carry[lane][0], linear_first_sum[lane][1]);
+      linear_second_sum[lane][0] = linear_step.sum;
+      linear_second_carry[lane][0] = linear_step.carry;
+      linear_step = compress(linear_first_carry[lane][1], linear_first_sum[lane][2], linear_first_carry[lane][2]);
+      linear_second_sum[lane][1] = linear_step.sum;
+      linear_second_carry[lane][1] = linear_step.carry;
     end
   end
 
@@ -783,10 +804,10 @@ module porgy_sampler
       for (int lane = 0; lane < LANES; lane++) begin
         b2_channel[lane] <= b1_channel[lane];
         b2_f[lane] <= 12'(b1_d1[lane]) - 12'(b1_d0[lane]);
-        b2_partial[lane][0] <= linear_second[lane][0].sum;
-        b2_partial[lane][1] <= linear_second[lane][0].carry;
-        b2_partial[lane][2] <= linear_second[lane][1].sum;
-        b2_partial[lane][3] <= linear_second[lane][1].carry;
+        b2_partial[lane][0] <= linear_second_sum[lane][0];
+        b2_partial[lane][1] <= linear_second_carry[lane][0];
+        b2_partial[lane][2] <= linear_second_sum[lane][1];
+        b2_partial[lane][3] <= linear_second_carry[lane][1];
       end
       b2_axy <= b1_axy;
       b2_meta <= b1_meta;
@@ -794,11 +815,12 @@ module porgy_sampler
   end
 
   // BILINEAR 3: THE ax ay PRODUCT
-  // Seven rows of ax ay f join the four partial sums, which are first reduced to three.
+  // Seven rows of ax ay f join the four partial sums, which are first reduced to three. The adders'
+  // results are kept as {carry, sum} vectors, since Icarus cannot take a member of an array element.
   logic [21:0]        cross_rows [LANES][7];
-  carry_save_t              cross_early [LANES];
-  carry_save_t              cross_first [LANES][3];
-  carry_save_t              cross_second [LANES][2];
+  logic [43:0]        cross_early [LANES];
+  logic [43:0]        cross_first [LANES][3];
+  logic [43:0]        cross_second [LANES][2];
   logic               b3_valid;
   logic               b3_last;
   logic [1:0]         b3_channel [LANES];
@@ -813,10 +835,10 @@ module porgy_sampler
       cross_early[lane] = compress(b2_partial[lane][0], b2_partial[lane][1], b2_partial[lane][2]);
       cross_first[lane][0] = compress(cross_rows[lane][0], cross_rows[lane][1], cross_rows[lane][2]);
       cross_first[lane][1] = compress(cross_rows[lane][3], cross_rows[lane][4], cross_rows[lane][5]);
-      cross_first[lane][2] = compress(cross_rows[lane][6], cross_early[lane].sum, cross_early[lane].carry);
-      cross_second[lane][0] = compress(cross_first[lane][0].sum, cross_first[lane][0].carry, cross_first[lane][1].sum);
-      cross_second[lane][1] = compress(cross_first[lane][1].carry, cross_first[lane][2].sum,
-                                       cross_first[lane][2].carry);
+      cross_first[lane][2] = compress(cross_rows[lane][6], cross_early[lane][21:0], cross_early[lane][43:22]);
+      cross_second[lane][0] = compress(cross_first[lane][0][21:0], cross_first[lane][0][43:22], cross_first[lane][1][21:0]);
+      cross_second[lane][1] = compress(cross_first[lane][1][43:22], cross_first[lane][2][21:0],
+                                       cross_first[lane][2][43:22]);
     end
   end
 
@@ -833,10 +855,10 @@ module porgy_sampler
       b3_last <= b2_last;
       for (int lane = 0; lane < LANES; lane++) begin
         b3_channel[lane] <= b2_channel[lane];
-        b3_partial[lane][0] <= cross_second[lane][0].sum;
-        b3_partial[lane][1] <= cross_second[lane][0].carry;
-        b3_partial[lane][2] <= cross_second[lane][1].sum;
-        b3_partial[lane][3] <= cross_second[lane][1].carry;
+        b3_partial[lane][0] <= cross_second[lane][0][21:0];
+        b3_partial[lane][1] <= cross_second[lane][0][43:22];
+        b3_partial[lane][2] <= cross_second[lane][1][21:0];
+        b3_partial[lane][3] <= cross_second[lane][1][43:22];
         b3_partial[lane][4] <= b2_partial[lane][3];
       end
       b3_meta <= b2_meta;
@@ -844,9 +866,9 @@ module porgy_sampler
   end
 
   // BILINEAR 4: REDUCTION TO TWO
-  carry_save_t              final_first [LANES];
-  carry_save_t              final_second [LANES];
-  carry_save_t              final_third [LANES];
+  logic [43:0]        final_first [LANES];
+  logic [43:0]        final_second [LANES];
+  logic [43:0]        final_third [LANES];
   logic               b4_valid;
   logic               b4_last;
   logic [1:0]         b4_channel [LANES];
@@ -857,8 +879,8 @@ module porgy_sampler
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       final_first[lane] = compress(b3_partial[lane][0], b3_partial[lane][1], b3_partial[lane][2]);
-      final_second[lane] = compress(final_first[lane].sum, final_first[lane].carry, b3_partial[lane][3]);
-      final_third[lane] = compress(final_second[lane].sum, final_second[lane].carry, b3_partial[lane][4]);
+      final_second[lane] = compress(final_first[lane][21:0], final_first[lane][43:22], b3_partial[lane][3]);
+      final_third[lane] = compress(final_second[lane][21:0], final_second[lane][43:22], b3_partial[lane][4]);
     end
   end
 
@@ -875,8 +897,8 @@ module porgy_sampler
       b4_last <= b3_last;
       for (int lane = 0; lane < LANES; lane++) begin
         b4_channel[lane] <= b3_channel[lane];
-        b4_sum[lane] <= final_third[lane].sum;
-        b4_carry[lane] <= final_third[lane].carry;
+        b4_sum[lane] <= final_third[lane][21:0];
+        b4_carry[lane] <= final_third[lane][43:22];
       end
       b4_meta <= b3_meta;
     end

@@ -336,6 +336,7 @@ module porgy_warp
   logic        setup_end;
   logic [1:0]  entry_busy;
   logic [1:0]  entry_valid;
+  logic        walk_ready;                     // entry_valid[walk_entry]
   logic        walk_entry;
   logic        walk_pop;
   logic [12:0] setup_q;
@@ -431,7 +432,9 @@ module porgy_warp
   step_t       ahead_step;
   step_t       next_step;
   places_t     next_places;
-  logic [17:0] node_select [5];                // a u v w z
+  logic [14:0] next_rows;                      // next_places flattened, bit 3 * operand + place
+  logic [14:0] next_columns;
+  logic [89:0] node_select;                    // a u v w z, bit 18 * operand + 2 * k + axis
 
   always_ff @(posedge clk) begin
     ahead_step <= decode(setup_ahead);
@@ -439,6 +442,8 @@ module porgy_warp
 
   assign next_step = setup_active ? ahead_step : decode(5'd0);
   assign next_places = node_places(next_step, setup_dr);
+  assign next_rows = next_places.rows;
+  assign next_columns = next_places.columns;
 
   always_ff @(posedge clk) begin
     if (setup_start || setup_active) begin
@@ -446,8 +451,8 @@ module porgy_warp
       for (int operand = 0; operand < 5; operand++) begin
         for (int k = 0; k < 9; k++) begin
           for (int axis = 0; axis < 2; axis++) begin
-            node_select[operand][2 * k + axis] <= next_places.rows[operand][k / 3]
-                                                  && next_places.columns[operand][k % 3]
+            node_select[18 * operand + 2 * k + axis] <= next_rows[3 * operand + k / 3]
+                                                         && next_columns[3 * operand + k % 3]
                                                   && next_step.axis == 1'(axis);
           end
         end
@@ -482,11 +487,11 @@ module porgy_warp
     z_node = '0;
     for (int k = 0; k < 9; k++) begin
       for (int axis = 0; axis < 2; axis++) begin
-        a_node = a_node | (node_select[0][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        u_node = u_node | (node_select[1][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        v_node = v_node | (node_select[2][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        w_node = w_node | (node_select[3][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
-        z_node = z_node | (node_select[4][2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        a_node = a_node | (node_select[2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        u_node = u_node | (node_select[18 + 2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        v_node = v_node | (node_select[36 + 2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        w_node = w_node | (node_select[54 + 2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
+        z_node = z_node | (node_select[72 + 2 * k + axis] ? nodes[k][16 * axis +: 16] : 16'd0);
       end
     end
   end
@@ -626,8 +631,11 @@ module porgy_warp
   logic [18:0] double [5];
   logic [18:0] multiple [DIGITS];
   logic [33:0] product_rows [DIGITS];
-  carry_save_t       first_level [3];
-  carry_save_t       second_level [2];
+  carry_save_t       first_level0;
+  carry_save_t       first_level1;
+  carry_save_t       first_level2;
+  carry_save_t       second_level0;
+  carry_save_t       second_level1;
   logic        s1_valid;
   logic        s1_entry;
   step_t       s1_step;
@@ -653,11 +661,11 @@ module porgy_warp
       product_rows[k] = 34'({1'b1, !multiple[k][18], multiple[k][17:0]}) << (2 * k);
       product_rows[k][2 * k - 2] = s0_minus_one[0][k - 1] || s0_minus_two[0][k - 1];
     end
-    for (int g = 0; g < 3; g++) begin
-      first_level[g] = compress(product_rows[3 * g], product_rows[3 * g + 1], product_rows[3 * g + 2]);
-    end
-    second_level[0] = compress(first_level[0].sum, first_level[0].carry, first_level[1].sum);
-    second_level[1] = compress(first_level[1].carry, first_level[2].sum, first_level[2].carry);
+    first_level0 = compress(product_rows[0], product_rows[1], product_rows[2]);
+    first_level1 = compress(product_rows[3], product_rows[4], product_rows[5]);
+    first_level2 = compress(product_rows[6], product_rows[7], product_rows[8]);
+    second_level0 = compress(first_level0.sum, first_level0.carry, first_level1.sum);
+    second_level1 = compress(first_level1.carry, first_level2.sum, first_level2.carry);
   end
 
   always_ff @(posedge clk) begin
@@ -681,10 +689,10 @@ module porgy_warp
       s1_entry <= s0_entry;
       s1_step <= s0_step;
       s1_base <= (s0_step.base == BASE_A) ? {{2{s0_a[15]}}, s0_a, 16'd8192} : 34'd0;
-      s1_partial[0] <= second_level[0].sum;
-      s1_partial[1] <= second_level[0].carry;
-      s1_partial[2] <= second_level[1].sum;
-      s1_partial[3] <= second_level[1].carry;
+      s1_partial[0] <= second_level0.sum;
+      s1_partial[1] <= second_level0.carry;
+      s1_partial[2] <= second_level1.sum;
+      s1_partial[3] <= second_level1.carry;
     end
   end
 
@@ -839,7 +847,6 @@ module porgy_warp
   logic               row_first;
   logic               tile_last;
   logic               segment;
-  logic               walk_ready;              // entry_valid[walk_entry]
   logic               phase_zero;
   logic               at_first;                // the sample at col is the row's first
   logic               at_cross;                // the sample at col starts the second segment
@@ -953,7 +960,9 @@ module porgy_warp
     if (issue) begin
       segment <= next_segment;
       fraction <= next_fraction;
-      position <= next_position;
+      for (int axis = 0; axis < 2; axis++) begin
+        position[axis] <= next_position[axis];
+      end
       for (int axis = 0; axis < 2; axis++) begin
         increment[axis] <= next_carry ? row_step1[walk_entry][next_segment][axis]
                                       : row_step0[walk_entry][next_segment][axis];
