@@ -250,10 +250,9 @@ catches too. The solver's interlock (93, 104) is therefore redundant logic.
 
 Mutant 113, the reset term of a memory-test controller's clock enable stuck at 0, has no
 test and is a weakness. With it, the controller's clock stays gated during reset, so its
-registers keep their power-up values. The bench runs two-state with every register at
-zero, so it cannot see that. The four-state run would show it as unknown controller
-outputs after reset, but that run does not compile in Icarus on the current RTL (see
-Running), and 113 has not been applied to it.
+registers could keep their power-up values. The bench runs two-state with every register
+at zero, so it cannot see that, and the four-state run with the mutant applied also
+passed (0 unknown values after reset, commit a11ca27).
 
 Running
 -------
@@ -268,8 +267,6 @@ The script builds with Verilator in ``build/bench`` and prints each run's verdic
 figures and its first failures. ``+verbose`` prints every frame and status packet.
 
 ``scripts/four_state.sh`` (``make check-four-state``) runs the RTL in Icarus with
-four-state values and fails if a control output is unknown after reset. It passed on the
-RTL before commit 39a6d77. Since then it fails to compile: Icarus stops on constructs of
-the reworked position generator and sampler (a struct member indexed in a loop, arrays of
-structs, a register used ahead of its declaration). Until those are rewritten, the
-four-state check does not run, and the bench's two-state runs stand alone.
+four-state values and fails if a control output is unknown after reset. Icarus cannot
+index a struct member in a loop or take a member of an array element, so the RTL keeps
+such values in plain vectors.

@@ -39,7 +39,8 @@ The block is not signed off. Figures name the run that made them; runs are liste
 
 The RTL is complete at full size: every unit, all 21 macros behind BIST-muxed wrappers,
 four March C- controllers, and `STATS_CYCLES` set to 3. The self-checking bench passes
-all 12 runs against the bit-accurate model, and coverage and mutants pass their bars. The flow runs from synthesis through the clock tree, global
+all 12 runs against the bit-accurate model, coverage and mutants pass their bars, and
+the four-state run passes. The flow runs from synthesis through the clock tree, global
 and detailed routing to GDS (`make finish`), and `make signoff` runs the whole sign-off
 and the project's own checks on the routed block.
 
@@ -51,10 +52,8 @@ Open, with the work that each needs:
 - Placed timing meets the placement target in flow-7 (-31.1 ps against -42 ps) with
   ideal clocks. The tree's present spread takes it to -380 ps, and the solver has been
   reworked since (commit e5a79ae) without a new placement.
-- Own checks: the four-state Icarus run no longer compiles on the reworked position
-  generator and sampler (since 39a6d77). Mutant 113 (a memory-test controller's clock
-  enable without its reset term) has no test. The bench's 12 runs take about 100 s on the
-  loaded machine, against 40 s.
+- Mutant 113 (a memory-test controller's clock enable without its reset term) has no
+  test. The bench's 12 runs take about 100 s on the loaded machine, against 40 s.
 - Clock tree: the flops' arrivals spread over about 280 ps, because the tree builder
   pads free branches against clock-gate branches without matching them. Hold repair then
   needs over 25,000 buffers. The chains now group flops by clock gate, and the SRAM clock
