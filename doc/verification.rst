@@ -199,7 +199,8 @@ Mutants
 The sign-off's mutants check draws 30 mutants over the whole design and 20 in control
 logic. On commit c129bd4 both draws pass with eight survivors. On commit e5a79ae, with
 the reworked solver, they pass with seven: 1, 33, 94 (93 before), 105, 108, 112 and a new
-one, 113. The solver's coefficient write (104 before) is no longer drawn.
+one, 113. The solver's coefficient write (104 before) is no longer drawn. On commit
+a11ca27 the draw is the same, with 1 and 33 numbered 0 and 32.
 
 Mutant 7, bit 5 of the apply's column remainder stuck at 1 when a step does not wrap,
 moves pixel positions only at widths whose remainder walk reaches a sum below the width
