@@ -54,17 +54,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config +ram_fault=g_row[2]:sa1:113:3",
-      "+test=backpressure",
-      "+test=reset",
       "+test=mbist",
-      "+test=mbist_fault +ram_fault=u_mesh0:sa1:17:19,g_ref[3]:sa0:254:127,u_moment0:sa0:17:3,u_grid_a1:bridge:200:2",
-      "+test=fabric_error",
-      "+test=grid",
-      "+test=edges",
-      "+test=scale4",
-      "+test=overrun",
-      "+test=tiles"
+      "+test=fabric_error +ram_fault=g_row[2]:sa1:113:3 +verilator+rand+reset+2 +verilator+seed+98",
+      "+test=mbist_fault +ram_fault=u_mesh0:sa1:17:19,g_ref[3]:sa0:254:127,u_moment0:sa0:17:3,u_grid_a1:bridge:200:2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,7 +28,7 @@ Ordinary operation
        of 0.25, the correction settled at 0.2 of the fit
      - serious
      - the grid is stored unscaled and the row interpolator applies I + s (c - I)
-     - ``grid`` (ramp held at one half, constant fit)
+     - ``workload`` (ramp held at one half across two grid swaps)
    * - O3. A one-cycle path from ``rd_q`` to the macro put the write of sample n on the
        read edge of sample n + 1
      - serious
@@ -43,7 +43,7 @@ Ordinary operation
    * - O5. Line 0 was prepared before the swap and used the old grid
      - minor
      - line 0 is prepared after the swap, and the first word waits only if it is not ready
-     - ``grid``, ``workload`` (line 0 and line 1 after each swap)
+     - ``workload`` (line 0 and line 1 after each swap)
 
 Limits, errors and mode changes
 -------------------------------
@@ -61,14 +61,14 @@ Limits, errors and mode changes
      - serious
      - ``rst_n`` is also the fabric port's ARESETn, so outstanding reads are dropped on
        both sides
-     - ``reset`` (reset with reads outstanding, then a whole grid)
+     - ``mbist`` (reset with reads outstanding, then a whole grid)
    * - E2. Test patterns after a memory test, or power-up data after reset, could be
        swapped in as a grid
      - serious
      - the memory test waits for the frame end and the outstanding reads and abandons the
        stats frame; a restart sequence writes identity into both sets and clears the stats
        state
-     - ``mbist``, ``reset`` (frames after each checked against identity)
+     - ``mbist``, ``fabric_error`` (frames after each checked against identity)
    * - E3. An empty bin was fitted from the sums that its slot held 16 cells earlier
      - serious
      - 64 valid bits in flops, cleared when a slot opens; a clear bit reads as zero sums
@@ -76,7 +76,8 @@ Limits, errors and mode changes
    * - E4. Windows read one row past the buffer, before its start, and across 4 KB
      - serious
      - windows are clamped to the reference frame and rows are split at 4 KB
-     - ``edges`` (windows clamped at all four edges, rows across 4 KB), ``scale4``
+     - ``mbist`` (windows clamped at all four edges, rows across 4 KB, a corner at four
+       times the scale)
    * - E5. With full-size frames only, no run within 40 seconds reached a swap
      - serious
      - live size and tiles per cell are shadow fields
@@ -85,7 +86,7 @@ Limits, errors and mode changes
        them entered reset
      - minor
      - both are gated by the synchronizer's output, and ``rst_n`` is held four cycles
-     - ``reset`` (no transfer in reset or at its edges)
+     - ``mbist`` (no transfer in reset or at its edges)
 
 Budgets
 -------
@@ -133,21 +134,21 @@ Frame events and memories
      - serious
      - a stats frame starts only at a frame start with none running and takes the mesh
        and its fields then; any mesh write but the last node clears the complete flag
-     - ``overrun``
+     - ``workload``
    * - R2. Line 0 was prepared in blanking with the old ramp, so a frame used two ramps
      - minor
      - line 0 is prepared from the shadow ``RAMP`` and ``LIVE_SIZE``; a write to either
        before the first word prepares it again, and the word waits
-     - ``config``
+     - ``mbist``
    * - R3. After a reset in mid-frame, or a short frame, no frame end came, line 0 was
        never prepared, and the stream could hang
      - serious
      - after a restart, pixel words are dropped until a first word; an early first word
        ends the frame in progress first
-     - ``reset``
+     - ``mbist``
    * - R4. A 62-pixel window could touch nine beats and overwrite its first beat, and
        which 32 of 58 rows were fetched was not stated
      - serious
      - the window is eight aligned beats by 32 rows from the box's top left, and samples
        outside it are not accumulated
-     - ``scale4``
+     - ``mbist``

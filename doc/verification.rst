@@ -85,9 +85,15 @@ Checks made in every run:
 Runs
 ----
 
-Each run except ``tiles`` uses one tile per cell, so a stats frame is 192 by 120 samples
-and takes about 46,000 cycles. Live frames are 96 by 16 pixels unless noted. Together the
-runs take about 15 seconds. The review cases are those of the Porgy design review.
+A stats frame sets a run's length: at one tile per cell it takes about 70,000 cycles
+whatever the live traffic does, and the design costs about the same simulation time per
+cycle busy or idle. The runs therefore carry their cases on as few stats frames as the
+cases allow, five in all: two consecutive grids in ``workload`` (the ramp compounding
+and the overrun rule need both), a whole grid and a dropped one elsewhere, and one grid
+at two tiles a cell. Live frames are 96 by 16 pixels unless noted. Together the four runs
+took 35.5 s of processor time on the loaded machine (load 14), against the sign-off's
+40 s; before the merge, 12 runs took 115 s. The review cases are those of the Porgy
+design review.
 
 .. list-table::
    :header-rows: 1
@@ -98,36 +104,41 @@ runs take about 15 seconds. The review cases are those of the Porgy design revie
      - Review case
    * - ``workload``
      - sustained traffic, source always valid and ``cor_tready`` always high, fabric at one
-       beat per four cycles and 500 cycles mean latency, every pixel across two grid swaps;
-       gives the activity for power
+       beat per four cycles and 500 cycles mean latency, every pixel across two grid swaps
+       with the ramp held at one half, so the applied coefficients compound as the plan
+       says, line 0 and line 1 after each swap; while the first stats frame runs across
+       many live frames, a new mesh, new buffer addresses, a new fit field and filter
+       weight 160 are written, so the first grid uses the old fields and the second the
+       new ones, filtered against the first; gives the activity for power
      - ``apply_cycles_per_pixel``, ``stats_cycles_per_pair``
-     - O1, O4, O5
-   * - ``config``
-     - a ``RAMP`` write before a first word and a ``LIVE_SIZE`` write after it in the
-       middle of a line, ``RAMP`` and ``LIVE_SIZE`` written between the last line and the
-       first word (line 0 prepared again), 128 by 12 and 99 by 10 frames (the odd width
-       leaves a remainder in every column step), apply disabled,
-       dropped status and reserved packets, an empty packet and an unlisted address, then
-       one packet running from ``CONTROL`` into ``COMMAND`` with row buffer 2 given a
-       stuck bit in a word that no line uses: the memory test names group 2 alone and the
-       running stats frame is flagged abandoned
-     - ``mbist_cycles``
-     - O5
-   * - ``backpressure``
-     - random gaps on ``src_*`` and random stalls of ``cor_tready``, slow address
-       acceptance on the fabric, a size change between frames
-     -
-     -
-   * - ``reset``
-     - reset 900 cycles into a frame with fabric reads outstanding (the run fails if none
-       are), no transfer in reset or at its edges, a source word waiting across the release, the rest of that frame
-       dropped and flagged, a truncated frame (early first word), then a whole grid
-     -
-     - E1, E2, E6
+     - O1, O2, O4, O5, R1
    * - ``mbist``
-     - memory test requested in the middle of a frame while a stats frame runs after a
-       grid swap: abandon flag, all groups pass, frames after it use the identity grid, the
-       mesh reloaded and stats started again
+     - reset 900 cycles into a frame with 30 fabric reads outstanding (the run fails if
+       none are), no transfer in reset or at its edges, a source word waiting across the
+       release, the rest of that frame dropped and flagged, a truncated frame (early first
+       word); from there random gaps on ``src_*``, random stalls of ``cor_tready`` and slow
+       address acceptance; a whole grid at two tiles by one a cell (the reciprocal of 24,
+       cells that open and close across tiles) with a mesh that clamps at all four edges
+       and a corner at four times the scale (11 windows truncated in x, 23 in y, 12 tiles
+       with none), source rows across 4 KB (22 split bursts), lambda 0 (a flat cell has no
+       solution) and filter weight 256; the configuration cases: a ``RAMP`` write before a
+       first word and a ``LIVE_SIZE`` write after it in the middle of a line, ``RAMP`` and
+       ``LIVE_SIZE`` written between the last line and the first word, 128 by 12 and 99 by
+       10 frames (the odd width leaves a remainder in every column step), apply disabled,
+       dropped status and reserved packets, an empty packet and an unlisted address; then
+       a memory test requested in the middle of a frame by one packet running from
+       ``CONTROL`` into ``COMMAND`` while a stats frame runs: abandon flag, all groups
+       pass, frames after it use the identity grid, the mesh reloaded and stats started
+       again
+     - ``mbist_cycles``
+     - E1, E2, E4, E6, R2, R3, R4, O5
+   * - ``fabric_error``
+     - SLVERR on one burst: the flag is reported and the stats frame's grid is dropped
+       (grid count stays 0 when the stats frame ends); row buffer 2 has a stuck bit in a
+       word that no line uses, and a memory test during a stats frame names group 2 alone
+       and flags the frame abandoned; registers start from random values
+       (``+verilator+rand+reset+2``, seed 98), so a controller that kept its power-up state
+       through reset shows
      - ``mbist_cycles``
      - E2
    * - ``mbist_fault``
@@ -139,39 +150,11 @@ runs take about 15 seconds. The review cases are those of the Porgy design revie
        shows
      - ``mbist_cycles``
      -
-   * - ``fabric_error``
-     - SLVERR on one burst: the flag is reported and the stats frame's grid is dropped
-       (grid count stays 0 when the stats frame ends)
-     -
-     -
-   * - ``grid``
-     - two grid swaps with the ramp held at one half and a constant fit, so the applied
-       coefficients are I + (c - I) / 2 of the unscaled grid, line 0 and line 1 after each
-       swap
-     -
-     - O2, O5
-   * - ``edges``
-     - a mesh 6% larger than the frame, so windows clamp at all four edges, a source buffer
-       whose rows cross 4 KB, lambda 0 (a flat cell has no solution)
-     -
-     - E4
-   * - ``scale4``
-     - a mesh at four times the scale, so windows are truncated to 8 beats by 32 rows and
-       most tiles have none
-     -
-     - E4
-   * - ``overrun``
-     - a stats frame running across many live frames while a new mesh, new buffer
-       addresses and new fit and filter fields are written: the first grid uses the old
-       ones, the second the new ones
-     -
-     -
-   * - ``tiles``
-     - two by two tiles a cell (a 384 by 240 stats frame), so positions use the
-       reciprocal of 24 and cells open and close across several tiles, filter weight 256
-       and 128 by 12 live frames
-     -
-     -
+
+Two cases are weaker than in the earlier twelve runs. Walking down inside a cell happens
+only in a one by two tile stats frame that the memory test abandons, so it runs but is not
+compared with the model. The grid case's constant fit is gone, since the second fit now
+comes from other images; every pixel is still compared exactly.
 
 Every run's source frame has cells with samples in every bin, in one bin only, and in two
 bins alternating sample by sample (review case O3), and cells 16 to 31, which reuse the
@@ -205,8 +188,8 @@ a11ca27 the draw is the same, with 1 and 33 numbered 0 and 32.
 Mutant 7, bit 5 of the apply's column remainder stuck at 1 when a step does not wrap,
 moves pixel positions only at widths whose remainder walk reaches a sum below the width
 with that bit clear. None of the run widths did: 96 and 128 divide 49152, so their
-remainder never carries, and at 112 the only such sum is 96. The ``config`` run's frame
-is now 99 pixels wide, and the mutant fails it at pixel 17 of line 0 of that frame.
+remainder never carries, and at 112 the only such sum is 96. A 99-pixel frame, now in
+the ``mbist`` run, catches it at pixel 17 of line 0 of that frame.
 
 We found no legal input that makes any of the other seven change an output, so none has
 a test:
@@ -249,11 +232,23 @@ runs, and a hash of every output port in every cycle matched the design's. The s
 comparison caught mutant 16 of an earlier draw, which the ``mbist_fault`` run now
 catches too. The solver's interlock (93, 104) is therefore redundant logic.
 
-Mutant 113, the reset term of a memory-test controller's clock enable stuck at 0, has no
-test and is a weakness. With it, the controller's clock stays gated during reset, so its
-registers could keep their power-up values. The bench runs two-state with every register
-at zero, so it cannot see that, and the four-state run with the mutant applied also
-passed (0 unknown values after reset, commit a11ca27).
+Mutant 113, the reset term of a memory-test controller's clock enable stuck at 0 in the
+first controller, is caught by the ``fabric_error`` run. With it, the controller's clock
+stays gated during reset, and a controller that powers up idle with its enable set and
+no request keeps its group's BIST muxes selected, so the stats frame reads garbage
+(``stats frame 0: outside 23040 kept 384, the model has outside 473 kept 78``). From a
+start of zeros or of ones every reachable state hides it, which is why the run starts
+from random values. The catch rests on the seed: Verilator draws each register's start
+from a hash of its name, and the flattened netlist's register numbers change with any RTL
+edit, after which a given seed catches it about one time in 16. The seed is chosen again
+after an RTL change, by reading the start values of the controller's ``phase``,
+``enable_q`` and ``request_q``, and confirmed with the mutants check. The mutant was also
+applied by hand to a copy of the RTL: that run failed, and passed from zeros and from
+ones.
+
+The draw of a11ca27 with the four runs passes with 28 of 30 (93%) over all modules and
+16 of 20 (80%) in control logic. The survivors are 0, 32, 94, 105, 108 and 112, those
+above.
 
 Running
 -------

@@ -46,7 +46,7 @@ module porgy_tb;
   localparam int MBIST_MARCH = 20 * 256 + 9;  // March C- with two backgrounds over the deepest macro
   localparam int MBIST_SEQUENCE = 71;         // most cycles that the sequencing may add to the march
   localparam int STALL_GUARD = 64;            // cycles of cor_tready high before a pixel counts as unstalled
-  localparam int PROGRESS_LIMIT = 60000;      // cycles without any stream transfer
+  localparam int PROGRESS_LIMIT = 20000;      // cycles without any stream transfer, four memory tests
   localparam int SOURCE_BEATS_PER_STATS = 2880;
 
   // CLOCK AND RESET
@@ -147,7 +147,7 @@ module porgy_tb;
   bit fabric_error_expected = 1'b0;
   int abandoned_expected = 0;
   int mbist_fail_expected = 0;
-  localparam longint WATCHDOG = 400000;
+  localparam longint WATCHDOG = 300000;
   bit measure = 1'b0;
 
   // CHECK RESULTS

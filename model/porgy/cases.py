@@ -252,15 +252,16 @@ class Scenario:
 
 # BUFFERS AND MESHES OF THE RUNS
 # Source bases are 64-byte aligned with strides a multiple of 64, so a two-beat source row never
-# crosses 4 KB, except in the edges run. Reference rows start near 4 KB boundaries to force splits.
+# crosses 4 KB, except in the wide pair. Reference rows start near 4 KB boundaries to force splits.
 
 SOURCE_A = (0x12_3400_0000, 832)
 REFERENCE_A = (0x12_3480_0F20, 800)
 SOURCE_B = (0x07_0010_0040, 896)
 REFERENCE_B = (0x07_0020_0FE0, 1056)
-SOURCE_EDGES = (0x00_0001_0020, 800)
-SOURCE_TILES = (0x00_4000_0000, 1536)
-REFERENCE_TILES = (0x00_4010_0FA0, 1568)
+SOURCE_WIDE = (0x00_0001_0020, 1568)
+REFERENCE_WIDE = (0x00_4010_0FA0, 1568)
+SOURCE_TALL = (0x00_4000_0000, 768)
+REFERENCE_TALL = (0x00_5020_0F80, 800)
 SEED_A = 11
 SEED_B = 23
 
@@ -277,8 +278,42 @@ def pair_b(s):
              images.reference_frame(SEED_B, 192, 120, -2, 1), True)
 
 
+def pair_wide(s):
+    """Frames of two tiles a cell across, 384 by 120."""
+    s.buffer(*SOURCE_WIDE, ("source", SEED_B, 384, 120), images.source_frame(SEED_B, 384, 120), False, 384)
+    s.buffer(*REFERENCE_WIDE, ("reference", SEED_B, 384, 120, 2, 1),
+             images.reference_frame(SEED_B, 384, 120, 2, 1), True, 384)
+
+
+def pair_tall(s):
+    """Frames of two tiles a cell down, 192 by 240."""
+    s.buffer(*SOURCE_TALL, ("source", SEED_A, 192, 240), images.source_frame(SEED_A, 192, 240), False)
+    s.buffer(*REFERENCE_TALL, ("reference", SEED_A, 192, 240, 1, -1),
+             images.reference_frame(SEED_A, 192, 240, 1, -1), True)
+
+
 MESH_A = images.mesh_wobble(1, 1, 5, 16, -16, 3)
 MESH_B = images.mesh_wobble(1, 1, 9, -32, 16, 5)
+MESH_TALL = images.mesh_wobble(1, 2, 13, 32, 16, 4)
+
+
+def mesh_edges(tiles_x, tiles_y):
+    """A wobbling mesh 6% larger than the frame, so windows clamp at all four edges, with the nodes of
+    the lower right corner at four times the scale, where windows are truncated to 8 beats by 32 rows
+    or miss the frame."""
+    larger = images.mesh_affine(tiles_x, tiles_y, 106, 100, 0, 0)
+    plain = images.mesh_affine(tiles_x, tiles_y, 1, 1, 0, 0)
+    wobble = images.mesh_wobble(tiles_x, tiles_y, 17, 0, 0, 6)
+    center_x, center_y = plain[8 * 17 + 14]
+    nodes = []
+    for node in range(registers.MESH_NODES):
+        row, column = divmod(node, 17)
+        x, y = plain[node]
+        if row >= 6 and column >= 11:
+            nodes.append((center_x + 4 * (x - center_x) + 40, center_y + 4 * (y - center_y) - 24))
+        else:
+            nodes.append((larger[node][0] + wobble[node][0] - x, larger[node][1] + wobble[node][1] - y))
+    return nodes
 
 
 def configure(s, mesh=MESH_A, source=SOURCE_A, reference=REFERENCE_A, width=96, height=16):
@@ -288,7 +323,15 @@ def configure(s, mesh=MESH_A, source=SOURCE_A, reference=REFERENCE_A, width=96, 
     s.mesh(mesh)
 
 
+def running_unknown(s):
+    """The last frame's packet may come before or after an abandon, so its running flag is not judged."""
+    op, a, b, c, d = s.commands[-1]
+    s.commands[-1] = (op, a & ~FRAME_RUNNING_KNOWN, b, c, d)
+
+
 # RUNS
+# A stats frame takes about 70,000 cycles whatever the live traffic does, so each run fits as many
+# cases as it can around the stats frames that it needs.
 
 def workload(h):
     s = Scenario("workload", h)
@@ -296,142 +339,109 @@ def workload(h):
     s.set(FABRIC_BEAT_RATE, 64)
     s.set(MEASURE, 1)
     pair_a(s)
+    pair_b(s)
     configure(s)
-    s.until_grid([101, 102])
-    s.until_grid([101, 102])
-    s.frame(101)
-    s.frame(102)
-    s.wait()
-    return s
-
-
-def configuration(h):
-    s = Scenario("config", h)
-    pair_a(s)
-    configure(s)
-    s.until_grid([101, 102])
-
-    # RAMP before a first word, LIVE_SIZE after it, in the middle of a line
     s.config(registers.RAMP, [128])
-    number = s.frame(103, count=40)
-    s.live_size(128, 12)
-    s.rest(number, 103, 40)
     s.frame(101)
 
-    # dropped packets, an empty packet and an unlisted address inside a line
-    number = s.frame(102, count=200)
-    s.dropped_packet(3, 2)
-    s.dropped_packet(2, 3)
-    s.config(registers.RAMP, [])
-    s.config(0x1FF, [0x00000040])
-    s.rest(number, 102, 200)
+    # a new mesh, new buffers and new fit and filter fields while the first stats frame runs
+    # They go between frames, where the apply figure does not count the cycles.
+    s.mesh(MESH_B)
+    s.buffers(SOURCE_B[0], REFERENCE_B[0], SOURCE_B[1], REFERENCE_B[1])
+    s.config(registers.FIT, [(24 << 16) | 128])
+    s.config(registers.FILTER, [160])
+    s.until_grid([102, 103])
 
-    # RAMP and LIVE_SIZE between the last line and the first word
-    s.wait()
-    s.config(registers.RAMP, [200])
-    s.frame(101)
-    s.wait()
-    s.live_size(96, 16)
-    s.frame(102)
-    s.wait()
-    # Width 99 leaves a remainder in the column step, and the remainder's low six bits take both
-    # values along a line.
-    s.config(registers.RAMP, [256])
-    s.live_size(99, 10)
+    # second grid from the new fields, filtered against the first with the ramp still at one half
+    s.until_grid([101, 102])
     s.frame(103)
-
-    # apply disabled, after a blanking gap
-    s.idle(400)
-    s.config(registers.CONTROL, [0b01])
-    s.frame(101)
-    s.config(registers.CONTROL, [0b11])
-    s.frame(102)
-    s.wait()
-
-    # memory test from a packet running through CONTROL into COMMAND
-    # The run's +ram_fault gives row buffer 2 a stuck bit, so group 2 fails alone here, which the
-    # mbist_fault run cannot show beside its faulty moment macro.
-    s.set(MBIST_FAIL_EXPECTED, 0b0100)
-    s.set(ABANDONED_EXPECTED, int(s.model.stats is not None))
-    s.config(registers.CONTROL, [0b11, 1])
-    s.wait()
-    s.frame(101)
-    s.wait()
-    return s
-
-
-def backpressure(h):
-    s = Scenario("backpressure", h)
-    s.set(FABRIC_LATENCY, 200)
-    s.set(FABRIC_BEAT_RATE, 96)
-    s.set(FABRIC_AR_RATE, 160)
-    s.set(SOURCE_GAP_RATE, 80)
-    s.set(STALL_RATE, 6)
-    s.set(STALL_LENGTH, 20)
-    pair_a(s)
-    configure(s)
-    s.until_grid([101, 103])
-    s.frame(102)
-    s.live_size(128, 12)
-    s.frame(101)
-    s.frame(103)
-    s.wait()
-    return s
-
-
-def reset(h):
-    s = Scenario("reset", h)
-    s.set(FABRIC_LATENCY, 300)
-    pair_a(s)
-    configure(s)
-    s.frame(101)
-    s.frame(102)
-
-    # reset 900 cycles into a frame, whose rest is then dropped
-    s.commands.append((RESET, 0, 900, 6, 0))
-    number = s.frame(103)
-    s.model.reset()
-    configure(s)
-
-    # a truncated frame, then good frames and a whole grid
-    s.frame(101, count=96 * 5 + 10)
-    s.frame(102)
-    s.until_grid([103, 101])
-    s.frame(102)
     s.wait()
     return s
 
 
 def mbist(h):
     s = Scenario("mbist", h)
+    s.set(FABRIC_LATENCY, 300)
     s.set(ABANDONED_EXPECTED, 1)
     pair_a(s)
+    pair_wide(s)
+    pair_tall(s)
     configure(s)
-    s.until_grid([101, 102])
-    s.frame(103)
-    number = s.frame(101, count=500)
-    op, a, b, c, d = s.commands[-1]
-    s.commands[-1] = (op, a & ~FRAME_RUNNING_KNOWN, b, c, d)   # the abandon may come before its packet
-    s.config(registers.COMMAND, [1])
-    s.rest(number, 101, 500)
-    s.wait()
-    s.frame(102)
-    s.frame(103)
-    s.mesh(MESH_A)
-    s.frame(101)
-    s.frame(102)
-    s.wait()
-    return s
 
-
-def mbist_fault(h):
-    s = Scenario("mbist_fault", h)
-    s.set(MBIST_FAIL_EXPECTED, 0b1111)                   # one macro of each group faulty (+ram_fault)
-    s.live_size(96, 16)
+    # reset 900 cycles into the first frame, with reads of its stats frame outstanding, and the rest
+    # of the frame dropped
+    s.commands.append((RESET, 0, 900, 6, 0))
     s.frame(101)
+    s.model.reset()
+
+    # two tiles a cell across, source rows across 4 KB, lambda 0 (a flat cell has no solution) and
+    # the fit taken whole
+    s.live_size(64, 8)
+    s.config(registers.STATS_TILES, [0x0102])
+    s.buffers(SOURCE_WIDE[0], REFERENCE_WIDE[0], SOURCE_WIDE[1], REFERENCE_WIDE[1])
+    s.mesh(mesh_edges(2, 1))
+    s.config(registers.FIT, [16 << 16])
+    s.config(registers.FILTER, [256])
+
+    # a truncated frame (early first word), then backpressure until the grid is applied
+    s.frame(101, count=64 * 5 + 10)
+    s.frame(102)
+    s.set(FABRIC_BEAT_RATE, 128)
+    s.set(FABRIC_AR_RATE, 160)
+    s.set(SOURCE_GAP_RATE, 80)
+    s.set(STALL_RATE, 6)
+    s.set(STALL_LENGTH, 20)
+    s.until_grid([103, 101])
+
+    # two tiles a cell down for the next stats frame, which the memory test abandons
+    s.config(registers.STATS_TILES, [0x0201])
+    s.buffers(SOURCE_TALL[0], REFERENCE_TALL[0], SOURCE_TALL[1], REFERENCE_TALL[1])
+    s.mesh(MESH_TALL)
+
+    # RAMP before a first word, LIVE_SIZE after it, in the middle of a line
+    s.config(registers.RAMP, [128])
+    number = s.frame(102, count=40)
+    s.live_size(56, 8)
+    s.rest(number, 102, 40)
+    s.frame(103)
+
+    # dropped packets, an empty packet and an unlisted address inside a line
+    number = s.frame(101, count=200)
+    s.dropped_packet(3, 2)
+    s.dropped_packet(2, 3)
+    s.config(registers.RAMP, [])
+    s.config(0x1FF, [0x00000040])
+    s.rest(number, 101, 200)
+
+    # RAMP, then LIVE_SIZE, then both, between the last line and the first word
     s.wait()
-    s.config(registers.COMMAND, [1])
+    s.config(registers.RAMP, [200])
+    s.frame(102)
     s.wait()
+    s.live_size(48, 8)
+    s.frame(103)
+    s.wait()
+    # Width 99 leaves a remainder in the column step, and the remainder's low six bits take both
+    # values along a line.
+    s.config(registers.RAMP, [256])
+    s.live_size(99, 10)
+    s.frame(101)
+
+    # apply disabled, after a blanking gap
+    s.idle(400)
+    s.config(registers.CONTROL, [0b01])
+    s.frame(102)
+
+    # memory test requested inside a frame by a packet running from CONTROL into COMMAND
+    number = s.frame(103, count=500)
+    running_unknown(s)
+    s.config(registers.CONTROL, [0b11, 1])
+    s.rest(number, 103, 500)
+    s.wait()
+
+    # identity after the test, then the mesh loaded again and stats started
+    s.frame(101)
+    s.mesh(MESH_TALL)
     s.frame(102)
     s.wait()
     return s
@@ -446,93 +456,35 @@ def fabric_error(h):
     configure(s)
     s.loop_frames([101, 102], UNTIL_STATS_IDLE, fabric_error=True)
     s.check_grid()
+
+    # memory test while the next stats frame runs
+    # The run's +ram_fault gives row buffer 2 a stuck bit in a word that no line uses, so group 2
+    # fails alone here, which the mbist_fault run cannot show beside its faulty moment macro.
+    s.set(MBIST_FAIL_EXPECTED, 0b0100)
+    s.set(ABANDONED_EXPECTED, 1)
     s.frame(103)
     s.wait()
-    return s
-
-
-def grid(h):
-    s = Scenario("grid", h)
-    pair_a(s)
-    configure(s)
-    s.config(registers.RAMP, [128])
-    s.until_grid([101, 102])
-    s.until_grid([103, 101])
-    s.frame(102)
-    s.frame(103)
+    s.config(registers.COMMAND, [1])
     s.wait()
-    return s
-
-
-def edges(h):
-    s = Scenario("edges", h)
-    s.buffer(*SOURCE_EDGES, ("source", SEED_A), images.source_frame(SEED_A, 192, 120), False)
-    s.buffer(*REFERENCE_A, ("reference", SEED_A, 1, -1),
-             images.reference_frame(SEED_A, 192, 120, 1, -1), True)
-    configure(s, mesh=images.mesh_affine(1, 1, 106, 100, 0, 0), source=SOURCE_EDGES)
-    s.config(registers.FIT, [(16 << 16) | 0])
-    s.until_grid([101])
-    s.frame(102)
-    s.wait()
-    return s
-
-
-def scale4(h):
-    s = Scenario("scale4", h)
-    s.set(FABRIC_LATENCY, 60)
-    s.set(FABRIC_BEAT_RATE, 256)
-    pair_a(s)
-    configure(s, mesh=images.mesh_affine(1, 1, 4, 1, 40, -24))
-    s.until_grid([101])
-    s.frame(102)
-    s.wait()
-    return s
-
-
-def overrun(h):
-    s = Scenario("overrun", h)
-    s.set(FABRIC_LATENCY, 150)
-    pair_a(s)
-    pair_b(s)
-    configure(s)
     s.frame(101)
+    s.wait()
+    return s
 
-    # a new mesh, new buffers and new fit fields while the first stats frame runs
-    number = s.frame(102, count=300)
-    s.mesh(MESH_B)
-    s.buffers(SOURCE_B[0], REFERENCE_B[0], SOURCE_B[1], REFERENCE_B[1])
-    s.config(registers.FIT, [(24 << 16) | 128])
-    s.config(registers.FILTER, [160])
-    s.rest(number, 102, 300)
-    s.frame(103)
-    s.until_grid([101, 102])
-    s.until_grid([103, 101])
+
+def mbist_fault(h):
+    s = Scenario("mbist_fault", h)
+    s.set(MBIST_FAIL_EXPECTED, 0b1111)                   # one macro of each group faulty (+ram_fault)
+    s.live_size(48, 8)
+    s.frame(101)
+    s.wait()
+    s.config(registers.COMMAND, [1])
+    s.wait()
     s.frame(102)
     s.wait()
     return s
 
 
-def tiles(h):
-    s = Scenario("tiles", h)
-    s.set(FABRIC_LATENCY, 100)
-    s.set(FABRIC_BEAT_RATE, 128)
-    width, height = 384, 240
-    s.buffer(*SOURCE_TILES, ("source", SEED_B, width), images.source_frame(SEED_B, width, height), False, width)
-    s.buffer(*REFERENCE_TILES, ("reference", SEED_B, width, 2, 1),
-             images.reference_frame(SEED_B, width, height, 2, 1), True, width)
-    s.live_size(128, 12)
-    s.config(registers.STATS_TILES, [0x0202])
-    s.buffers(SOURCE_TILES[0], REFERENCE_TILES[0], SOURCE_TILES[1], REFERENCE_TILES[1])
-    s.mesh(images.mesh_wobble(2, 2, 13, 32, 16, 4))
-    s.config(registers.FILTER, [256])
-    s.until_grid([101, 102])
-    s.frame(103)
-    s.wait()
-    return s
-
-
-RUNS = [workload, configuration, backpressure, reset, mbist, mbist_fault, fabric_error, grid, edges,
-        scale4, overrun, tiles]
+RUNS = [workload, mbist, fabric_error, mbist_fault]
 
 
 def main():
