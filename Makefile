@@ -23,6 +23,7 @@ FLOORPLAN_FILES := flow/place.mk $(addprefix flow/scripts/,floorplan_size.tcl sc
 	gap_rows.tcl macro_place.tcl pdn.tcl)
 PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl)
 CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl)
+GRT_FILES := flow/scripts/grt_pre.tcl
 
 .PHONY: all flow synth floorplan global_place place cts global_route route finish flow-checks check-floorplan \
 	check-floorplan-bad power-sources signoff ci clean build-dir FORCE
@@ -46,6 +47,7 @@ $(eval $(call stamp,synth,$(RTL) $(SYNTH_FILES)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_FILES)))
 $(eval $(call stamp,place,$(PLACE_FILES)))
 $(eval $(call stamp,cts,$(CTS_FILES)))
+$(eval $(call stamp,global_route,$(GRT_FILES)))
 
 # STAGES
 synth: $(BUILD)/synth.odb
@@ -91,7 +93,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.inputs
 
 global_route: $(BUILD)/global_route.odb
 
-$(BUILD)/global_route.odb: $(BUILD)/cts.odb
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.inputs
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 

@@ -526,3 +526,11 @@ bumps on a 50 um grid, with the VSS sites 25 um east of the VDD sites, and a 16 
 over each bump. For static IR each bump feeds the M9 straps of its net under its pad at
 three points along each strap, not a single point and not every strap. The feed points
 are written from the floorplan by ``scripts/bump_sources.tcl``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a11ca27, the last commit that changed ``rtl/``. From there on
+every RTL change names its reason in its commit message: a timing or sign-off report, a
+finding of a review, or a failing test. Coverage of 90% of lines and branches runs in CI
+(``make ci``) from the freeze on.

@@ -22,4 +22,11 @@ export SETUP_SLACK_MARGIN = 0
 # repair_design walks every net for 50 minutes at this size whether or not it finds work, so global
 # routing does not repeat the placement's repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
+# The detailed router stops after this many passes whether or not it is clean; the default is its own
+# limit of 64. A first pass through sign-off may set fewer on the command line, and its record says so.
+export DETAILED_ROUTE_END_ITERATION ?= 64
+# The platform has no antenna diode cell, so a repair after detailed routing could only route again.
+# check_antennas still reports after the router, and the sign-off judges the routed wires.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1

@@ -3,7 +3,7 @@
 # when the check fails there for the expected reason.
 
 CHECKS_BUILD := build/checks
-CHECK_RESULTS ?= build/porgy/results
+CHECK_RESULTS ?= $(RESULTS)
 CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.odb
 CHECK_SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_synth.v
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
