@@ -27,7 +27,7 @@ CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl 
 GRT_FILES := flow/scripts/grt_pre.tcl
 
 .PHONY: all flow synth floorplan global_place place cts global_route route finish flow-checks check-floorplan \
-	check-floorplan-bad power-sources signoff ci clean build-dir FORCE
+	check-floorplan-bad power-sources signoff ci clean build-dir pictures FORCE
 
 all: flow
 
@@ -110,6 +110,16 @@ $(BUILD)/final.gds: $(BUILD)/route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $@
+
+# PICTURES
+# doc/layout.png (cells by unit) and doc/routing.png (M2 to M7) are drawn from a routed build, which this
+# target does not rebuild.
+pictures:
+	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DUMP=$(BUILD)/layout_dump.txt \
+		$(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_dump.tcl
+	$(PYTHON) flow/scripts/layout_picture.py $(BUILD)/layout_dump.txt doc/layout.png
+	$(PYTHON) flow/scripts/gds_picture.py $(RESULTS)/6_final.gds doc/routing.png
 
 build-dir:
 	@mkdir -p $$(readlink -m build) $(BUILD)

@@ -69,3 +69,22 @@ the wrappers' ``bist_select_q`` registers fail setup in the flow's constraints w
 early macro clock (up to -225 ps in the first trial of this tree); the sign-off's modes
 hold those registers constant, and the flow's constraints still time them. The step took
 42 minutes.
+
+Global route
+------------
+
+No overflow after 15 extra iterations, with M2 at 41% and M3 at 38% of their reduced
+resources; 1,164,692 um of wire, 139,915 nets. With global-route parasitics the flow's
+slack is -306.8 ps (TNS -92.6 ns). The worst paths:
+
+.. code-block:: text
+
+   -306.8  u_moments.in_bin_q[0] -> u_moments.g_keep[4].keep_write_copy  (six such)
+   -234.0  -> u_sampler.g_ref[2].u_ref.u_macro/wd_in[40]  (reference bank write data)
+
+The first starts at an SDFHx1 whose QN drives 37.9 fF with a 489 ps slew, passes a
+NOR3x1 driving 19.6 fF (316 ps), and ends at a register clocked 132 ps before the
+launching one. Global routing adds wire that placement's estimates did not see, and the
+flow repairs no slew or load after it (``SKIP_INCREMENTAL_REPAIR``, set when that repair
+took 50 minutes). A repair of slew and load after global routing, and the capture
+registers' early clock, are the next run's subjects.

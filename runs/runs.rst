@@ -107,3 +107,25 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 122,215
      - 75,163
      - flow-7
+   * - flow-8
+     - c129bd4 (flow-7's tree; global route of 325b681)
+     - detailed route cut at two passes, GDS, full sign-off
+     - -859 at global route (flow constraints)
+     - -271 at global route
+     - as flow-7
+     - 0
+     - 2,988 after the second pass
+     - 141,937 routed nets
+     - 75,163
+     - flow-8
+   * - flow-9
+     - a11ca27 (flow of 5591edc)
+     - global route
+     - -25.2 at placement, -91.0 after the tree, -307 at global route (flow constraints)
+     - -2.37 at placement, -31.7 after the tree, -92.6 at global route
+     - -96.8 after the tree (both corners)
+     - 0
+     - not routed
+     - 121,366
+     - 75,163
+     - flow-9

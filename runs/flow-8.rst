@@ -1,0 +1,96 @@
+flow-8: first routed pass
+=========================
+
+flow-7's database after its clock tree and hold repair (RTL of commit c129bd4), taken
+through global and detailed routing to GDS and the full sign-off. The clock tree, its
+hold buffers and the setup misses after the tree are flow-7's. Eight threads.
+
+Global route
+------------
+
+The layer adjustments of ``flow/scripts/grt_pre.tcl`` (M2 0.6, M3 0.5, M4 to M7 0.25, in
+place of the platform's 0.25 everywhere) took demand off the pin-access layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - flow-7 demand
+     - flow-8 demand
+     - flow-8 usage
+   * - M2
+     - 448,029
+     - 292,333
+     - 43.2%
+   * - M3
+     - 567,552
+     - 497,012
+     - 39.6%
+   * - M4
+     - 229,423
+     - 365,396
+     - 25.0%
+   * - M5
+     - 131,404
+     - 232,133
+     - 14.3%
+   * - M6
+     - 190,590
+     - 211,988
+     - 17.1%
+   * - M7
+     - 9,521
+     - 21,053
+     - 1.7%
+
+No overflow after 19 extra iterations; wire length rose 3% to 1,190,198 um. Pin access
+took 16 minutes and global routing 10. The flow's slack estimate with global-route
+parasitics fell from -557 ps to -859 ps. The worst path is a write-data input of a
+reference macro, where an AOI21x1 drives 14.4 fF through a hold buffer with a 548 ps
+slew (1,039 ps of delay); the launching flop is clocked 200 ps after the macro. The
+flow does not repair slew after the tree's hold buffers, and this net has neither its
+own buffer nor a stronger driver.
+
+Detailed route
+--------------
+
+The router ran with ``DETAILED_ROUTE_END_ITERATION=1`` on the command line, which
+stopped it after its second pass (passes 0 and 1), so that sign-off could run the same
+day, and without antenna repair after it (the platform has no diode cell). Eight threads,
+a 24 GB swap file beside the 48 GB of memory; the router peaked at 42 GB.
+
+Its first pass took 1 hour 34 minutes (flow-6: 1 hour 50 minutes) and left 32,810
+violations (flow-6: 42,191):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    269      0    307      0    104      0     37      0
+   EOL                  0    940      0    157      0    133      0     22      0     18      0      1
+   Metal Spacing      427    627      0   1515      0    299      0    408      0    209      0     15
+   Recheck             39   8246      0   5140      0   1389      0    315      0     65      0      2
+   Short                0   1825     64    459     28    266     38    290     26    223      5      9
+   eolKeepOut           0   7350      0    648      0    702      0    105      0     81      0      6
+
+Shorts fell from 5,780 to 3,233 and end-of-line keep-outs from 13,325 to 8,892. Wire
+length after the first pass was 923,871 um, with 1,450,639 vias.
+
+The second pass took 2 hours 24 minutes, at 40 to 44 GB, and left 2,988 violations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0     84      0     40      0     39      0      1
+   EOL                  0    122     17      0     29      0      0      0      2      0
+   Metal Spacing      128     50    414      0     37      0     29      0     27      0
+   Recheck             20    485    309      0     31      0      0      0      0      0
+   Short                0     64     81      0     16      0      0      0      0      0
+   eolKeepOut           0    768     77      0    103      0      9      0      6      0
+
+The router then stopped as told. Wire length 919,922 um, 1,415,820 vias; the flow's
+antenna check found no violation; cell area 43,385 um2, 58% of the core. The whole step,
+with pin access, took 4 hours 18 minutes. The violations are spread over the die
+(M2 end-of-line keep-outs and M3 spacing most of all), and the passes that would clear
+them were not run. Later passes rework only the regions that still hold violations, so
+they are expected to be shorter, but this run does not measure them.
