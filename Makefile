@@ -165,13 +165,15 @@ power-sources: $(BUILD)/floorplan.odb
 # The whole sign-off of the routed block, then the project's own checks on the same database. Every step
 # runs; the target fails if any of them does.
 FINAL := $(RESULTS)/6_final.odb
+SIGNOFF_OUT := build/signoff/porgy
 
 signoff: finish
 	@failed=0; \
 	$(MAKE) --no-print-directory power-sources || failed=1; \
-	signoff run signoff/porgy.toml -D build=$(BUILD) 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/porgy.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	$(MAKE) --no-print-directory checks CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef || failed=1; \
+	$(MAKE) --no-print-directory checks CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef \
+		CHECK_MBIST_LOG=$(SIGNOFF_OUT)/bench/run.test=mbist.log || failed=1; \
 	$(MAKE) --no-print-directory checks-selftest CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad PLACED=$(FINAL) || failed=1; \
 	test $$failed -eq 0

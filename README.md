@@ -6,63 +6,67 @@ fits a 3x4 affine color transform for each of 12x8 grid cells and 4 luma bins, a
 applies that grid to the live 4K stream at one pixel per two cycles. It is one flat
 ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
-![Floorplan and placement by unit](doc/layout.png)
+![Placement by unit](doc/layout.png)
 
-The picture shows run flow-6 after its clock tree and hold repair: macros in dark grey,
-flops and the cells that kept a unit's name coloured by unit, and the cells that
-synthesis, the tree and repair named on their own in light grey.
+![Routing, M2 to M7](doc/routing.png)
+
+Both pictures show run flow-8 after detailed routing, drawn by `make pictures` from the
+routed database and its GDS. In the first, macros are dark grey, flops and the cells that
+kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
+named on their own are light grey. The second shows M2 to M7, power straps included, with
+the macros' outlines.
 
 ## Targets and results
 
 The block is not signed off. Figures name the run that made them; runs are listed in
-`runs/runs.rst`. Bench figures come from the bench at commit e5a79ae.
+`runs/runs.rst`. Bench figures come from the bench at commit 738efc1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload |
-| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.042 | bench workload |
+| Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload, 738efc1 |
+| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | bench workload, 738efc1 |
 | Pixel latency | constant, at most 18 cycles | 16 | every bench run |
-| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,136 to 5,146 cycles | bench mbist |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | sign-off coverage, e5a79ae |
-| Size | about 50,000 cells | 122,215 cells at synthesis | flow-7 |
-| Outline | 2:1, 54% starting utilization | 390.96 x 195.48 um, 54% | flow-7 |
-| Scan | 16 chains within 10% | 16 chains of 1,519 to 1,520 flops | flow-7 |
-| SLVT share | at most 28% | 4.48% after placement repair | flow-7 |
-| Setup at SS, `func` | WNS no worse than -42 ps at placement | -31.1 ps, TNS -3.56 ns, after placement repair | flow-7 |
-| SRAM reserve | 42 ps on every functional macro path | inputs 399 ps, outputs 224 ps or more at placement, ideal clock | flow-7 |
-| Hold at FF, `func` | met | -160 ps, 6,559 endpoints after the tree | flow-6 |
-| Global route | no overflow | 0 | flow-6 |
-| Detailed route | clean | 42,191 violations after the first pass, stopped | flow-6 |
-| DRC, LVS, IR (3%), power, full sign-off | clean, 3% per rail | not run | none |
+| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,136 cycles | bench mbist, 738efc1 |
+| Bench time | all runs under 40 s together | 35.5 s (loaded machine) | sign-off bench, 738efc1 |
+| Coverage | 90% of lines and branches | 99.65% lines, 98.84% branches | sign-off coverage, 738efc1 |
+| Size | about 50,000 cells | 121,366 cells at synthesis | flow-9 |
+| Outline | 2:1, 54% starting utilization | 390.96 x 195.48 um, 54% | flow-7, flow-9 |
+| Scan | 16 chains within 10% | 16 chains of 1,567 to 1,568 flops | flow-9 |
+| SLVT share | at most 28% | 3.84% after placement repair | flow-9 |
+| Setup at SS | WNS no worse than -42 ps at placement | -25.2 ps, TNS -2.37 ns (flow constraints) | flow-9 |
+| SRAM reserve | 42 ps on every functional macro path | inputs 394 ps, outputs 240 ps or more at placement, ideal clock | flow-9 |
+| Clock tree | designed, SRAMs early | flops spread 158 ps, SRAMs 47 to 62 ps early at SS | flow-9 |
+| Setup after the tree | met | -91.0 ps (flow constraints, after repair) | flow-9 |
+| Hold after the tree | met | -96.8 ps (flow constraints, after repair) | flow-9 |
+| Global route | no overflow | 0 | flow-8 |
+| Detailed route | clean | see runs/flow-8.rst (two passes, not clean) | flow-8 |
+| DRC, LVS, IR (3%), power, full sign-off | clean, 3% per rail | see runs/flow-8.rst | flow-8 |
 
 ## Status
 
-The RTL is complete at full size: every unit, all 21 macros behind BIST-muxed wrappers,
-four March C- controllers, and `STATS_CYCLES` set to 3. The self-checking bench passes
-all 12 runs against the bit-accurate model, coverage and mutants pass their bars, and
-the four-state run passes. The flow runs from synthesis through the clock tree, global
-and detailed routing to GDS (`make finish`), and `make signoff` runs the whole sign-off
-and the project's own checks on the routed block.
+The RTL is complete at full size and frozen at commit a11ca27 (plan, section RTL
+freeze): every unit, all 21 macros behind BIST-muxed wrappers, four March C- controllers,
+and `STATS_CYCLES` set to 3. After the freeze, every RTL change names its reason in its
+commit message. The self-checking bench passes its four runs against the bit-accurate
+model in 35.5 s of processor time, coverage and mutants pass their bars in CI, and the
+four-state run passes. The flow runs from synthesis through the clock tree, global and
+detailed routing to GDS (`make finish`), and `make signoff` runs the whole sign-off and
+the project's own checks on the routed block.
 
 Open, with the work that each needs:
 
 - Size: 122,215 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- Placed timing meets the placement target in flow-7 (-31.1 ps against -42 ps) with
-  ideal clocks. The tree's present spread takes it to -380 ps, and the solver has been
-  reworked since (commit e5a79ae) without a new placement.
-- Mutant 113 (a memory-test controller's clock enable without its reset term) has no
-  test. The bench's 12 runs take about 100 s on the loaded machine, against 40 s.
-- Clock tree: the flops' arrivals spread over about 280 ps, because the tree builder
-  pads free branches against clock-gate branches without matching them. Hold repair then
-  needs over 25,000 buffers. The chains now group flops by clock gate, and the SRAM clock
-  taps moved one level up; neither has run through a tree yet.
-- Routing: the first full pass (flow-6) routed globally without overflow, but its
-  detailed router left 42,191 violations after its first pass (mostly M2 pin access in
-  dense clusters, which 25,497 hold buffers made denser) and was stopped. GDS, DRC, LVS,
-  IR, power and the full sign-off have not run. The RTL is not frozen.
-
+- Clock tree: the flops' arrivals spread over about 230 ps, because the tree builder
+  pads free branches against clock-gate branches without matching them, and the SRAMs
+  come out after the flops that feed them. Hold repair then adds about 17,000 cells, and
+  setup after the tree falls to -380 ps (flow-7).
+- Routing: the first routed pass (flow-8) is flow-7's database, of the RTL of c129bd4,
+  which predates the solver's rework. Its detailed route was cut short at two passes to
+  reach sign-off the same day, so it is not clean.
+- Mutant 113 is caught only from one chosen random start (seed 98), which has to be
+  chosen again after any RTL change.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF
