@@ -94,3 +94,109 @@ with pin access, took 4 hours 18 minutes. The violations are spread over the die
 (M2 end-of-line keep-outs and M3 spacing most of all), and the passes that would clear
 them were not run. Later passes rework only the regions that still hold violations, so
 they are expected to be shorter, but this run does not measure them.
+
+Finish
+------
+
+Filling, the final report and the GDS merge took 17 minutes. The flow's own drop analysis,
+fed from its default sources, gave 7.59% on VDD; sign-off's figure below comes from the
+bump plan.
+
+Full sign-off
+-------------
+
+``signoff run signoff/porgy.toml -D build=build/porgy_r -j 12`` ran in a checkout of commit
+738efc1 with the RTL and the solver's program generator of c129bd4, the RTL this database
+was built from; the bench, its four runs and the sign-off configuration are 738efc1's. It
+runs every check, in all three modes at SS, TT and FF. After 90 minutes the results below
+were in; the routing check (the technology LEF's rules, opens and shorts), which works
+through the die tile by tile, and goals, faults, levels and record had not yet reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, grid, macros, crossings, corners, parasitics, sdc,
+       constrained, exceptions
+     - pass
+   * - bench, coverage, mutants, gatesim
+     - pass: four runs on the RTL, 99.65% lines and 98.84% branches, both mutant draws,
+       and the bench on the synthesised and the final netlist from three random starts and
+       from ones
+   * - equiv
+     - pass: the final netlist equals the synthesised one (with ``scan_en`` at 0)
+   * - power
+     - pass (estimate: the macros' power is what their Liberty states)
+   * - antenna
+     - not applicable: the kit has no antenna rules
+   * - structure
+     - fail: 11 constant outputs (``cor_tuser[1]``, ``mem_araddr[4:0]``,
+       ``mem_arlen[7:3]``) and 16 unread inputs (bits 31:30 of each pixel of
+       ``mem_rdata``) not listed; all follow from the interface, and are now listed
+       under ``[[allow]]`` (passes on this netlist)
+   * - rtl
+     - fail: 4,838 of 24,496 registers and 686 of 3,003 macro inputs differ from the RTL,
+       928 RTL registers have no partner; cause not settled
+   * - lvs
+     - fail: 75 shorts, VDD and VSS to signal nets among them
+   * - drc
+     - fail: 67 hits of 7 rules (M4.S.2 20, M4.AUX.3 14, V5.S 12, V4.S 10, M4.S.1 8,
+       M6.S.2 2, M3.S.6 1)
+   * - ir
+     - fail: VDD 4.10% (28.7 mV at the apply's row buffer macros), VSS 2.97%, limit 3%
+   * - electrical
+     - fail: 1,489 pins over the 320 ps slew limit at SS (worst 1.341 ns), 55 outputs
+       over their load limit (worst 45.7 fF against 23.0)
+   * - clocks
+     - fail: port skew 104.8 ps against 42.1 (24 of 662 port registers, SS); 230 clock
+       pins over 60 ps of slew at TT
+   * - slack
+     - fail, below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS ps
+     - Setup endpoints
+     - Hold WNS ps
+     - Hold endpoints
+   * - func SS
+     - -480.9
+     - 1,936
+     - -227.4
+     - 2,233
+   * - func TT
+     - -224.8
+     - 121
+     - -187.1
+     - 2,890
+   * - func FF
+     - -88.4
+     - 1
+     - -163.7
+     - 3,591
+   * - mbist SS
+     - -634.7
+     - 2,119
+     - -227.4
+     - 1,059
+   * - mbist TT
+     - -388.8
+     - 150
+     - -187.1
+     - 1,357
+
+The worst setup path in ``func`` runs from ``u_moments.moment_rvalid`` to a clock gate's
+enable, and in ``mbist`` from a reference bank's BIST pattern register to its write data;
+the worst hold misses are scan inputs between chain neighbours on different branches
+(``u_solver.moment_q[132]`` to ``u_moments.word_valid[37]``). Output hold on ``scan_out``
+misses by up to 8.7 ps at FF.
+
+The project's own checks on the same database: SLVT share 4.46% of 141,255 cells (pass),
+scan flush of 16 chains through the final netlist (pass), MBIST 5,136 cycles (pass), the
+floorplan check (pass, and its failing case fails), SRAM reserve (fail: reference banks 1
+to 3 inputs at -88.8, -159.3 and -190.8 ps, moment macro 1 output at -12.5 ps), and the
+four-state run on the final netlist (fail: unknown ``mem_araddr`` bits from 1,539 cycles
+after reset; this RTL does not compile in Icarus, and the frozen RTL's run passes).

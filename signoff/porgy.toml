@@ -81,3 +81,15 @@ output_pct = [0, 40]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["cor_tuser[1]", "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]",
+  "mem_arlen[3]", "mem_arlen[4]", "mem_arlen[5]", "mem_arlen[6]", "mem_arlen[7]"]
+reason = "reads are 32-byte aligned bursts of at most 8 beats, and the block sends no configuration packet (tuser 1)"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_rdata[30]", "mem_rdata[31]", "mem_rdata[62]", "mem_rdata[63]", "mem_rdata[94]", "mem_rdata[95]", "mem_rdata[126]", "mem_rdata[127]", "mem_rdata[158]", "mem_rdata[159]", "mem_rdata[190]", "mem_rdata[191]", "mem_rdata[222]", "mem_rdata[223]", "mem_rdata[254]", "mem_rdata[255]"]
+reason = "bits 31:30 of each 32-bit pixel in a read beat are the pixel word's zero pad"
