@@ -89,7 +89,7 @@ The second pass took 2 hours 24 minutes, at 40 to 44 GB, and left 2,988 violatio
    eolKeepOut           0    768     77      0    103      0      9      0      6      0
 
 The router then stopped as told. Wire length 919,922 um, 1,415,820 vias; the flow's
-antenna check found no violation; cell area 43,385 um2, 58% of the core. The whole step,
+antenna check found no violation; cells and macros 43,385 um2, 58% of the core. The whole step,
 with pin access, took 4 hours 18 minutes. The violations are spread over the die
 (M2 end-of-line keep-outs and M3 spacing most of all), and the passes that would clear
 them were not run. Later passes rework only the regions that still hold violations, so
@@ -108,9 +108,10 @@ Full sign-off
 ``signoff run signoff/porgy.toml -D build=build/porgy_r -j 12`` ran in a checkout of commit
 738efc1 with the RTL and the solver's program generator of c129bd4, the RTL this database
 was built from; the bench, its four runs and the sign-off configuration are 738efc1's. It
-runs every check, in all three modes at SS, TT and FF. After 90 minutes the results below
-were in; the routing check (the technology LEF's rules, opens and shorts), which works
-through the die tile by tile, and goals, faults, levels and record had not yet reported.
+ran every check, in all three modes at SS, TT and FF, in 1 hour 38 minutes, and ended
+``SIGNOFF FAIL porgy (not signed off): 19 passed; failed: rtl, structure, routing, ir, drc,
+lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels,
+faults``.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +128,16 @@ through the die tile by tile, and goals, faults, levels and record had not yet r
    * - equiv
      - pass: the final netlist equals the synthesised one (with ``scan_en`` at 0)
    * - power
-     - pass (estimate: the macros' power is what their Liberty states)
+     - pass: 193.3 mW on the workload at TT (an estimate: the macros' power is what their
+       Liberty states, and glitches are left out)
+   * - goals
+     - pass
+   * - routing
+     - fail: no open in 141,958 signal nets, 2,027 rule hits, most of them M2 end-of-line
+       keep-outs (768), M3 spacing (380), M1 spacing (128), M2 end-of-line spacing (122),
+       M4 keep-outs (103), V3 cut spacing (84) and shorts (155 on M2 to M4)
+   * - record
+     - error: ``runs/signoff.csv`` holds no figures yet
    * - antenna
      - not applicable: the kit has no antenna rules
    * - structure
@@ -187,6 +197,16 @@ through the die tile by tile, and goals, faults, levels and record had not yet r
      - 150
      - -187.1
      - 1,357
+   * - mbist FF
+     - -224.0
+     - 30
+     - -163.7
+     - 1,854
+   * - shift SS, TT, FF
+     - met
+     - 0
+     - -227.4, -187.1, -163.7
+     - 2,233, 2,891, 3,592
 
 The worst setup path in ``func`` runs from ``u_moments.moment_rvalid`` to a clock gate's
 enable, and in ``mbist`` from a reference bank's BIST pattern register to its write data;

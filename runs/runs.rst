@@ -109,12 +109,12 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - flow-7
    * - flow-8
      - c129bd4 (flow-7's tree; global route of 325b681)
-     - detailed route cut at two passes, GDS, full sign-off
-     - -859 at global route (flow constraints)
-     - -271 at global route
-     - as flow-7
+     - detailed route cut at two passes, GDS, full sign-off (SIGNOFF FAIL)
+     - -480.9 at sign-off (func, SS); -634.7 in mbist
+     - -131.4 at sign-off (func, SS)
+     - -227.4 at sign-off (SS), -163.7 (FF)
      - 0
-     - 2,988 after the second pass
+     - 2,988 router markers; sign-off 2,027 rule hits, 67 deck hits, 75 shorts
      - 141,937 routed nets
      - 75,163
      - flow-8

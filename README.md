@@ -40,11 +40,11 @@ The block is not signed off. Figures name the run that made them; runs are liste
 | Hold after the tree | met | -96.8 ps (flow constraints, after repair) | flow-9 |
 | Global route | no overflow | 0 | flow-8 |
 | Detailed route | clean | 2,988 violations after two passes (stopped) | flow-8 |
-| Utilization after routing | none | 58% of the 388.8 x 193.32 um core (43,385 um2 of cells) | flow-8 |
+| Utilization after routing | none | 58% of the 388.8 x 193.32 um core (43,385 um2 of cells and macros) | flow-8 |
 | Sign-off timing | met in every mode and corner | setup -480.9 ps, hold -227.4 ps (func, SS) | flow-8 |
-| DRC, LVS | clean | 67 DRC hits of 7 rules; 75 shorts | flow-8 |
+| DRC, LVS, routing rules | clean | 67 DRC hits of 7 rules; 75 shorts; 2,027 rule hits, no open | flow-8 |
 | IR | at most 3% per rail | VDD 4.10%, VSS 2.97% | flow-8 |
-| Power | from the workload | 142 mW at TT (estimate: macros from Liberty) | flow-8 |
+| Power | from the workload | 193.3 mW at TT (estimate: macros from Liberty) | flow-8 |
 | Full sign-off | SIGNOFF PASS | not signed off: misses listed in `signoff/pending` | flow-8 |
 
 ## Status
@@ -69,10 +69,11 @@ Open, with the work that each needs:
   setup after the tree falls to -380 ps (flow-7).
 - Routing and sign-off: the first routed pass (flow-8) is flow-7's database, of the RTL
   of c129bd4, which predates the solver's rework. Its detailed route was cut short at two
-  passes to reach sign-off the same day. Its full sign-off run failed rtl, lvs, drc,
-  ir, slack, electrical and clocks, and the project's SRAM reserve and netlist four-state
-  runs failed too (the run's routing, goals, faults, levels and record checks had not
-  reported when this was written); each miss stands in `signoff/pending` with its figure, and
+  passes to reach sign-off the same day. Its full sign-off run ended in SIGNOFF FAIL
+  with 19 checks passed and rtl, structure, routing, ir, drc, lvs, slack, clocks,
+  electrical and record failed; the project's SRAM reserve and netlist four-state runs
+  failed too. Structure is now met by listing the interface's constant outputs and pad
+  bits; each miss stands in `signoff/pending` with its figure, and
   `runs/flow-8.rst` has them all. flow-9, on the frozen RTL with the designed clock tree,
   has reached global route.
 - Mutant 113 is caught only from one chosen random start (seed 98), which has to be
