@@ -28,8 +28,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
-# Fakeram supply pins are M4 stripes across the whole macro. The core's M5 straps run over the macros
-# (their obstructions stop at M4) and drop onto those stripes. The halo keeps the rails clear of the pins.
+# Fakeram supply pins are M4 stripes across the whole macro, and the macros' obstructions stop at M4.
+# With only the core's M5 straps (one pair every 5.4 um) an 8.4 um wide register file met one or two
+# straps of each net, and flow-8's VDD dropped 4.10% at the apply's row buffers, against 3%, through
+# those few M4 to M5 via stacks. Each macro gets its own M5 straps at a quarter of the core's pitch,
+# joined to the M4 pins below and the core's M6 straps above. The halo keeps the rails clear of the pins.
 set macro_masters {}
 foreach inst [find_macros] {
   set name [[$inst getMaster] getName]
@@ -40,5 +43,7 @@ foreach inst [find_macros] {
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
