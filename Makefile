@@ -23,7 +23,7 @@ FLOORPLAN_FILES := flow/place.mk $(addprefix flow/scripts/,floorplan_size.tcl sc
 	gap_rows.tcl macro_place.tcl pdn.tcl)
 PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl)
 CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl \
-	sram_clock.tcl gate_balance.tcl gate_clone.tcl)
+	sram_clock.tcl gate_balance.tcl gate_clone.tcl scan_reorder.tcl)
 GRT_FILES := flow/scripts/grt_pre.tcl
 
 .PHONY: all flow synth floorplan global_place place cts global_route route finish flow-checks check-floorplan \
@@ -91,6 +91,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.inputs
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/scan_chains.tsv $(BUILD)/scan_chains.tsv
 
 global_route: $(BUILD)/global_route.odb
 

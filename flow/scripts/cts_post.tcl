@@ -18,10 +18,38 @@ report_worst_slack -max -digits 1
 
 source flow/scripts/sram_clock.tcl
 
+# SCAN ORDER
+source flow/scripts/scan_reorder.tcl
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "Clock arrivals before repair"
 report_clock_arrivals
+
+# CLOCK NETWORK
+# Setup repair speeds up launch clocks: in flow-11 it upsized cloned gates, and in flow-12 it swapped tree
+# buffers above the gates to SLVT, so the one-gate group's spread grew from 60 to 109 ps. Every buffer,
+# inverter and gate of the tree keeps the cell that the tree was balanced with, here and in later repairs.
+set block [ord::get_db_block]
+set clock_nets [list [[$block findBTerm clk] getNet]]
+set clock_cells [dict create]
+for { set i 0 } { $i < [llength $clock_nets] } { incr i } {
+  foreach iterm [[lindex $clock_nets $i] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [dict exists $clock_cells $inst] || [[$inst getMaster] isBlock]
+      || [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    $inst setDoNotTouch 1
+    dict set clock_cells $inst 1
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend clock_nets [$output getNet]
+      }
+    }
+  }
+}
+utl::info FLW 912 "[dict size $clock_cells] cells on [llength $clock_nets] clock nets are kept as the tree left them."
 
 # TIMING REPAIR
 # Setup first, unless left out as in placement, then hold at both corners with margin.

@@ -1,0 +1,527 @@
+# Cells that pass the scan data on: buffers, delay cells and inverters with one input and one output.
+proc scan_pass_output { inst } {
+  if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+    return NULL
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      lappend outputs $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    }
+  }
+  if { [llength $inputs] != 1 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] == "NULL" } {
+    return NULL
+  }
+  return [lindex $outputs 0]
+}
+
+# Scan inputs ({flop instance}) and scan outputs ({port name}) that a net reaches through pass cells.
+proc scan_sinks { net } {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if { [string match "scan_out*" [$bterm getName]] } {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      if { [[$iterm getMTerm] getName] == "SI" } {
+        lappend found [list flop $inst]
+      }
+      continue
+    }
+    set output [scan_pass_output $inst]
+    if { $output != "NULL" } {
+      lappend found {*}[scan_sinks [$output getNet]]
+    }
+  }
+  return $found
+}
+
+# The net that drives this one through pass cells, or the net itself.
+proc scan_source_net { net } {
+  for { set depth 0 } { $depth < 6 && $net != "NULL" } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || [scan_pass_output $driver] == "NULL" } {
+      return $net
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getSigType] == "SIGNAL" } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# The net and the nets behind it through buffers, which all carry its value.
+proc scan_equal_nets { net } {
+  set nets [list $net]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        set output [scan_pass_output $inst]
+        if { $output != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Box of the net's pins: left bottom right top.
+proc scan_net_box { net } {
+  set box {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] valid x y
+    if { $box == "" } {
+      set box [list $x $y $x $y]
+    }
+    lassign $box left bottom right top
+    set box [list [expr { min($left, $x) }] [expr { min($bottom, $y) }] [expr { max($right, $x) }] \
+      [expr { max($top, $y) }]]
+  }
+  return $box
+}
+
+# The point of the box nearest to the location, and the distance to it.
+proc scan_box_reach { box location } {
+  lassign $box left bottom right top
+  lassign $location x y
+  set near_x [expr { min(max($x, $left), $right) }]
+  set near_y [expr { min(max($y, $bottom), $top) }]
+  return [list $near_x $near_y [expr { abs($x - $near_x) + abs($y - $near_y) }]]
+}
+
+# Clock path of a net: the tree cells from the root down to its driver.
+proc scan_clock_path { net } {
+  if { [dict exists $::scan_clock_paths $net] } {
+    return [dict get $::scan_clock_paths $net]
+  }
+  set path {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      foreach input [$driver getITerms] {
+        if { [[$input getMTerm] getName] in {A CLK} && [$input getNet] != "NULL" } {
+          set path [scan_clock_path [$input getNet]]
+        }
+      }
+      lappend path $driver
+    }
+  }
+  dict set ::scan_clock_paths $net $path
+  return $path
+}
+
+# Neighbours in the list whose clock paths part more than scan_near_levels cells above the flops.
+proc scan_deep_changes { flops } {
+  set count 0
+  set previous {}
+  foreach flop $flops {
+    set path [scan_clock_path [[$flop findITerm CLK] getNet]]
+    set shared 0
+    foreach a $previous b $path {
+      if { $a != $b } {
+        break
+      }
+      incr shared
+    }
+    if { $previous != "" && max([llength $previous], [llength $path]) - $shared > $::scan_near_levels } {
+      incr count
+    }
+    set previous $path
+  }
+  return $count
+}
+
+proc scan_clock_arrival { flop side } {
+  return [get_property [get_pins "[$flop getName]/CLK"] arrival_${side}_rise]
+}
+
+proc scan_distance { from to } {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr { abs($x1 - $x2) + abs($y1 - $y2) }]
+}
+
+# A run of members is walked backwards when its last member lies nearer to where the chain comes from.
+proc scan_orient { members entry } {
+  set first [lindex $members 0 3]
+  set last [lindex $members end 3]
+  if { [scan_distance $entry $last] < [scan_distance $entry $first] } {
+    return [lreverse $members]
+  }
+  return $members
+}
+
+# Members are {place unit path location}, in the chain's order. Each subtree of the clock tree stays
+# together. Within a few levels of the leaves only the leaf groups are kept together. The parts are
+# taken nearest first from where the chain stands, each walked from its nearer end.
+proc scan_tree_order { members level entry } {
+  set near 1
+  foreach member $members {
+    if { [llength [lindex $member 2]] - $level > $::scan_near_levels } {
+      set near 0
+      break
+    }
+  }
+  set parts [dict create]
+  foreach member $members {
+    set path [lindex $member 2]
+    if { $near } {
+      dict lappend parts [lindex $path end] $member
+    } else {
+      dict lappend parts [lindex $path $level] $member
+    }
+  }
+  set pending {}
+  dict for {node part} $parts {
+    if { !$near && $node != "" } {
+      set part [scan_tree_order $part [expr { $level + 1 }] $entry]
+    }
+    lappend pending $part
+  }
+
+  set order {}
+  while { [llength $pending] > 0 } {
+    set best ""
+    for { set i 0 } { $i < [llength $pending] } { incr i } {
+      set part [lindex $pending $i]
+      set length [expr { min([scan_distance $entry [lindex $part 0 3]], [scan_distance $entry [lindex $part end 3]]) }]
+      if { $best == "" || $length < [lindex $best 1] } {
+        set best [list $i $length]
+      }
+    }
+    set part [scan_orient [lindex $pending [lindex $best 0]] $entry]
+    set pending [lreplace $pending [lindex $best 0] [lindex $best 0]]
+    lappend order {*}$part
+    set entry [lindex $part end 3]
+  }
+  return $order
+}
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+# RESET SYNCHRONIZER
+# The first stage may feed only the second, so the pair moves as one unit, first stage ahead.
+set reset_net [[$block findBTerm rst_n] getNet]
+set sync_first NULL
+foreach inst [$block getInsts] {
+  if { [string first "u_reset_sync." [$inst getName]] == 0 && [string match SDFH* [[$inst getMaster] getName]] } {
+    if { [scan_source_net [[$inst findITerm D] getNet]] == $reset_net } {
+      set sync_first $inst
+    }
+  }
+}
+if { $sync_first == "NULL" } {
+  utl::error FLW 891 "no scan flop of u_reset_sync samples rst_n"
+}
+
+# CHAINS AS STITCHED
+# Each chain is traced from its scan_in port, so buffers that repair put on the shift path are followed.
+set chains {}
+set total 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if { $scan_in == "NULL" || $scan_out == "NULL" || [$scan_in getNet] == "NULL" } {
+    utl::error FLW 892 "scan_in\[$chain\] or scan_out\[$chain\] is not stitched"
+  }
+  set flops {}
+  set net [$scan_in getNet]
+  while { 1 } {
+    set sinks [scan_sinks $net]
+    if { [llength $sinks] != 1 } {
+      utl::error FLW 893 "chain $chain reaches [llength $sinks] scan inputs and ports after [llength $flops] flops"
+    }
+    lassign [lindex $sinks 0] kind sink
+    if { $kind == "port" } {
+      break
+    }
+    lappend flops $sink
+    set net [[$sink findITerm QN] getNet]
+    if { $net == "NULL" || [llength $flops] > 100000 } {
+      utl::error FLW 894 "chain $chain does not reach a port after [$sink getName]"
+    }
+  }
+  if { $sink != [$scan_out getName] } {
+    utl::error FLW 894 "chain $chain ends at $sink"
+  }
+  lappend chains [list $scan_in $scan_out $flops]
+  incr total [llength $flops]
+}
+
+# ORDER
+# Neighbours on one leaf net pass hold with room, and so do nearly all whose clock paths part within the
+# last four cells. Where the paths part further up, the derates on the part they do not share take the
+# shift path's hold margin at FF, so each larger subtree of the clock tree stays together in the chain.
+# The synchronizer pair moves as one unit.
+#
+# scan_in and scan_out are timed from the registers' mean clock arrival, so a late first flop misses hold
+# from scan_in, by up to 58 ps after repair in flow-9, and an early last flop misses it at scan_out. Each
+# chain starts with the unit of earliest clock within 20 um of its stitched start, and ends with the unit
+# of latest clock within 20 um of its stitched end.
+set ::scan_clock_paths [dict create]
+set ::scan_near_levels 4
+set port_reach [ord::microns_to_dbu 20]
+set orders {}
+set changes_before 0
+set changes_after 0
+set deep_before 0
+set deep_after 0
+foreach entry $chains {
+  lassign $entry scan_in scan_out flops
+  set units {}
+  for { set i 0 } { $i < [llength $flops] } { incr i } {
+    set flop [lindex $flops $i]
+    if { $flop == $sync_first } {
+      set second [lindex $flops [expr { $i + 1 }]]
+      if { $second == "" || [scan_source_net [[$second findITerm D] getNet]] != [[$flop findITerm QN] getNet] } {
+        utl::error FLW 895 "[$flop getName] is not followed by the second synchronizer stage"
+      }
+      lappend units [list $flop $second]
+      incr i
+    } else {
+      lappend units [list $flop]
+    }
+  }
+
+  set stitched_start [[lindex $units 0 0] getLocation]
+  set head ""
+  for { set i 0 } { $i < [llength $units] } { incr i } {
+    set flop [lindex $units $i 0]
+    if { [scan_distance [$flop getLocation] $stitched_start] <= $port_reach } {
+      set arrival [scan_clock_arrival $flop max]
+      if { $head == "" || $arrival < [lindex $head 1] } {
+        set head [list $i $arrival]
+      }
+    }
+  }
+  set head [lindex $head 0]
+  set stitched_end [[lindex $units end end] getLocation]
+  set tail ""
+  for { set i 0 } { $i < [llength $units] } { incr i } {
+    set flop [lindex $units $i end]
+    if { $i != $head && [scan_distance [$flop getLocation] $stitched_end] <= $port_reach } {
+      set arrival [scan_clock_arrival $flop min]
+      if { $tail == "" || $arrival > [lindex $tail 1] } {
+        set tail [list $i $arrival]
+      }
+    }
+  }
+  set tail [lindex $tail 0]
+
+  set order [lindex $units $head]
+  set members {}
+  for { set i 0 } { $i < [llength $units] } { incr i } {
+    if { $i != $head && $i != $tail } {
+      set unit [lindex $units $i]
+      set flop [lindex $unit 0]
+      lappend members [list $i $unit [scan_clock_path [[$flop findITerm CLK] getNet]] [$flop getLocation]]
+    }
+  }
+  foreach member [scan_tree_order $members 0 [[lindex $order end] getLocation]] {
+    lappend order {*}[lindex $member 1]
+  }
+  if { $tail != "" } {
+    lappend order {*}[lindex $units $tail]
+  }
+  lappend orders [list $scan_in $scan_out $flops $order]
+
+  foreach sequence [list $flops $order] counter {changes_before changes_after} {
+    set previous ""
+    foreach flop $sequence {
+      set leaf [[$flop findITerm CLK] getNet]
+      if { $previous != "" && $leaf != $previous } {
+        incr $counter
+      }
+      set previous $leaf
+    }
+  }
+  incr deep_before [scan_deep_changes $flops]
+  incr deep_after [scan_deep_changes $order]
+}
+
+# LINKS
+# A link runs from a source net to the pin that takes it on: the scan_in net to the first scan input, each
+# QN net to the next scan input, and the last QN net to the pin that leads on to scan_out, which may be
+# the input of the port's buffer. Links are {source sink location predecessor}.
+set links {}
+foreach entry $orders {
+  lassign $entry scan_in scan_out flops order
+  set sink $scan_out
+  set net [$scan_out getNet]
+  set last_nets [scan_equal_nets [[[lindex $flops end] findITerm QN] getNet]]
+  while { [lsearch -exact $last_nets $net] < 0 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || [scan_pass_output $driver] == "NULL" } {
+      utl::error FLW 899 "no buffer path from [[lindex $flops end] getName] to [$scan_out getName]"
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getSigType] == "SIGNAL" } {
+        set sink $iterm
+      }
+    }
+    set net [$sink getNet]
+  }
+  if { $sink == $scan_out } {
+    lassign [$scan_out getFirstPinLocation] valid x y
+  } else {
+    lassign [$sink getAvgXY] valid x y
+  }
+  set end_location [list $x $y]
+
+  set source [$scan_in getNet]
+  set predecessor NULL
+  foreach flop $order {
+    lappend links [list $source [$flop findITerm SI] [$flop getLocation] $predecessor]
+    set source [[$flop findITerm QN] getNet]
+    set predecessor $flop
+  }
+  lappend links [list $source $sink $end_location $predecessor]
+}
+
+# TIGHT PREDECESSORS
+# Slack is read before the netlist changes, for the predecessors that get a new link from further away.
+set tight_reach [ord::microns_to_dbu 10]
+set tight_slack 50.0
+set tight [dict create]
+foreach link $links {
+  lassign $link source sink location predecessor
+  if { $predecessor != "NULL" && [lsearch -exact [scan_equal_nets $source] [$sink getNet]] < 0
+    && [scan_distance [$predecessor getLocation] $location] > $tight_reach
+    && [get_property [get_pins "[$predecessor getName]/QN"] slack_max] < $tight_slack } {
+    dict set tight $predecessor 1
+  }
+}
+
+# RESTITCH
+# A link whose sink already hangs on its source stays. Another sink joins the source net, or the net
+# behind one of its buffers, whichever lies nearest, and a net with a port only where there is no other.
+# A link that would add more than 30 um of wire (about 5 fF, twice an SDFHx1's usual load), or more than
+# 10 um to a predecessor with under 50 ps of setup slack, gets a buffer at the edge of that net's pins
+# instead, so the functional paths from the predecessor see only the buffer's input.
+set link_reach [ord::microns_to_dbu 30]
+set link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set moved 0
+set buffered 0
+set tight_buffered 0
+set left_nets {}
+foreach link $links {
+  lassign $link source sink location predecessor
+  set candidates [scan_equal_nets $source]
+  if { [lsearch -exact $candidates [$sink getNet]] >= 0 } {
+    continue
+  }
+  lappend left_nets [$sink getNet]
+  $sink disconnect
+  set inner {}
+  foreach net $candidates {
+    if { [llength [$net getBTerms]] == 0 } {
+      lappend inner $net
+    }
+  }
+  if { [llength $inner] > 0 } {
+    set candidates $inner
+  }
+  set best ""
+  foreach net $candidates {
+    set reach [scan_box_reach [scan_net_box $net] $location]
+    if { $best == "" || [lindex $reach 2] < [lindex $best 3] } {
+      set best [list $net {*}$reach]
+    }
+  }
+  lassign $best net near_x near_y distance
+  set limit [expr { [dict exists $tight $predecessor] ? $tight_reach : $link_reach }]
+  if { $distance > $limit } {
+    set buffer [odb::dbInst_create $block $link_master scan_link_buffer_$buffered]
+    $buffer setLocation $near_x $near_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_link_$buffered]
+    [$buffer findITerm Y] connect $net
+    incr buffered
+    if { $distance <= $link_reach } {
+      incr tight_buffered
+    }
+  }
+  $sink connect $net
+  incr moved
+}
+
+# Buffers that drove only a moved scan input, such as hold buffers of an earlier repair, go with their nets.
+set removed 0
+foreach net $left_nets {
+  while { [llength [$net getBTerms]] == 0 } {
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || $driver == "NULL" || [scan_pass_output $driver] == "NULL" } {
+      break
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getSigType] == "SIGNAL" } {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+}
+
+# CHAIN LIST
+set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $report "scan_in\tposition\tinstance"
+set lengths {}
+foreach entry $orders {
+  lassign $entry scan_in scan_out flops order
+  set position 0
+  foreach flop $order {
+    puts $report "[$scan_in getName]\t$position\t[$flop getName]"
+    incr position
+  }
+  lappend lengths $position
+}
+close $report
+utl::info FLW 896 "Reordered $total flops in $chain_count chains of [join $lengths { }] flops by clock leaf."
+utl::info FLW 897 "Leaf changes between neighbours $changes_before before, $changes_after after,\
+  parting more than $::scan_near_levels cells up $deep_before before, $deep_after after."
+utl::info FLW 898 "Moved $moved scan inputs and port links to their new predecessors, buffered $buffered links\
+  ($tight_buffered of them shorter than 30 um, from predecessors with under $tight_slack ps of setup slack) and\
+  removed $removed buffers."
+
+# The link buffers are legalized with the repair's buffers.
+estimate_parasitics -placement
