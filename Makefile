@@ -25,8 +25,9 @@ PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl pl
 CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl \
 	sram_clock.tcl gate_balance.tcl gate_clone.tcl scan_reorder.tcl)
 GRT_FILES := flow/scripts/grt_pre.tcl
+ECO_FILES := flow/route.mk flow/scripts/eco.tcl
 
-.PHONY: all flow synth floorplan global_place place cts global_route route finish flow-checks check-floorplan \
+.PHONY: all flow synth floorplan global_place place cts global_route route eco finish flow-checks check-floorplan \
 	check-floorplan-bad power-sources signoff ci clean build-dir pictures FORCE
 
 all: flow
@@ -49,6 +50,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_FILES)))
 $(eval $(call stamp,place,$(PLACE_FILES)))
 $(eval $(call stamp,cts,$(CTS_FILES)))
 $(eval $(call stamp,global_route,$(GRT_FILES)))
+$(eval $(call stamp,eco,$(ECO_FILES)))
 
 # STAGES
 synth: $(BUILD)/synth.odb
@@ -105,9 +107,18 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
+# The ECO repairs what the routed database still misses and routes the changed nets again. It starts from
+# the router's own database each time, so that it can be run again on its own.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
+	cp $(BUILD)/route.odb $(RESULTS)/5_route_pre_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_route.odb $@
+
 finish: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/route.odb
+$(BUILD)/final.gds: $(BUILD)/eco.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $@
