@@ -7,3 +7,28 @@
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
+
+# CLOCK GATES
+# A dont_touch gate also stops the resizer from buffering the net into its enable (RSZ-3006 in flow-12's
+# first global route). From here on the gates are free to have their enables buffered, and no repair may
+# swap them for another size or flavour.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
+set_dont_use [get_lib_cells */ICG*]
+
+# TIMING REPAIR
+# In flow-11 the repair after global routing ran for 2 h 03 min. The last-gasp pass, which visits every
+# endpoint still short after the normal passes, is left out here, and what remains goes to the ECO after
+# routing. Each repair reports its own run time.
+proc ::repair_timing_helper { args } {
+  foreach {kind arguments} [list \
+    setup [list -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp] \
+    hold [list -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40]] {
+    set start [clock seconds]
+    repair_timing {*}$arguments -verbose
+    utl::info FLW 911 "The $kind repair after global routing took [expr { [clock seconds] - $start }] s."
+  }
+}
