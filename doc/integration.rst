@@ -12,7 +12,8 @@ Figures name the database or run they come from. flow-8 is the only routed datab
 (RTL of commit c129bd4 with flow-7's clock tree), judged by the full sign-off in a
 checkout of commit 738efc1. flow-9 is the frozen RTL (commit a11ca27) through the clock
 tree and global routing. The bench figures are those of the sign-off bench at commit
-d4c9082, on the frozen RTL. The block is not signed off: flow-8's sign-off ended in
+ef21146, whose RTL is the frozen RTL with the wrappers' BIST registers per 16-bit group
+(commit 69c8da7). The block is not signed off: flow-8's sign-off ended in
 SIGNOFF FAIL (setup, hold, clock, IR, DRC, LVS and routing checks among the failures),
 and flow-9 has not been routed. The SRAM macros are the kit's abstract models, so every
 figure of power, IR drop and macro timing below is an estimate.
@@ -165,9 +166,13 @@ The block has one supply, VDD with VSS. Its grid:
      - 0.018
      - 0.54
    * - M5
-     - vertical straps, dropped onto the macros' M4 supply stripes
+     - vertical straps between the macros
      - 0.12
      - 5.4
+   * - M5
+     - vertical straps over each macro, dropped onto its M4 supply stripes
+     - 0.12
+     - 1.35
    * - M6
      - horizontal straps
      - 0.288
@@ -334,8 +339,9 @@ outstanding.
      - low from the second rising edge of ``clk`` at which ``rst_n`` is low
      - low during the restart sequence (identity fill of both coefficient sets, 192
        cycles, and line 0). The first word waiting across the release was accepted 367
-       cycles after it (bench ``mbist`` run, d4c9082). Configuration packets are then
-       accepted, and pixel words are dropped until the first word of a frame
+       cycles after it (``mbist`` run of the sign-off bench at ef21146). Configuration
+       packets are then accepted, and pixel words are dropped until the first word of a
+       frame
    * - ``cor_tvalid``
      - low one cycle after ``src_tready``
      - low until the first pixel of the first frame leaves, 16 cycles after it was
@@ -394,16 +400,16 @@ The fabric is expected to grant one beat per four cycles on average, with a mean
 latency of up to 500 cycles. At that rate the stats hold their planned rate: the bench's
 workload run, whose fabric offers a due beat with a probability of one in four each
 cycle after a latency of 250 to 750 cycles, measures 3.054 cycles a sample pair
-(d4c9082). A slower fabric slows the stats but leaves them correct.
+(sign-off bench at ef21146). A slower fabric slows the stats but leaves them correct.
 
 Streams
 -------
 
 The latency from the cycle in which a pixel word is accepted on ``src_*`` to the cycle
 in which it is first offered on ``cor_*`` is a constant 16 cycles while ``cor_tready`` is
-high, in every bench run at d4c9082 (and in the flow-8 sign-off's bench). The ISP's
-bypass path must match these 16 cycles. The latency is the same with apply disabled, and
-the specification bounds it at 18 cycles.
+high, in every run of the sign-off bench at ef21146 (and in the flow-8 sign-off's bench).
+The ISP's bypass path must match these 16 cycles. The latency is the same with apply
+disabled, and the specification bounds it at 18 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -415,19 +421,19 @@ the specification bounds it at 18 cycles.
    * - apply, cycles a pixel
      - at most 2
      - 2.000
-     - bench ``workload``, d4c9082
+     - ``workload``, sign-off bench at ef21146
    * - stats, cycles a sample pair
      - 2 to 4
      - 3.054
-     - bench ``workload``, d4c9082
+     - ``workload``, sign-off bench at ef21146
    * - 1920x1080 stats frame
      - 3.5 to 7.0 ms
      - 5.33 ms (3.054 cycles x 2,073,600 pairs at 841.7 ps)
-     - bench ``workload``, d4c9082
+     - ``workload``, sign-off bench at ef21146
    * - pixel latency
      - constant, at most 18 cycles
      - 16
-     - every bench run, d4c9082
+     - every run, sign-off bench at ef21146
 
 One pixel every two cycles at 1.188 GHz carries the 594 MHz pixel rate of 4K60 with
 blanking. ``src_tready`` is low in the cycle after each accepted pixel, so the source
@@ -446,8 +452,9 @@ polarities and pin positions are in the Porgy test description.
 Memory BIST has no pins. A test is started by a configuration packet on ``src_*`` and
 reported by a status packet on ``cor_*``, so the chip's test access must be able to
 send one packet into the source stream and read one status packet from the corrected
-stream. The test takes 5,136 cycles from the last activity to the result (bench ``mbist``
-run, d4c9082), with ``src_tready`` low throughout.
+stream. The test takes 5,142 to 5,146 cycles from the last activity to the result
+(``mbist``, ``fabric_error`` and ``mbist_fault`` runs of the sign-off bench at ef21146),
+with ``src_tready`` low throughout.
 
 Views
 -----

@@ -11,7 +11,9 @@ Figures name the database or run they come from:
 - flow-8 is the only routed database (RTL of commit c129bd4 with flow-7's clock tree),
   judged by the full sign-off in a checkout of commit 738efc1
 - flow-9 is the frozen RTL (commit a11ca27) through the clock tree and global routing
-- the bench figures are those of the sign-off bench at commit d4c9082, on the frozen RTL
+- the bench figures are those of the sign-off bench at commit ef21146, whose RTL is the
+  frozen RTL with the wrappers' BIST registers per 16-bit group (commit 69c8da7). A
+  figure that its logs do not give names the earlier run it comes from
 
 Neither database is signed off. flow-8's sign-off ended in SIGNOFF FAIL, and flow-9 has
 not been routed.
@@ -296,6 +298,8 @@ the edge that samples the start to the edge that raises the controller's done,
 ``20 * depth + 9``. In the bench's ``mbist`` run at d4c9082 a monitor on the
 controllers' done outputs saw groups 0, 1 and 3 finish 5,130 cycles after the cycle of
 the start pulse and group 2 after 2,570, which is the same count seen one edge later.
+The sign-off bench at ef21146 logs only the whole test, so the count of each controller
+is not re-measured after the wrapper change of commit 69c8da7.
 
 Algorithm
 ~~~~~~~~~
@@ -383,7 +387,7 @@ above the specification's 20,000.
 .. list-table::
    :header-rows: 1
 
-   * - Bench run at d4c9082
+   * - Sign-off bench run at ef21146
      - Request
      - Word 2
      - ``mbist_cycles``
@@ -391,8 +395,8 @@ above the specification's 20,000.
    * - ``mbist``
      - in the middle of a frame, stats frame running
      - 0x00000060 (done, passed)
-     - 5,136
-     - 6,330
+     - 5,142
+     - 6,271
    * - ``fabric_error``
      - during a stats frame, one stuck bit in coefficient row macro 2
      - 0x00000422 (abandoned, done, group 2 failing)
@@ -404,9 +408,10 @@ above the specification's 20,000.
      - 5,146
      - 5,146
 
-At 1.188 GHz, 5,146 cycles are 4.33 us. The bench of the flow-8 sign-off (commit
-738efc1 with the RTL of c129bd4) gave the same figures, and the project's own check of
-the ``mbist`` run's figure passed on it (5,136 cycles).
+At 1.188 GHz, 5,146 cycles are 4.33 us. The bench at d4c9082 and the bench of the
+flow-8 sign-off (commit 738efc1 with the RTL of c129bd4) gave the same figures except in
+the ``mbist`` run, which took 5,136 cycles and 6,330 from request to packet there, and
+the project's own check of that run's figure passed on flow-8.
 
 Injected faults
 ~~~~~~~~~~~~~~~
@@ -440,12 +445,14 @@ the memory test sees it.
      - a short between neighbouring bit lines, which only the checkerboard shows,
        because the solid background writes both bits alike
 
-The status packet reports done, not passed, and failing groups 1111 (word 2 =
-0x00000F20), and the 768 pixels of the run's two frames still pass their comparison. A
-monitor on the wrappers' compare outputs in the same run saw exactly the four faulted
-macros mismatch, with group 2 done first. The ``fabric_error`` run adds a single stuck
-bit (``u_apply.g_row[2]``, word 113, bit 3 stuck at 1) during a stats frame, and its
-packet names group 2 alone and flags the stats frame abandoned.
+In the sign-off bench at ef21146 the status packet reports done, not passed, and failing
+groups 1111 (word 2 = 0x00000F20), and the 768 pixels of the run's two frames still pass
+their comparison. A monitor on the wrappers' compare outputs in the same run at d4c9082
+saw exactly the four faulted macros mismatch, with group 2 done first. The sign-off
+bench at ef21146 does not log the wrappers, so this is not re-measured. The
+``fabric_error`` run adds a single stuck bit (``u_apply.g_row[2]``, word 113, bit 3 stuck
+at 1) during a stats frame, and its packet names group 2 alone and flags the stats frame
+abandoned.
 
 Timing of the test
 ~~~~~~~~~~~~~~~~~~

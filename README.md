@@ -10,7 +10,7 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Routing, M2 to M7](doc/routing.png)
 
-Both pictures show run flow-8 after detailed routing, drawn by `make pictures` from the
+Both pictures show run flow-8 (commit c129bd4) after detailed routing, drawn by `make pictures` from the
 routed database and its GDS. In the first, macros are dark grey, flops and the cells that
 kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
 named on their own are light grey. The second shows M2 to M7, power straps included, with
@@ -18,66 +18,85 @@ the macros' outlines.
 
 ## Targets and results
 
-The block is not signed off. Figures name the run that made them; runs are listed in
-`runs/runs.rst`. Bench figures come from the bench at commit 738efc1.
+The block is not signed off. Every figure names the run and commit that made it; the runs
+are listed in `runs/runs.rst`, and each miss of the last full sign-off stands in
+`signoff/pending`. Bench figures are those of the sign-off bench at commit ef21146. flow-12
+is built from commit 40c8c98 (the working tree of its placement and tree steps is the
+same as 5c5fd28's) and has reached detailed routing; flow-8, the last full sign-off, is
+an older RTL (c129bd4) and tree.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload, 738efc1 |
-| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | bench workload, 738efc1 |
-| Pixel latency | constant, at most 18 cycles | 16 | every bench run |
-| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,136 cycles | bench mbist, 738efc1 |
-| Bench time | all runs under 40 s together | 35.5 s (loaded machine) | sign-off bench, 738efc1 |
-| Coverage | 90% of lines and branches | 99.65% lines, 98.84% branches | sign-off coverage, 738efc1 |
-| Size | about 50,000 cells | 121,366 cells at synthesis | flow-9 |
-| Outline | 2:1, 54% starting utilization | 390.96 x 195.48 um, 54% | flow-7, flow-9 |
-| Scan | 16 chains within 10% | 16 chains of 1,567 to 1,568 flops | flow-9 |
-| SLVT share | at most 28% | 3.84% after placement repair | flow-9 |
-| Setup at SS | WNS no worse than -42 ps at placement | -25.2 ps, TNS -2.37 ns (flow constraints) | flow-9 |
-| SRAM reserve | 42 ps on every functional macro path | inputs 394 ps, outputs 240 ps or more at placement, ideal clock | flow-9 |
-| Clock tree | designed, SRAMs early | flops spread 158 ps, SRAMs 47 to 62 ps early at SS | flow-9 |
-| Setup after the tree | met | -91.0 ps (flow constraints, after repair) | flow-9 |
-| Hold after the tree | met | -96.8 ps (flow constraints, after repair) | flow-9 |
-| Global route | no overflow | 0 | flow-8 |
-| Detailed route | clean | 2,988 violations after two passes (stopped) | flow-8 |
-| Utilization after routing | none | 58% of the 388.8 x 193.32 um core (43,385 um2 of cells and macros) | flow-8 |
-| Sign-off timing | met in every mode and corner | setup -480.9 ps, hold -227.4 ps (func, SS) | flow-8 |
-| DRC, LVS, routing rules | clean | 67 DRC hits of 7 rules; 75 shorts; 2,027 rule hits, no open | flow-8 |
-| IR | at most 3% per rail | VDD 4.10%, VSS 2.97% | flow-8 |
-| Power | from the workload | 193.3 mW at TT (estimate: macros from Liberty) | flow-8 |
-| Full sign-off | SIGNOFF PASS | not signed off: misses listed in `signoff/pending` | flow-8 |
+| Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload, ef21146 |
+| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | bench workload, ef21146 |
+| Pixel latency | constant, at most 18 cycles | 16 | every bench run, ef21146 |
+| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,142 to 5,146 cycles | bench mbist, ef21146 |
+| Bench time | all runs under 40 s together | 27.6 s | sign-off bench, ef21146 |
+| Coverage | 90% of lines and branches | 99.66% lines, 98.87% branches | sign-off coverage, ef21146 |
+| Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, ef21146 |
+| Size | about 50,000 cells | 127,680 cells at synthesis | flow-12, 40c8c98 |
+| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 55.6% after placement | flow-12, 40c8c98 |
+| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops | flow-12, 40c8c98 |
+| SLVT share | at most 28% | 2.3% after placement repair | flow-12, 40c8c98 |
+| Setup at SS | WNS no worse than -42 ps at placement | -72.5 ps, TNS -8.36 ns (flow constraints) | flow-12, 40c8c98 |
+| Clock tree | designed, SRAMs early | flops spread 67.5 ps at SS, SRAMs 54.6 ps ahead of the flops | flow-12, 40c8c98 |
+| Setup after the tree | met | -75.5 ps (flow constraints, after repair) | flow-12, 40c8c98 |
+| Hold after the tree | met | -17.5 ps after 10,628 hold buffers (flow constraints) | flow-12, 40c8c98 |
+| Global route | no overflow | 0, setup -55.2 ps, hold -29.7 ps | flow-12, 40c8c98 |
+| SRAM reserve | 42 ps on every functional macro path | 4 of 21 macros short, down to -190.8 ps | flow-8, c129bd4 |
+| Detailed route | clean | 2,988 violations after two passes (stopped) | flow-8, c129bd4 |
+| Sign-off timing | met in every mode and corner | setup -480.9 ps, hold -227.4 ps (func, SS) | flow-8, c129bd4 |
+| DRC, LVS, routing rules | clean | 67 DRC hits of 7 rules; 75 shorts; 2,027 rule hits, no open | flow-8, c129bd4 |
+| IR | at most 3% per rail | VDD 4.10%, VSS 2.97% (grid since reinforced over the macros) | flow-8, c129bd4 |
+| Power | from the workload | 193.3 mW at TT (estimate: macros from Liberty) | flow-8, c129bd4 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed in `signoff/pending` | flow-8, c129bd4 |
 
 ## Status
 
-The RTL is complete at full size and frozen at commit a11ca27 (plan, section RTL
-freeze): every unit, all 21 macros behind BIST-muxed wrappers, four March C- controllers,
-and `STATS_CYCLES` set to 3. After the freeze, every RTL change names its reason in its
-commit message. The self-checking bench passes its four runs against the bit-accurate
-model in 35.5 s of processor time, coverage and mutants pass their bars in CI, and the
-four-state run passes. The flow runs from synthesis through the clock tree, global and
-detailed routing to GDS (`make finish`), and `make signoff` runs the whole sign-off and
-the project's own checks on the routed block.
+The RTL is complete at full size and was frozen at commit a11ca27 (plan, section RTL
+freeze). Two changes followed, each with its reason in its commit: a register stage for
+the memory test in each macro wrapper (69c8da7) and, for the netlist four-state run, the
+reset of the registers whose unknowns the simulator's pessimism spread (988c256). The
+self-checking bench passes its four runs against the bit-accurate model, coverage and
+mutants pass their bars in CI, and the four-state run passes.
+
+The flow runs from synthesis through the clock tree, global and detailed routing, the
+post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
+sign-off and the project's own checks on the routed block. flow-12 is the first run on
+the frozen RTL to reach detailed routing with the designed clock tree: gates cloned by
+location, the SRAMs on early branches, the scan chains reordered by clock leaf, and the
+tree kept out of timing repair.
 
 Open, with the work that each needs:
 
-- Size: 122,215 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
+- Size: 127,680 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- Clock tree: the flops' arrivals spread over about 230 ps, because the tree builder
-  pads free branches against clock-gate branches without matching them, and the SRAMs
-  come out after the flops that feed them. Hold repair then adds about 17,000 cells, and
-  setup after the tree falls to -380 ps (flow-7).
-- Routing and sign-off: the first routed pass (flow-8) is flow-7's database, of the RTL
-  of c129bd4, which predates the solver's rework. Its detailed route was cut short at two
-  passes to reach sign-off the same day. Its full sign-off run ended in SIGNOFF FAIL
-  with 19 checks passed and rtl, structure, routing, ir, drc, lvs, slack, clocks,
-  electrical and record failed; the project's SRAM reserve and netlist four-state runs
-  failed too. Structure is now met by listing the interface's constant outputs and pad
-  bits; each miss stands in `signoff/pending` with its figure, and
-  `runs/flow-8.rst` has them all. flow-9, on the frozen RTL with the designed clock tree,
-  has reached global route.
-- Mutant 113 is caught only from one chosen random start (seed 98), which has to be
-  chosen again after any RTL change.
+- Clock tree: the tree builder puts the free-running flops on a tree of their own that
+  shares only the clk port with the gated tree, so paths between the two groups get no
+  clock reconvergence pessimism removal and lose about 55 ps at SS. The worst setup paths
+  are of this kind (flow-12).
+- Hold: about 10,600 hold buffers after the tree, a third of them on scan shift paths,
+  where neighbours on one leaf still need about 40 ps (flow-12).
+- Routing, sign-off, IR, the SRAM reserve and the rtl check: the last full sign-off
+  (flow-8) is an older RTL and tree, and its misses stand in `signoff/pending`. flow-12's
+  detailed route and sign-off follow.
+- Mutant 113 (the reset term of a memory-test controller's clock enable) is caught only
+  from a chosen random start (the `fabric_error` run, seed 98). From a start of zeros or
+  ones a proof (SymbiYosys, PDR) shows that it changes no output, so no directed test can
+  catch it (Porgy verification notes, section Mutants).
+
+## Hand-off views
+
+`make views` writes the views for chip integration from the routed database into
+`build/porgy/views`: GDS, an abstract LEF, Liberty port timing models at SS and FF in
+`func`, the netlist with and without supply pins, SPEF and the SDC of every mode. The
+Porgy integration notes say which view serves what, and the Porgy test description gives
+the scan chains and the memory test. `make views-check` compares a few arcs of each model
+with the block's own timing, and `make views-check-selftest` shows that check failing on a
+bad model. The LEF and the models are committed once a routed database is signed off or
+its misses are listed.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF
@@ -95,7 +114,7 @@ It runs `signoff run signoff/porgy.toml --only lock,design,bench,coverage,mutant
 through global placement with the flow's own constraint, macro and supply checks,
 `signoff run --early` on the placed database, and the floorplan check with its failing
 case. `make flow` builds to GDS (stages synth, floorplan, global_place, place, cts,
-global_route, route, finish), `make signoff` runs the whole sign-off and the project's own
+global_route, route, eco, finish), `make signoff` runs the whole sign-off and the project's own
 checks on the routed block, `make checks` runs the project's own checks, and
 `make checks-selftest` shows each of them failing on a bad input.
 
