@@ -182,7 +182,7 @@ SIGNOFF_OUT := build/signoff/porgy
 signoff: finish
 	@failed=0; \
 	$(MAKE) --no-print-directory power-sources || failed=1; \
-	signoff run signoff/porgy.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/porgy.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	$(MAKE) --no-print-directory checks CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef \
 		CHECK_MBIST_LOG=$(SIGNOFF_OUT)/bench/run.test=mbist.log || failed=1; \
