@@ -40,7 +40,9 @@ for { set i 0 } { $i < [llength $clock_nets] } { incr i } {
       || [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]] } {
       continue
     }
-    $inst setDoNotTouch 1
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+    }
     dict set clock_cells $inst 1
     foreach output [$inst getITerms] {
       if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
@@ -50,6 +52,9 @@ for { set i 0 } { $i < [llength $clock_nets] } { incr i } {
   }
 }
 utl::info FLW 912 "[dict size $clock_cells] cells on [llength $clock_nets] clock nets are kept as the tree left them."
+# A dont_touch gate stops setup repair when it buffers the gate's enable net (ODB-0370), so the gates keep
+# their cell through dont_use instead.
+set_dont_use [get_lib_cells */ICG*]
 
 # TIMING REPAIR
 # Setup first, unless left out as in placement, then hold at both corners with margin.

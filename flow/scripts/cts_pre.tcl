@@ -24,3 +24,4 @@ foreach inst [$block getInsts] {
 utl::info FLW 862 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net."
 
 source flow/scripts/gate_clone.tcl
+source flow/scripts/free_cluster.tcl

@@ -9,14 +9,7 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
 
 # CLOCK GATES
-# A dont_touch gate also stops the resizer from buffering the net into its enable (RSZ-3006 in flow-12's
-# first global route). From here on the gates are free to have their enables buffered, and no repair may
-# swap them for another size or flavour.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    $inst setDoNotTouch 0
-  }
-}
+# The tree step keeps the gates at their cell through dont_use, which a new session has to set again.
 set_dont_use [get_lib_cells */ICG*]
 
 # TIMING REPAIR
