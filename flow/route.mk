@@ -33,6 +33,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
 # The detailed router stops after this many passes whether or not it is clean; the default is its own
 # limit of 64. A first pass through sign-off may set fewer on the command line, and its record says so.
 export DETAILED_ROUTE_END_ITERATION ?= 64
+# flow-12's first pass left 36,099 violations and wrote no report of where they were, since the stock
+# arguments write one every fifth pass only. Each pass now writes its own.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 # The platform has no antenna diode cell, so a repair after detailed routing could only route again.
 # check_antennas still reports after the router, and the sign-off judges the routed wires.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
