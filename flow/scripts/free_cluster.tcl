@@ -23,24 +23,11 @@ if { [llength $sinks] == 0 } {
 set clusters [split_sinks $sinks]
 set index 0
 foreach cluster $clusters {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $cluster {
-    set sum_x [expr { $sum_x + [lindex $sink 1] }]
-    set sum_y [expr { $sum_y + [lindex $sink 2] }]
-  }
   set buffer [odb::dbInst_create $block $cluster_buffer free_clock_buffer_$index]
-  $buffer setLocation [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]
+  $buffer setLocation {*}[cluster_center $cluster]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $clock_net
-  set net [odb::dbNet_create $block free_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach sink $cluster {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  hang_cluster $cluster [$buffer findITerm Y] free_clock_$index
   incr index
 }
 utl::info FLW 882 "Put [llength $sinks] free-running flops behind $index cluster buffers."

@@ -51,6 +51,29 @@ proc split_sinks { sinks } {
     [split_sinks [lrange $sorted $half end]]]
 }
 
+# Mean location of a cluster's sinks.
+proc cluster_center { cluster } {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $cluster {
+    set sum_x [expr { $sum_x + [lindex $sink 1] }]
+    set sum_y [expr { $sum_y + [lindex $sink 2] }]
+  }
+  return [list [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]]
+}
+
+# A new clock net driven by the pin, with the cluster's sinks moved onto it.
+proc hang_cluster { cluster driver name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  $driver connect $net
+  foreach sink $cluster {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # Gate size by the registers it drives: the clone drives its cluster's net or the one leaf buffer
 # that the tree builder puts there.
 proc gate_master { count } {
@@ -99,14 +122,7 @@ foreach gate [concat $inner_gates $top_gates] {
 
   set index 0
   foreach cluster $clusters {
-    set sum_x 0
-    set sum_y 0
-    foreach sink $cluster {
-      set sum_x [expr { $sum_x + [lindex $sink 1] }]
-      set sum_y [expr { $sum_y + [lindex $sink 2] }]
-    }
-    set x [expr { $sum_x / [llength $cluster] }]
-    set y [expr { $sum_y / [llength $cluster] }]
+    lassign [cluster_center $cluster] x y
     if { $index == 0 } {
       set inst $gate
       $inst swapMaster [gate_master [llength $cluster]]
@@ -115,14 +131,7 @@ foreach gate [concat $inner_gates $top_gates] {
       [$inst findITerm CLK] connect $source_net
       [$inst findITerm ENA] connect $enable_net
       [$inst findITerm SE] connect $test_net
-      set net [odb::dbNet_create $block [$gated_net getName]_clone_$index]
-      $net setSigType CLOCK
-      [$inst findITerm GCLK] connect $net
-      foreach sink $cluster {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      hang_cluster $cluster [$inst findITerm GCLK] [$gated_net getName]_clone_$index
       incr clones
     }
     $inst setLocation $x $y
