@@ -256,6 +256,9 @@ two-thread tree trials beside it for its first 70 minutes.
    * - Second: violations, time
      - 2,988, 2 h 24 min
      - 3,339, 1 h 10 min
+   * - Third: violations, time
+     - not run
+     - 1,807, 41 min
    * - Peak memory
      - 44 GB
      - 46.3 GB (2 GB in swap)
@@ -267,5 +270,8 @@ micron. The densest of all (x 140 to 150 um, y 180 to 190 um, beside the north e
 211 hold buffers, 96 of them ahead of ``u_fetch.skid_data`` flops that take
 ``mem_rdata``: the fabric port's zero minimum input delay needs a hold buffer on almost
 every data bit, and they all sit where the bits enter. The second pass brings the count
-to the same level as flow-8's in half the time. The stock arguments wrote no report of
+to the same level as flow-8's in half the time, and the third to 1,807. Each pass still
+sweeps the whole die in about 40 minutes, so at this rate the route does not end within a
+session, and the run was left going only to count its passes. Fewer hold buffers (the tree
+trials above) and room at the fabric port come before the next full route. The stock arguments wrote no report of
 where the violations lie (only every fifth pass), so each pass now writes one.
