@@ -153,12 +153,12 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - flow-11
    * - flow-12
      - 40c8c98 (placement and tree as in 5c5fd28)
-     - detailed route
+     - detailed route, three passes (unfinished)
      - -72.5 at placement, -75.5 after the tree, -55.2 at global route (flow constraints)
      - -8.36 at placement, -9.75 after the tree
      - -17.5 after the tree, -29.7 at global route against a 15 ps margin
      - 0
-     - pending
+     - 1,807 router violations after the third pass
      - 127,680
      - 75,163
      - flow-12
