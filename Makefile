@@ -25,7 +25,8 @@ PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl pl
 CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl \
 	sram_clock.tcl gate_balance.tcl gate_clone.tcl free_cluster.tcl scan_reorder.tcl)
 GRT_FILES := flow/scripts/grt_pre.tcl
-ECO_FILES := flow/route.mk flow/scripts/eco.tcl flow/scripts/eco_connect.tcl flow/scripts/supply_connect.tcl flow/scripts/port_nets.tcl
+ECO_FILES := flow/route.mk flow/eco.mk $(addprefix flow/scripts/,eco.tcl eco_route.tcl eco_report.tcl eco_connect.tcl \
+	supply_connect.tcl port_nets.tcl)
 
 .PHONY: all flow synth floorplan global_place place cts global_route route eco finish flow-checks check-floorplan \
 	check-floorplan-bad power-sources signoff ci clean build-dir pictures FORCE
@@ -109,10 +110,11 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb
 
 # The ECO repairs what the routed database still misses and routes the changed nets again. It starts from
 # the router's own database each time, so that it can be run again on its own. PORGY_ECO=0 passes the
-# routed database on with only its supply pins tied: on Porgy the ECO's detailed route sweeps the whole die in every pass
-# (flow-13: 20% of its first pass in 13 minutes at 46 GB), and a run that has no room for that says so
-# in its record. The default runs the ECO.
+# routed database on with only its supply pins tied: the ECO's detailed route visits the whole die in its
+# first pass whatever it has to route (flow-13: 20% of that pass in 13 minutes), and a run that has no
+# room for that says so in its record. The default runs the ECO.
 PORGY_ECO ?= 1
+include flow/eco.mk
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
@@ -121,6 +123,7 @@ ifeq ($(PORGY_ECO),0)
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_connect.tcl RUN_LOG_NAME_STEM=5_4_eco_connect
 else
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 endif
 	cp $(RESULTS)/5_route.odb $@
 

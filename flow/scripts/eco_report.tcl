@@ -1,0 +1,54 @@
+# EXTRACTION
+# The extractor reorders every wire of the block that it reads, and the detailed router then finds nets
+# that it does not route again cut off from their pins (DRT-0206). Each database is therefore extracted
+# in a session of its own, and the result is read for each corner. A single read_spef leaves the fast
+# corner's hold about 6 ps off the sign-off's.
+proc read_extracted_parasitics { odb } {
+  set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit /dev/stdin << "
+    read_db $odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  " >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+# VIOLATIONS
+# Slack, slew and load as the repair sees them, and the flops' clock pins whose slew at the slow corner
+# is over the limit that sign-off sets at the typical one. The SRAMs' clock pins are held to the
+# electrical limit only.
+proc slow_clock_pins { limit } {
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    if { [get_property $pin slew_max] > $limit } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_violations { when } {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 901 [format "%s, %s: setup WNS %.1f ps TNS %.1f ns, hold WNS %.1f ps TNS %.1f ns." \
+      $when $corner \
+      [sta::worst_slack -corner $corner -max] [expr { [sta::total_negative_slack -corner $corner -max] / 1000 }] \
+      [sta::worst_slack -corner $corner -min] [expr { [sta::total_negative_slack -corner $corner -min] / 1000 }]]
+  }
+  set counts [dict create \
+    setup [sta::endpoint_violation_count max] \
+    hold [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    clock_slew [llength [slow_clock_pins $::env(PORGY_ECO_CLOCK_SLEW)]]]
+  utl::info FLW 902 "$when: [dict get $counts setup] setup and [dict get $counts hold] hold endpoints,\
+    [dict get $counts slew] slew and [dict get $counts capacitance] capacitance violations,\
+    [dict get $counts clock_slew] register clock pins over $::env(PORGY_ECO_CLOCK_SLEW) ps."
+  return $counts
+}
