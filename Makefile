@@ -23,7 +23,7 @@ FLOORPLAN_FILES := flow/place.mk $(addprefix flow/scripts/,floorplan_size.tcl sc
 	gap_rows.tcl macro_place.tcl pdn.tcl)
 PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl)
 CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl \
-	sram_clock.tcl gate_balance.tcl gate_clone.tcl free_cluster.tcl scan_reorder.tcl)
+	sram_clock.tcl gate_balance.tcl gate_clone.tcl free_cluster.tcl scan_reorder.tcl port_nets.tcl supply_connect.tcl)
 GRT_FILES := flow/scripts/grt_pre.tcl
 ECO_FILES := flow/route.mk flow/eco.mk $(addprefix flow/scripts/,eco.tcl eco_route.tcl eco_report.tcl eco_connect.tcl \
 	supply_connect.tcl port_nets.tcl)

@@ -13,7 +13,9 @@ export PORGY_GATE_CLUSTER = 20
 export PORGY_GATE_SPAN = 20
 # Over 300 clock gates sit at the top of their branches. Level balancing is asked for, but a trial with and
 # without it gave the same arrivals: flops still spread over about 200 to 280 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -balance_levels
+# The tree is built on clk alone and stops at the gates and cluster buffers, which drive their registers
+# directly: in flow-13 the tree builder gave every gated and cluster net two more levels of its own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -balance_levels -clk_nets clk
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
@@ -42,6 +44,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 
 # ECO
-# The ECO after routing repairs with the margins above. Its detailed route ends at this pass, counted
-# from zero. The default is the router's own limit, and a run that stops earlier says so in its record.
+# The ECO's detailed route ends at this pass, counted from zero; its margins are in flow/eco.mk. The
+# default is the router's own limit, and a run that stops earlier says so in its record.
 export PORGY_ECO_ROUTE_PASSES ?= 64

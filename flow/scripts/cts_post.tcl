@@ -79,3 +79,6 @@ report_tns -digits 1
 puts "Clock arrivals after repair"
 report_clock_arrivals
 sram_clock_table
+
+# The tree's cells and every buffer since the floorplan have no supply nets yet.
+source flow/scripts/supply_connect.tcl

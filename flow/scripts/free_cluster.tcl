@@ -4,11 +4,20 @@
 # grouped here by location like the gates' registers, each cluster behind one buffer at its centre. The
 # clk net then carries only gates and cluster buffers and gets a single tree, balanced at their inputs.
 #
-# BUFx3 matches ICGx2 and ICGx4 within 3 ps at SS and FF while it drives one tree buffer (2 to 6 fF), the
-# load that the tree builder gives every gate and cluster buffer.
+# The tree stops at the gates and cluster buffers, so each buffer drives its cluster's net itself and
+# is sized by its registers as the gates are.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set cluster_buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+proc cluster_buffer { count } {
+  set db [ord::get_db]
+  if { $count > 12 } {
+    return [$db findMaster BUFx4_ASAP7_75t_L]
+  }
+  if { $count > 6 } {
+    return [$db findMaster BUFx3_ASAP7_75t_L]
+  }
+  return [$db findMaster BUFx2_ASAP7_75t_L]
+}
 
 set sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -23,7 +32,7 @@ if { [llength $sinks] == 0 } {
 set clusters [split_sinks $sinks]
 set index 0
 foreach cluster $clusters {
-  set buffer [odb::dbInst_create $block $cluster_buffer free_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [cluster_buffer [llength $cluster]] free_clock_buffer_$index]
   $buffer setLocation {*}[cluster_center $cluster]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $clock_net

@@ -1,8 +1,8 @@
 # UNIT CLOCK GATES
-# The tree builder hangs every clock gate on a shallow tree of its own and balances below the gates,
-# but a unit gate with register-bank gates under it comes out early: its registers arrived 37 to 87 ps
-# ahead of the free-running ones. Each top-level gate whose registers lead the free-running registers by
-# more than half a stage gets buffers ahead of its clock pin, one for each BUFx12 stage of lead.
+# The tree stops at the clock gates and cluster buffers and balances their inputs only. Each top-level
+# gate whose registers lead the free-running registers by more than half a stage gets buffers ahead of
+# its clock pin, one for each BUFx12 stage of lead (flow-15: 476 gates). A gate whose registers lag, as
+# a unit gate over register-bank gates does, is left as it is.
 proc gate_output_net { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {

@@ -27,8 +27,9 @@ proc center { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Split a list of {iterm x y} at the median of its longer side until each part is small and compact. A
-# few outlying registers stay on one gate rather than getting a gate each.
+# Split a list of {iterm x y} at the median of its longer side until each part is small and compact. An
+# outlying register gets a gate of its own: flow-13 left up to four on one gate, and leaf nets of two
+# registers 80 um apart reached 185 ps of clock slew at SS.
 proc split_sinks { sinks } {
   set xs {}
   set ys {}
@@ -41,7 +42,7 @@ proc split_sinks { sinks } {
   if { [llength $sinks] <= $::cluster_registers && $width <= $::cluster_span && $height <= $::cluster_span } {
     return [list $sinks]
   }
-  if { [llength $sinks] <= 4 } {
+  if { [llength $sinks] == 1 } {
     return [list $sinks]
   }
   set axis [expr { $width >= $height ? 1 : 2 }]
@@ -74,12 +75,15 @@ proc hang_cluster { cluster driver name } {
   }
 }
 
-# Gate size by the registers it drives: the clone drives its cluster's net or the one leaf buffer
-# that the tree builder puts there.
+# Gate size by the registers it drives. The tree stops at the gates, so each clone drives its cluster's
+# net itself.
 proc gate_master { count } {
   set db [ord::get_db]
   if { $count > 12 } {
     return [$db findMaster ICGx4_ASAP7_75t_L]
+  }
+  if { $count > 6 } {
+    return [$db findMaster ICGx3_ASAP7_75t_L]
   }
   return [$db findMaster ICGx2_ASAP7_75t_L]
 }

@@ -525,3 +525,6 @@ utl::info FLW 898 "Moved $moved scan inputs and port links to their new predeces
 
 # The link buffers are legalized with the repair's buffers.
 estimate_parasitics -placement
+
+# Each chain whose port moved leaves its old end net with the port's name.
+source flow/scripts/port_nets.tcl
