@@ -184,15 +184,16 @@ The block has one supply, VDD with VSS. Its grid:
    * - M8
      - horizontal mesh
      - 1.6
-     - 10.8
+     - 5.4
    * - M9
      - vertical mesh, the block's supply pins
      - 1.6
-     - 10.8
+     - 5.4
 
-The M9 straps are the block's supply pins: 36 for VDD and 36 for VSS, each 1.6 um wide
+The M9 straps are the block's supply pins: 72 for VDD and 72 for VSS, each 1.6 um wide
 and running from y = 1.071 to 194.409 um. The first VSS strap starts at x = 2.28 um and
-the first VDD strap at x = 5.48 um, and each net repeats every 10.8 um (flow-8).
+the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-15's
+floorplan). flow-13 and the views committed from it have half as many, at 10.8 um.
 
 Bumps
 ~~~~~
@@ -203,7 +204,7 @@ x = 25 + 50i um (i = 0 to 7) and y = 25 + 50j um (j = 0 to 3), 32 in all, and VS
 25 um east of them, at x = 50 + 50i um (i = 0 to 6) on the same rows, 28 in all. For the
 IR analysis each bump feeds the M9 straps of its net under its pad, at three points 6 um
 apart along each strap. ``scripts/bump_sources.tcl`` writes these feed points from the
-floorplan into ``signoff/porgy.sources.toml`` (156 for VDD, 132 for VSS), and ``make
+floorplan into ``signoff/porgy.sources.toml`` (324 for VDD, 264 for VSS), and ``make
 power-sources`` checks that the committed file belongs to the floorplan. The chip must
 place the block's bumps at these positions, or the IR figures below do not apply.
 
