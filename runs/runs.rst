@@ -173,3 +173,25 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 127,659
      - 75,163
      - flow-13
+   * - flow-14
+     - 9b82ff4 (ECO on flow-13's route)
+     - ECO detailed route, two passes (stopped)
+     - -27.1 extracted before the ECO, -20.2 estimated after its repair
+     - -1.2 before, -0.1 after the repair
+     - -2.3 before, +5.2 after the repair (FF)
+     - not rerouted globally
+     - 12,949 router violations after the ECO's second pass
+     - 127,659
+     - 75,163
+     - flow-14
+   * - flow-15
+     - 1f92327 (built from the same scripts before two comment edits)
+     - global route
+     - -44.5 after the tree, -39.1 at global route (flow constraints)
+     - -2.38 after the tree
+     - +13.6 after the tree, +15.0 at global route
+     - 0
+     - not routed
+     - 127,659
+     - 75,163
+     - flow-15

@@ -25,7 +25,9 @@ is built from the content of 16c1eeb through detailed routing (its tree, route a
 steps are unchanged since), passed to finish without the ECO (`PORGY_ECO=0`), and signed
 off in full from commit 7df7019 with `make signoff`; that run's figures are in
 `runs/signoff.csv`. The checks that read the netlist ran again with `--only` after the
-ECO stage's port-name fix (14e85bc) and renewed their figures there.
+ECO stage's port-name fix (14e85bc) and renewed their figures there. flow-14 ran the
+reworked ECO on flow-13's route and was stopped in its detailed route, and flow-15 built
+the current tree step and power grid to global route; neither has been signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -41,14 +43,15 @@ ECO stage's port-name fix (14e85bc) and renewed their figures there.
 | Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops | flow-13, 16c1eeb |
 | SLVT share | at most 28% | 6.94% of the routed cells | flow-13 sign-off, 7df7019 |
 | Clock tree | designed, SRAMs early | flops spread 93.3 ps at SS, SRAMs 54.1 ps ahead of the flops; 1 of 660 port registers 2.7 ps outside the window; 7 clock pins over 60 ps at TT | flow-13, 16c1eeb; sign-off, 7df7019 |
-| Hold buffers | | 7,803 after the tree, 485 after global routing | flow-13, 16c1eeb |
+| Clock tree, current step | | mean insertion 449.1 ps at SS (flow-13: 602.8), flops spread 173.3 ps with the two-gate flops 59.2 ps late | flow-15, tree step |
+| Hold buffers | | 7,803 after the tree, 485 after global routing; 1,846 after the current tree step | flow-13, 16c1eeb; flow-15 |
 | Global route | no overflow | 0, 1,352,415 um, setup -62.5 ps, hold +4.7 ps (flow estimates) | flow-13, 16c1eeb |
 | Detailed route | clean | 9 violations after 5 passes, 3 h 00 min on 14 threads, peak 48.8 GB | flow-13, 16c1eeb |
 | Sign-off timing | met in every mode and corner | setup -35.3 ps (199 endpoints, mem_rdata port, SS), hold -2.3 ps (1 endpoint, FF) | flow-13 sign-off, 7df7019 |
 | SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-13 sign-off, 7df7019 |
 | Electrical | Liberty and SDC limits | 151 pins over 320 ps slew at SS | flow-13 sign-off, 7df7019 |
 | DRC, LVS, routing rules | clean | deck DRC clean; LVS one short (VDD); 7 rule hits, no open | flow-13 sign-off, 7df7019 |
-| IR | at most 3% per rail | VDD 3.39% (23.7 mV at the SRAM clock buffers), VSS within | flow-13 netlist checks, 14e85bc |
+| IR | at most 3% per rail | VDD 3.39% (23.7 mV at the SRAM clock buffers), VSS within; the current grid estimated at 1.56% at placement (10.9 mV, against 2.92% for flow-13's grid there) | flow-13 netlist checks, 14e85bc; flow-15 estimate |
 | Power | from the workload | 232 mW | flow-13 netlist checks, 14e85bc |
 | Netlist checks | structure, equivalence, gate simulation | pass after the ECO stage's port-name fix (failed in the full run) | flow-13 netlist checks, 14e85bc |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass; misses in `signoff/pending` | flow-13 sign-off, 7df7019 |
@@ -74,18 +77,21 @@ Open, with the work that each needs:
 - Size: 127,659 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- Layout netlist: the scan reorder leaves eight old chain-end nets with the scan_out
-  port names, which the written netlist joined to the ports and which failed structure,
-  equiv, rtl, the gate simulation, power and IR in flow-13's full sign-off. The ECO stage
-  renames them since 14e85bc, and those checks then pass; the scan reorder itself should
-  rename the net when it moves the port, which needs a new tree step.
-- IR: VDD 3.39% at the SRAM clock buffers (flow-13), above the 3% limit.
-- ECO: on this block its detailed route sweeps the whole die in each pass (20% of the
-  first pass took 13 minutes), so flow-13 went to sign-off without it. The misses it would repair (setup
-  -35.3 ps, hold -2.3 ps, 151 slew pins, nine router violations) stand.
-- Clock tree: about 600 ps of insertion at SS (nine root levels, 639 balancing buffers,
-  two more levels below every gate), whose derates cost the fabric port about 50 ps of
-  its input budget; the port's setup misses come from that (flow-13).
+- IR: VDD 3.39% at the SRAM clock buffers (flow-13), above the 3% limit. The current
+  floorplan runs M8 and M9 at half the pitch, which halved the drop in an estimate at
+  placement (flow-15); it is not signed off yet.
+- ECO: on flow-13's route the reworked repair changed 129 cells and 366 flavours and
+  reached an estimated -20.2 ps of setup, but its detailed route visits the whole die in
+  its first pass and keeps every old wire in its first three, and after two passes
+  (2 h 08 min) 12,949 violations remained, so it was stopped (flow-14). The misses it
+  would repair (setup -35.3 ps, hold -2.3 ps, 151 slew pins, nine router violations)
+  stand. It must route far fewer nets: about 800 of its 1,129 were only tried by the
+  resizer.
+- Clock tree: flow-13's tree is about 600 ps deep at SS, and the derates on it cost the
+  fabric port about 50 ps of its input budget. The current tree step stops at the gates
+  and takes 154 ps off, but the flops behind two gates come 59 ps late (flow-15), which
+  needs another tree step before the next route. The scan reorder now renames the old
+  chain-end nets itself (flow-15).
 - Mutant 113 (the reset term of a memory-test controller's clock enable) is caught only
   from a chosen random start (the `fabric_error` run, seed 98). From a start of zeros or
   ones a proof (SymbiYosys, PDR) shows that it changes no output, so no directed test can
