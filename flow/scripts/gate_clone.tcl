@@ -127,11 +127,19 @@ foreach gate [concat $inner_gates $top_gates] {
   set index 0
   foreach cluster $clusters {
     lassign [cluster_center $cluster] x y
+    # A unit gate's clone drives the clock pins of bank gates spread over its cluster, and as an ICGx2
+    # it took 22 to 49 ps there (flow-15), so the registers behind two gates came late.
+    set master [gate_master [llength $cluster]]
+    foreach sink $cluster {
+      if { [is_gate [[lindex $sink 0] getInst]] } {
+        set master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+      }
+    }
     if { $index == 0 } {
       set inst $gate
-      $inst swapMaster [gate_master [llength $cluster]]
+      $inst swapMaster $master
     } else {
-      set inst [odb::dbInst_create $block [gate_master [llength $cluster]] ${name}_clone_$index]
+      set inst [odb::dbInst_create $block $master ${name}_clone_$index]
       [$inst findITerm CLK] connect $source_net
       [$inst findITerm ENA] connect $enable_net
       [$inst findITerm SE] connect $test_net
