@@ -76,6 +76,24 @@ change of the tree step is to give the unit gates their lead another way, for ex
 smaller clusters and stronger cells for the unit-gate clones, or the bank gates behind
 a gate of their own on the trunk; it needs a tree step of its own (21 minutes).
 
+Where the two-gate lag comes from, read from the tree step's database: a unit gate's
+clone (an ICGx2 for its one to four sinks) took 22 to 49 ps from its clock pin to its
+output, driving bank gates spread over its cluster, and each bank gate 19 to 44 ps more.
+A second tree step (trial G, same placement) gives the clones that drive gates an ICGx5:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1406 hold buffers.
+   worst slack max -42.9
+   worst slack min 14.1
+   CLOCK flops           26892 sinks  insertion min  392.9 mean  446.4 max  555.8  spread  162.9 ps
+   CLOCK free-running     6611 sinks  insertion min  392.9 mean  432.5 max  479.1  spread   86.2 ps
+   CLOCK one gate        15026 sinks  insertion min  404.9 mean  434.9 max  469.8  spread   64.9 ps
+   CLOCK two gates        5255 sinks  insertion min  418.4 mean  496.8 max  555.8  spread  137.4 ps
+
+The two-gate flops come 11.5 ps earlier (50.4 ps after the flops' mean), and 440 fewer
+hold buffers are needed. That is kept (71c6b50), but most of the lag stays. The global-route figures below are those of the first tree step, without it.
+
 Power grid
 ----------
 

@@ -43,8 +43,8 @@ the current tree step and power grid to global route; neither has been signed of
 | Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops | flow-13, 16c1eeb |
 | SLVT share | at most 28% | 6.94% of the routed cells | flow-13 sign-off, 7df7019 |
 | Clock tree | designed, SRAMs early | flops spread 93.3 ps at SS, SRAMs 54.1 ps ahead of the flops; 1 of 660 port registers 2.7 ps outside the window; 7 clock pins over 60 ps at TT | flow-13, 16c1eeb; sign-off, 7df7019 |
-| Clock tree, current step | | mean insertion 449.1 ps at SS (flow-13: 602.8), flops spread 173.3 ps with the two-gate flops 59.2 ps late | flow-15, tree step |
-| Hold buffers | | 7,803 after the tree, 485 after global routing; 1,846 after the current tree step | flow-13, 16c1eeb; flow-15 |
+| Clock tree, current step | | mean insertion 446.4 ps at SS (flow-13: 602.8), flops spread 162.9 ps with the two-gate flops 50.4 ps late | flow-15, tree trial G (71c6b50) |
+| Hold buffers | | 7,803 after the tree, 485 after global routing; 1,406 after the current tree step | flow-13, 16c1eeb; flow-15 trial G |
 | Global route | no overflow | 0, 1,352,415 um, setup -62.5 ps, hold +4.7 ps (flow estimates) | flow-13, 16c1eeb |
 | Detailed route | clean | 9 violations after 5 passes, 3 h 00 min on 14 threads, peak 48.8 GB | flow-13, 16c1eeb |
 | Sign-off timing | met in every mode and corner | setup -35.3 ps (199 endpoints, mem_rdata port, SS), hold -2.3 ps (1 endpoint, FF) | flow-13 sign-off, 7df7019 |
@@ -89,8 +89,8 @@ Open, with the work that each needs:
   resizer.
 - Clock tree: flow-13's tree is about 600 ps deep at SS, and the derates on it cost the
   fabric port about 50 ps of its input budget. The current tree step stops at the gates
-  and takes 154 ps off, but the flops behind two gates come 59 ps late (flow-15), which
-  needs another tree step before the next route. The scan reorder now renames the old
+  and takes 156 ps off, but the flops behind two gates come 50 ps late (flow-15, trial G),
+  which needs another tree step before the next route. The scan reorder now renames the old
   chain-end nets itself (flow-15).
 - Mutant 113 (the reset term of a memory-test controller's clock enable) is caught only
   from a chosen random start (the `fabric_error` run, seed 98). From a start of zeros or
