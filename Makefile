@@ -25,7 +25,7 @@ PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl pl
 CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl \
 	sram_clock.tcl gate_balance.tcl gate_clone.tcl free_cluster.tcl scan_reorder.tcl port_nets.tcl supply_connect.tcl)
 GRT_FILES := flow/scripts/grt_pre.tcl
-ECO_FILES := flow/route.mk flow/eco.mk $(addprefix flow/scripts/,eco.tcl eco_route.tcl eco_report.tcl eco_connect.tcl \
+ECO_FILES := flow/route.mk flow/eco.mk $(addprefix flow/scripts/,eco.tcl eco_route.tcl eco_report.tcl eco_connect.tcl eco_flavour.tcl \
 	supply_connect.tcl port_nets.tcl)
 
 .PHONY: all flow synth floorplan global_place place cts global_route route eco finish flow-checks check-floorplan \
@@ -108,12 +108,13 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# The ECO repairs what the routed database still misses and routes the changed nets again. It starts from
-# the router's own database each time, so that it can be run again on its own. PORGY_ECO=0 passes the
-# routed database on with only its supply pins tied: the ECO's detailed route visits the whole die in its
-# first pass whatever it has to route (flow-13: 20% of that pass in 13 minutes), and a run that has no
-# room for that says so in its record. The default runs the ECO.
-PORGY_ECO ?= 1
+# The ECO repairs what the routed database still misses. It starts from the router's own database each
+# time, so that it can be run again on its own. The default, PORGY_ECO=flavour, repairs setup and hold by
+# threshold flavour alone, which keeps every cell in place and every wire. PORGY_ECO=1 also resizes and
+# buffers and routes the changed nets again, but a detailed route in a new session reads the routed
+# database with violations the routing session did not have (flow-16 record) and its first pass took
+# 69 minutes in flow-14. PORGY_ECO=0 passes the routed database on with only its supply pins tied.
+PORGY_ECO ?= flavour
 include flow/eco.mk
 eco: $(BUILD)/eco.odb
 
@@ -121,6 +122,8 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
 	cp $(BUILD)/route.odb $(RESULTS)/5_route_pre_eco.odb
 ifeq ($(PORGY_ECO),0)
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_connect.tcl RUN_LOG_NAME_STEM=5_4_eco_connect
+else ifeq ($(PORGY_ECO),flavour)
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_flavour.tcl RUN_LOG_NAME_STEM=5_4_eco_flavour
 else
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route

@@ -52,3 +52,37 @@ proc report_violations { when } {
     [dict get $counts clock_slew] register clock pins over $::env(PORGY_ECO_CLOCK_SLEW) ps."
   return $counts
 }
+
+# SAME FOOTPRINT
+# A cell that only changed threshold flavour has the same pins, so it keeps its place and its wires.
+proc flavour_twin { old new } {
+  regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
+  if { $old_base != $new_base } {
+    return 0
+  }
+  set old_master [[ord::get_db] findMaster $old]
+  set new_master [[ord::get_db] findMaster $new]
+  foreach old_mterm [$old_master getMTerms] {
+    set new_mterm [$new_master findMTerm [$old_mterm getName]]
+    if { $new_mterm == "NULL" } {
+      return 0
+    }
+    set old_boxes {}
+    set new_boxes {}
+    foreach mpin [$old_mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend old_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach mpin [$new_mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend new_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { [lsort $old_boxes] != [lsort $new_boxes] } {
+      return 0
+    }
+  }
+  return 1
+}
