@@ -205,24 +205,7 @@ foreach name [lsort -unique $nets] {
   }
 }
 
-# KEPT WIRES
-# Ending the incremental route drops the wire of every net that the resizer touched, trial moves that it
-# undid included (flow-14: 800 of 1,129 nets to route). The wires still in place are set aside across it
-# and put back.
-set kept_wires {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { ![$net isSpecial] && $wire != "NULL" } {
-    $wire detach
-    lappend kept_wires $net $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-foreach {net wire} $kept_wires {
-  if { [$net getWire] == "NULL" } {
-    $wire attach $net
-  }
-}
+end_incremental_route $block -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set unrouted 0
 foreach net [$block getNets] {

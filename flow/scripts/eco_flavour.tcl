@@ -20,43 +20,78 @@ foreach inst [$block getInsts] {
 }
 
 # SETUP
-# While the repair runs, the nets of a cell that changes flavour are estimated as in placement. A second
-# round starts again from the extracted parasitics of the first one's result.
-set odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
-for { set round 1 } { $round <= 2 } { incr round } {
-  read_extracted_parasitics $odb
-  report_violations "Before flavour round $round"
-  est::set_parasitics_src placement
-  repair_timing -setup -setup_margin $::env(PORGY_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-    -skip_buffer_removal -skip_last_gasp -verbose
-  set odb $::env(OBJECTS_DIR)/5_4_eco_flavour.odb
-  write_db $odb
-}
+# The resizer swaps cells through the global router's incremental mode, which a routed database does not
+# start by itself (a swap crashed in GRouteDbCbk without it).
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# While the repair runs, the nets of a cell that changes flavour are estimated as in placement. The hold
+# round below starts again from extracted parasitics. A second setup round in flow-16 left the worst slack
+# where the first had.
+read_extracted_parasitics $::env(RESULTS_DIR)/5_route_pre_eco.odb
+report_violations "Before the ECO"
+global_route -start_incremental
+est::set_parasitics_src placement
+repair_timing -setup -setup_margin $::env(PORGY_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+  -skip_buffer_removal -skip_last_gasp -verbose
+end_incremental_route $block
+set odb $::env(OBJECTS_DIR)/5_4_eco_flavour.odb
+write_db $odb
 
 # HOLD
 # A hold miss is mended by a slower flavour of the two cells on its path whose outputs have the most setup
-# slack, where that is the setup margin and 20 ps more. Paths are read before any cell changes, since the
-# path objects do not survive a swap.
+# slack, where that is the setup margin and 20 ps more. The path is followed back from the endpoint through
+# the input with the least hold slack: path objects crashed OpenSTA once cells had been swapped.
 read_extracted_parasitics $odb
 report_violations "Before the hold round"
 set slower { SL L L R }
-set hold_cells {}
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
-  set candidates {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] != "output" } {
-      continue
+
+proc hold_path_cells { endpoint } {
+  set cells {}
+  set pin $endpoint
+  for { set depth 0 } { $depth < 30 } { incr depth } {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
-    if { [$inst isDoNotTouch] || [string match ICG* $master] || [regexp {^(SDF|DFF|DHL|DLL)} $master]
-      || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour] } {
+    if { [[$inst getMaster] isBlock] || [string match ICG* $master] || [regexp {^(SDF|DFF|DHL|DLL)} $master] } {
+      break
+    }
+    lappend cells [list $inst $driver]
+    set pin ""
+    set least ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set slack [get_property $input slack_min]
+      if { [string is double -strict $slack] && ($least == "" || $slack < $least) } {
+        set pin $input
+        set least $slack
+      }
+    }
+    if { $pin == "" } {
+      break
+    }
+  }
+  return $cells
+}
+
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  lappend hold_ends [get_property $path_end endpoint]
+}
+set hold_cells {}
+foreach endpoint $hold_ends {
+  set candidates {}
+  foreach cell [hold_path_cells $endpoint] {
+    lassign $cell inst driver
+    set master [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour] } {
       continue
     }
-    set slack [get_property $pin slack_max]
-    if { $slack > $::env(PORGY_ECO_SETUP_MARGIN) + 20 } {
+    set slack [get_property $driver slack_max]
+    if { [string is double -strict $slack] && $slack > $::env(PORGY_ECO_SETUP_MARGIN) + 20 } {
       lappend candidates [list $inst "$base[dict get $slower $flavour]" $slack]
     }
   }

@@ -86,3 +86,24 @@ proc flavour_twin { old new } {
   }
   return 1
 }
+
+# KEPT WIRES
+# Ending the incremental global route drops the wire of every net that the resizer touched, trial moves
+# that it undid and flavour swaps included (flow-14: 800 of 1,129 nets to route). The wires still in
+# place are set aside across it and put back.
+proc end_incremental_route { block args } {
+  set kept_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { ![$net isSpecial] && $wire != "NULL" } {
+      $wire detach
+      lappend kept_wires $net $wire
+    }
+  }
+  global_route -end_incremental {*}$args
+  foreach {net wire} $kept_wires {
+    if { [$net getWire] == "NULL" } {
+      $wire attach $net
+    }
+  }
+}
