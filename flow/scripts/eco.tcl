@@ -60,6 +60,7 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+set kept_wires [set_aside_wires $block]
 global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -195,17 +196,19 @@ foreach inst [$block getInsts] {
 dict for {name state} $::routed_cells {
   lappend nets {*}[dict values [lindex $state 3]]
 }
+set dropped [dict create]
 foreach name [lsort -unique $nets] {
   set net [$block findNet $name]
   if { $net == "NULL" } {
     set net [$block findNet [string map {\\ {}} $name]]
   }
-  if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { $net != "NULL" } {
+    dict set dropped [$net getName] 1
   }
 }
 
-end_incremental_route $block -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+put_back_wires $block $kept_wires $dropped
 
 set unrouted 0
 foreach net [$block getNets] {

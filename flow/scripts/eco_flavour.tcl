@@ -29,19 +29,90 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # where the first had.
 read_extracted_parasitics $::env(RESULTS_DIR)/5_route_pre_eco.odb
 report_violations "Before the ECO"
+set kept_wires [set_aside_wires $block]
 global_route -start_incremental
 est::set_parasitics_src placement
 repair_timing -setup -setup_margin $::env(PORGY_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
   -skip_buffer_removal -skip_last_gasp -verbose
-end_incremental_route $block
+global_route -end_incremental
+utl::info FLW 927 "[put_back_wires $block $kept_wires] of [expr { [llength $kept_wires] / 2 }] wires put back."
+
+# The repair does not swap the capturing register. A register whose setup is still short takes the next
+# faster flavour, which shortens its setup time, where its output keeps 10 ps of hold.
+set faster { R L L SL }
+set fast_registers 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+  if { $cell == "" } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if { ![regexp {^(SDFH.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavour]
+    || [get_property [get_pins [get_full_name $cell]/QN] slack_min] < 10 } {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster "$base[dict get $faster $flavour]"]
+  incr fast_registers
+}
+utl::info FLW 926 "$fast_registers registers short of setup changed to a faster flavour."
 set odb $::env(OBJECTS_DIR)/5_4_eco_flavour.odb
 write_db $odb
 
+# SLEW
+# A pin over its slew limit at the slow corner (flow-16: 219 pins, the median at 337 ps against 320, none
+# at TT or FF) gets the next faster flavour of its net's driver, where the driver's output keeps 10 ps of
+# hold. The limits are read from the timer's own violator report.
+read_extracted_parasitics $odb
+report_violations "Before the slew round"
+with_output_to_variable report { report_check_types -max_slew -violators }
+set slew_pins {}
+foreach line [split $report "\n"] {
+  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+    lappend slew_pins $name
+  }
+}
+set slew_pins [lsort -unique $slew_pins]
+set fast_drivers [dict create]
+set unmatched 0
+foreach name $slew_pins {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if { [llength $pin] != 1 } {
+    incr unmatched
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if { [$inst isDoNotTouch] || [string match ICG* $master] || [dict exists $fast_drivers $inst]
+    || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour] } {
+    continue
+  }
+  set slack [get_property $driver slack_min]
+  if { [string is double -strict $slack] && $slack < 10 } {
+    continue
+  }
+  dict set fast_drivers $inst "$base[dict get $faster $flavour]"
+}
+if { $unmatched > 0 } {
+  utl::error FLW 929 "$unmatched of [llength $slew_pins] pins of the slew report were not found."
+}
+dict for {inst master} $fast_drivers {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 930 "[dict size $fast_drivers] drivers of [llength $slew_pins] pins over the slew limit changed to a\
+  faster flavour."
+write_db $odb
+
 # HOLD
-# A hold miss is mended by a slower flavour of the two cells on its path whose outputs have the most setup
-# slack, where that is the setup margin and 20 ps more. The path is followed back from the endpoint through
-# the input with the least hold slack: path objects crashed OpenSTA once cells had been swapped.
+# A path short of the hold margin (flow-16 met it in the flow's constraints where sign-off's func missed
+# by 3.8 ps) gets a slower flavour of two of its cells, the launching register included, those whose
+# outputs have the most setup slack, where that is the setup margin and 20 ps more. The path is followed
+# back from the endpoint through the input with the least hold slack: path objects crashed OpenSTA once
+# cells had been swapped.
 read_extracted_parasitics $odb
 report_violations "Before the hold round"
 set slower { SL L L R }
@@ -57,10 +128,13 @@ proc hold_path_cells { endpoint } {
     set cell [get_cells -of_objects $driver]
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
-    if { [[$inst getMaster] isBlock] || [string match ICG* $master] || [regexp {^(SDF|DFF|DHL|DLL)} $master] } {
+    if { [[$inst getMaster] isBlock] || [string match ICG* $master] || [regexp {^(DFF|DHL|DLL)} $master] } {
       break
     }
     lappend cells [list $inst $driver]
+    if { [string match SDF* $master] } {
+      break
+    }
     set pin ""
     set least ""
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
@@ -78,7 +152,8 @@ proc hold_path_cells { endpoint } {
 }
 
 set hold_ends {}
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(PORGY_ECO_HOLD_MARGIN) -group_path_count 10000 \
+  -endpoint_path_count 1] {
   lappend hold_ends [get_property $path_end endpoint]
 }
 set hold_cells {}
@@ -91,6 +166,15 @@ foreach endpoint $hold_ends {
       continue
     }
     set slack [get_property $driver slack_max]
+    # A launching register's own setup time grows too.
+    if { [string match SDF* $master] } {
+      foreach input {D SI} {
+        set input_slack [get_property [get_pins [get_full_name [get_cells -of_objects $driver]]/$input] slack_max]
+        if { [string is double -strict $input_slack] && $input_slack < $slack } {
+          set slack $input_slack
+        }
+      }
+    }
     if { [string is double -strict $slack] && $slack > $::env(PORGY_ECO_SETUP_MARGIN) + 20 } {
       lappend candidates [list $inst "$base[dict get $slower $flavour]" $slack]
     }
@@ -132,6 +216,11 @@ if { [dict size $routed] != [llength [$block getInsts]] } {
   utl::error FLW 923 "The flavour repair removed cells."
 }
 utl::info FLW 924 "$swaps cells changed flavour, none moved or resized."
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1 } {
+    utl::error FLW 928 "Net [$net getName] lost its wires in the flavour repair."
+  }
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -88,22 +88,32 @@ proc flavour_twin { old new } {
 }
 
 # KEPT WIRES
-# Ending the incremental global route drops the wire of every net that the resizer touched, trial moves
-# that it undid and flavour swaps included (flow-14: 800 of 1,129 nets to route). The wires still in
-# place are set aside across it and put back.
-proc end_incremental_route { block args } {
-  set kept_wires {}
+# The resizer's incremental global route drops the wire of every net that a move touches, trial moves
+# that it undid and flavour swaps included (flow-14: 800 of 1,129 nets to route; flow-16: 122 nets of
+# 46 swapped cells). Every wire is therefore set aside before a repair and put back after it, except on
+# the nets that are to be routed again.
+proc set_aside_wires { block } {
+  set kept {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if { ![$net isSpecial] && $wire != "NULL" } {
       $wire detach
-      lappend kept_wires $net $wire
+      lappend kept [$net getName] $wire
     }
   }
-  global_route -end_incremental {*}$args
-  foreach {net wire} $kept_wires {
-    if { [$net getWire] == "NULL" } {
-      $wire attach $net
+  return $kept
+}
+
+proc put_back_wires { block kept { dropped {} } } {
+  set restored 0
+  foreach {name wire} $kept {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [dict exists $dropped $name] || [$net getWire] != "NULL" } {
+      odb::dbWire_destroy $wire
+      continue
     }
+    $wire attach $net
+    incr restored
   }
+  return $restored
 }
