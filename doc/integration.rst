@@ -8,15 +8,16 @@ fabric on the north edge, and clock, reset and test pins on the south edge. Its 
 registers and packets are specified in the Porgy interface, and its test modes in the
 Porgy test description.
 
-Figures name the database or run they come from. flow-8 is the only routed database
-(RTL of commit c129bd4 with flow-7's clock tree), judged by the full sign-off in a
-checkout of commit 738efc1. flow-9 is the frozen RTL (commit a11ca27) through the clock
-tree and global routing. The bench figures are those of the sign-off bench at commit
-ef21146, whose RTL is the frozen RTL with the wrappers' BIST registers per 16-bit group
-(commit 69c8da7). The block is not signed off: flow-8's sign-off ended in
-SIGNOFF FAIL (setup, hold, clock, IR, DRC, LVS and routing checks among the failures),
-and flow-9 has not been routed. The SRAM macros are the kit's abstract models, so every
-figure of power, IR drop and macro timing below is an estimate.
+Figures name the database or run they come from. flow-16 is the current routed database
+(the frozen RTL with the wrappers' BIST registers, the tree step of 71c6b50 and the
+flavour ECO of e837095), judged by the full sign-off from commit feee6cc. The bench
+figures are those of the sign-off bench at commit ef21146, whose RTL is the frozen RTL
+with the wrappers' BIST registers per 16-bit group (commit 69c8da7). The block is not
+signed off: flow-16's sign-off ended in SIGNOFF OPEN, with one hold miss of 3.0 ps at a
+scan input, 16 slew pins, one port register outside the port window and three routing
+rule hits open (Porgy README, section Targets and results). The SRAM macros are the
+kit's abstract models, so every figure of power, IR drop and macro timing below is an
+estimate.
 
 Outline and pins
 ----------------
@@ -192,8 +193,8 @@ The block has one supply, VDD with VSS. Its grid:
 
 The M9 straps are the block's supply pins: 72 for VDD and 72 for VSS, each 1.6 um wide
 and running from y = 1.071 to 194.409 um. The first VSS strap starts at x = 2.28 um and
-the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-15's
-floorplan). flow-13 and the views committed from it have half as many, at 10.8 um.
+the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-16 and the
+views committed from it). flow-13 had half as many, at 10.8 um.
 
 Bumps
 ~~~~~
@@ -211,7 +212,7 @@ place the block's bumps at these positions, or the IR figures below do not apply
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the workload run in ``func`` at TT, flow-8 draws 193.3 mW:
+On the workload run in ``func`` at TT, flow-16 draws 199.8 mW:
 
 .. list-table::
    :header-rows: 1
@@ -221,27 +222,26 @@ On the workload run in ``func`` at TT, flow-8 draws 193.3 mW:
    * - macros
      - 134.0
    * - clock tree
-     - 20.7
+     - 23.9
    * - sequential cells
-     - 21.3
+     - 24.7
    * - combinational cells
-     - 17.4
+     - 17.2
    * - total
-     - 193.3
+     - 199.8
    * - of which leakage
-     - 2.9
+     - 3.0
 
 The macros' share is what their Liberty states together with the specification's figures
 (3 mW for each 256x128 or 64x256 macro, 1.5 mW for each smaller one), and glitches are
 left out, so the total is an estimate.
 
-At that power, with ideal supplies at the feed points, the static drop in flow-8 is
-28.7 mV (4.10%) on VDD, at coefficient row macro 1 of the apply (x 304.4, y 18.0 um),
-and 20.8 mV (2.97%) on VSS, at coefficient row macro 2. The specification allows 3% per
-rail. The block's sign-off holds its own drop, from the feed points down to the cells, to
-that 3%, and VDD misses it. The drop of the package and the bumps adds to the block's at
-chip level. The Porgy plan sets no split of the 3% between the chip and the block, so
-that share must be set with the chip's power plan.
+At that power, with ideal supplies at the feed points, the static drop in flow-16 is
+13.7 mV (1.95%) on VDD, and VSS passes too. The specification allows 3% per rail. The
+block's sign-off holds its own drop, from the feed points down to the cells, to that 3%.
+The drop of the package and the bumps adds to the block's at chip level. The Porgy plan
+sets no split of the 3% between the chip and the block, so that share must be set with
+the chip's power plan.
 
 Clock
 -----
@@ -250,10 +250,10 @@ Clock
 25 ps of setup and 8 ps of hold uncertainty in every mode. Timing uses 5% derates on
 cells and wires and 10% on the macros' arcs and setup times, whose views are typical
 only. The tree is built from the ``clk`` pin on the south edge with LVT buffers, routed
-on M5 and above. The SRAM clock pins are tapped from the register tree so that each macro
-is clocked ahead of the flops beside it, by 47.3 to 62.2 ps at SS and 15.1 to 30.0 ps
-at FF in flow-9. In flow-8, whose tree predates this, the macros are clocked 35 ps after
-the flops' mean arrival.
+on M5 and above, and stops at the cloned clock gates and the buffers of the free-running
+clusters. The SRAM clock pins are tapped from the register tree so that each macro is
+clocked ahead of the flops beside it, by 49.3 to 63.7 ps at SS and 20.8 to 31.5 ps at FF
+(flow-16 after the tree step, placement parasitics).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -265,23 +265,17 @@ register taken midway between its early and late arrival. It is the same in ever
    :header-rows: 1
 
    * - Corner
-     - flow-8, routed, extracted (sign-off)
-     - flow-9, after the tree, placement parasitics
+     - flow-16, routed, extracted (sign-off)
    * - SS
-     - 669.0 ps
-     - 721.7 ps
+     - 376.0 ps
    * - TT
-     - 498.5 ps
-     - not measured (the flow has no TT corner)
+     - 281.9 ps
    * - FF
-     - 402.2 ps
-     - 434.2 ps
+     - 228.1 ps
 
-flow-8's tree is flow-7's, which spreads the flops' arrivals over 226 ps, and the skew
-of its port registers is 104.8 ps at SS against the sign-off's 42.1 ps. flow-9's
-designed tree spreads the flops over 157.9 ps at SS (late arrivals, placement
-parasitics). The sign-off of the first routed run of flow-9's tree will replace both
-columns.
+The flops' arrivals spread over 162.9 ps at SS after the tree step (placement
+parasitics), set by the registers behind two clock gates, and one of the 659 port
+registers is 54.1 ps from the mean at SS against the sign-off's window of 42.1 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -462,8 +456,9 @@ Views
 
 ``make views`` writes the hand-off views from the routed database of the build into the
 build's ``views`` folder. The abstract and the two port timing models are also kept in
-``views/`` of the repository, written from run flow-13 (finish rebuilt with the ECO stage of
-14e85bc), and the sign-off's rebuilt check compares them with those that make views writes.
+``views/`` of the repository, written from run flow-16 (routed from the tree step of
+71c6b50, with the flavour ECO of e837095, commit feee6cc), and the sign-off's rebuilt check
+compares them with those that make views writes.
 
 .. list-table::
    :header-rows: 1

@@ -195,3 +195,14 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 127,659
      - 75,163
      - flow-15
+   * - flow-16
+     - 71c6b50 to global route, route from fd54828, flavour ECO of e837095, signed off at feee6cc
+     - sign-off
+     - -31.9 at global route (flow), +2.8 at sign-off
+     - 0.00 at sign-off
+     - +0.9 at sign-off (FF), -3.0 at sign-off (SS, one scan input)
+     - 0
+     - 3 router violations; deck DRC clean; LVS clean
+     - 127,659
+     - 75,163
+     - flow-16

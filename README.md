@@ -10,7 +10,7 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Routing, M2 to M7](doc/routing.png)
 
-Both pictures show run flow-13 (built from the content of 16c1eeb) after detailed routing, drawn by `make pictures` from the
+Both pictures show run flow-16 after detailed routing, drawn by `make pictures` from the
 routed database and its GDS. In the first, macros are dark grey, flops and the cells that
 kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
 named on their own are light grey. The second shows M2 to M7, power straps included, with
@@ -20,14 +20,10 @@ the macros' outlines.
 
 The block is not signed off. Every figure names the run and commit that made it; the runs
 are listed in `runs/runs.rst`, and each miss of the last full sign-off stands in
-`signoff/pending`. Bench figures are those of the sign-off bench at commit ef21146. flow-13
-is built from the content of 16c1eeb through detailed routing (its tree, route and finish
-steps are unchanged since), passed to finish without the ECO (`PORGY_ECO=0`), and signed
-off in full from commit 7df7019 with `make signoff`; that run's figures are in
-`runs/signoff.csv`. The checks that read the netlist ran again with `--only` after the
-ECO stage's port-name fix (14e85bc) and renewed their figures there. flow-14 ran the
-reworked ECO on flow-13's route and was stopped in its detailed route, and flow-15 built
-the current tree step and power grid to global route; neither has been signed off.
+`signoff/pending`. Bench figures are those of the sign-off bench at commit ef21146. flow-16
+is built through the tree step from the inputs of 71c6b50, routed, passed through the
+flavour ECO of e837095 and signed off in full from commit feee6cc with `make signoff`;
+that run's figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -38,23 +34,22 @@ the current tree step and power grid to global route; neither has been signed of
 | Bench time | all runs under 40 s together | 27.6 s | sign-off bench, ef21146 |
 | Coverage | 90% of lines and branches | 99.66% lines, 98.87% branches | sign-off coverage, ef21146 |
 | Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, ef21146 |
-| Size | about 50,000 cells | 127,659 cells at synthesis, 148,918 after routing | flow-13 sign-off, 7df7019 |
-| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 55.58% | flow-13 sign-off, 7df7019 |
-| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops | flow-13, 16c1eeb |
-| SLVT share | at most 28% | 6.94% of the routed cells | flow-13 sign-off, 7df7019 |
-| Clock tree | designed, SRAMs early | flops spread 93.3 ps at SS, SRAMs 54.1 ps ahead of the flops; 1 of 660 port registers 2.7 ps outside the window; 7 clock pins over 60 ps at TT | flow-13, 16c1eeb; sign-off, 7df7019 |
-| Clock tree, current step | | mean insertion 446.4 ps at SS (flow-13: 602.8), flops spread 162.9 ps with the two-gate flops 50.4 ps late | flow-15, tree trial G (71c6b50) |
-| Hold buffers | | 7,803 after the tree, 485 after global routing; 1,406 after the current tree step | flow-13, 16c1eeb; flow-15 trial G |
-| Global route | no overflow | 0, 1,352,415 um, setup -62.5 ps, hold +4.7 ps (flow estimates) | flow-13, 16c1eeb |
-| Detailed route | clean | 9 violations after 5 passes, 3 h 00 min on 14 threads, peak 48.8 GB | flow-13, 16c1eeb |
-| Sign-off timing | met in every mode and corner | setup -35.3 ps (199 endpoints, mem_rdata port, SS), hold -2.3 ps (1 endpoint, FF) | flow-13 sign-off, 7df7019 |
-| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-13 sign-off, 7df7019 |
-| Electrical | Liberty and SDC limits | 151 pins over 320 ps slew at SS | flow-13 sign-off, 7df7019 |
-| DRC, LVS, routing rules | clean | deck DRC clean; LVS one short (VDD); 7 rule hits, no open | flow-13 sign-off, 7df7019 |
-| IR | at most 3% per rail | VDD 3.39% (23.7 mV at the SRAM clock buffers), VSS within; the current grid estimated at 1.56% at placement (10.9 mV, against 2.92% for flow-13's grid there) | flow-13 netlist checks, 14e85bc; flow-15 estimate |
-| Power | from the workload | 232 mW | flow-13 netlist checks, 14e85bc |
-| Netlist checks | structure, equivalence, gate simulation | pass after the ECO stage's port-name fix (failed in the full run) | flow-13 netlist checks, 14e85bc |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass; misses in `signoff/pending` | flow-13 sign-off, 7df7019 |
+| Size | about 50,000 cells | 127,659 cells at synthesis, 136,784 placed after routing | flow-16 sign-off, feee6cc |
+| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.8% after routing | flow-16 sign-off, feee6cc |
+| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops | flow-16 (tree step of 71c6b50) |
+| SLVT share | at most 28% | 6.91% of the routed cells | flow-16 sign-off, feee6cc |
+| Clock tree | designed, SRAMs early | mean insertion 376.0 ps at SS, 281.9 at TT, 228.1 at FF; flops spread 162.9 ps at SS after the tree step, the flops behind two gates 50.4 ps late; SRAMs 56.0 ps ahead of their flops; no clock pin over 60 ps at TT; 1 of 659 port registers 12.0 ps outside the window | flow-16 sign-off, feee6cc; tree step, flow-15 trial G |
+| Hold buffers | | 1,406 after the tree step, 342 after global routing | flow-15 trial G; flow-16 |
+| Global route | no overflow | 0, 1,268,565 um, setup -31.9 ps (flow estimate) | flow-16 |
+| Detailed route | clean | 3 violations, 41 min 45 s on 14 threads, peak 48.2 GB | flow-16 |
+| Sign-off timing | met in every mode and corner | setup +2.8 ps at SS; hold -3.0 ps at SS (one scan input without a buffer), +0.9 ps at FF | flow-16 sign-off, feee6cc |
+| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-16 sign-off, feee6cc |
+| Electrical | Liberty and SDC limits | 16 pins over 320 ps slew at SS (worst 360.6 ps), one output 0.15 fF over its load limit at FF, 6 scan ports without a buffer | flow-16 sign-off, feee6cc |
+| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; 3 rule hits (M4 spacing at stacked macros), no open | flow-16 sign-off, feee6cc |
+| IR | at most 3% per rail | VDD 1.95% (13.7 mV) | flow-16 sign-off, feee6cc |
+| Power | from the workload | 199.8 mW (macros 134.0 mW, estimates) | flow-16 sign-off, feee6cc |
+| Netlist checks | structure, equivalence, gate simulation | pass | flow-16 sign-off, feee6cc |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; routing, slack, clocks and electrical open, each miss in `signoff/pending` | flow-16 sign-off, feee6cc |
 
 ## Status
 
@@ -67,31 +62,33 @@ mutants pass their bars in CI, and the four-state run passes.
 
 The flow runs from synthesis through the clock tree, global and detailed routing, the
 post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
-sign-off and the project's own checks on the routed block. flow-13 is the first run of
-the frozen RTL through a complete sign-off: gates cloned by location and free-running
-flops in location clusters under one root tree, the SRAMs on early branches, the scan
-chains reordered by clock leaf, and a detailed route that ends with nine violations.
+sign-off and the project's own checks on the routed block. flow-16 is the current
+routed block: the tree stops at the cloned gates and cluster buffers, the SRAMs sit on
+early branches, the scan chains are reordered by clock leaf, M8 and M9 carry straps every
+5.4 um, and the ECO changes only threshold flavours, so that every wire stays as routed.
+Its sign-off ends open with four small misses.
 
 Open, with the work that each needs:
 
 - Size: 127,659 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- IR: VDD 3.39% at the SRAM clock buffers (flow-13), above the 3% limit. The current
-  floorplan runs M8 and M9 at half the pitch, which halved the drop in an estimate at
-  placement (flow-15); it is not signed off yet.
-- ECO: on flow-13's route the reworked repair changed 129 cells and 366 flavours and
-  reached an estimated -20.2 ps of setup, but its detailed route visits the whole die in
-  its first pass and keeps every old wire in its first three, and after two passes
-  (2 h 08 min) 12,949 violations remained, so it was stopped (flow-14). The misses it
-  would repair (setup -35.3 ps, hold -2.3 ps, 151 slew pins, nine router violations)
-  stand. It must route far fewer nets: about 800 of its 1,129 were only tried by the
-  resizer.
-- Clock tree: flow-13's tree is about 600 ps deep at SS, and the derates on it cost the
-  fabric port about 50 ps of its input budget. The current tree step stops at the gates
-  and takes 156 ps off, but the flops behind two gates come 50 ps late (flow-15, trial G),
-  which needs another tree step before the next route. The scan reorder now renames the old
-  chain-end nets itself (flow-15).
+- Scan ports: the scan reorder after the tree hangs a chain's new first register on the
+  scan input's port net with no buffer (six ports), which also gives the one hold miss
+  (-3.0 ps at SS, `scan_in[7]`). The reorder must keep the port buffers.
+- Slew and load: 16 pins over 320 ps at SS (worst 360.6 ps) and one output 0.15 fF over
+  its limit at FF remain after the flavour ECO. Global routing's repair needs a slew
+  margin, since pins just under the limit there came out over it after routing.
+- Clock tree: the flops behind two gates come 50 ps late (flow-15 trial G), and one port
+  register (`u_rowinterp.high_rest[265]`) is 12.0 ps outside the port window. Moving the
+  bank gates to the root clock with both enables evened the flops out but cost 4,000 more
+  hold buffers and 58 ps of setup after the tree (flow-16, trial H), so it was dropped.
+- Routing: three M4 spacing hits where a macro's first read-data wire passes the macro
+  stacked above it; the floorplan's gap between stacked macros must widen.
+- ECO: a detailed route in a new session reads the routed database with violations all
+  over the die that the routing session did not have (a probe found 63 in one 60 x 60 um
+  window of flow-13), so the ECO that resizes and buffers (`PORGY_ECO=1`) is not the
+  default; the default changes flavours only.
 - Mutant 113 (the reset term of a memory-test controller's clock enable) is caught only
   from a chosen random start (the `fabric_error` run, seed 98). From a start of zeros or
   ones a proof (SymbiYosys, PDR) shows that it changes no output, so no directed test can
