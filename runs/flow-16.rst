@@ -159,8 +159,10 @@ The second run (feee6cc, the ECO of e837095, views rebuilt from it) ended:
 Every miss left stands in the pending list with its cause. Two have a cause that the
 flavour ECO cannot touch and that the next routed run fixes at the stage that made it:
 
-- The scan reorder after the tree hangs a chain's new first register on the scan input
-  port's net with no buffer (six ports). One of them, ``scan_in[7]`` into
+- The scan stitch in placement connects the scan ports straight to the chain ends: 22
+  of the 32 ports meet a register with no buffer in the placed database, hold repair
+  buffered 16 of them later, and six are left after routing (flow-13 had three, which
+  its pending list did not name). One of them, ``scan_in[7]`` into
   ``u_apply.hproduct_carry[4]``, is the one hold miss, at -3.0 ps.
 - The three M4 spacing hits come from the gap between stacked macros.
 

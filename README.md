@@ -73,9 +73,10 @@ Open, with the work that each needs:
 - Size: 127,659 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- Scan ports: the scan reorder after the tree hangs a chain's new first register on the
-  scan input's port net with no buffer (six ports), which also gives the one hold miss
-  (-3.0 ps at SS, `scan_in[7]`). The reorder must keep the port buffers.
+- Scan ports: the scan stitch in placement connects the scan ports straight to the chain
+  ends, and six of them still meet a register with no buffer after routing, which also
+  gives the one hold miss (-3.0 ps at SS, `scan_in[7]`). The stitch must put a buffer at
+  each scan port.
 - Slew and load: 16 pins over 320 ps at SS (worst 360.6 ps) and one output 0.15 fF over
   its limit at FF remain after the flavour ECO. Global routing's repair needs a slew
   margin, since pins just under the limit there came out over it after routing.
