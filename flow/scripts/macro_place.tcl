@@ -11,6 +11,11 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [expr { floor([ord::dbu_to_microns [$core yMax]] / $track + 1e-6) * $track }]
 lassign [column_edges] column1 column2 column3 column4 east
 set halo $::env(MACRO_HALO)
+# Stacked macros stand this far apart. Each macro's first read data pin lies 48 nm above its bottom edge
+# on M4, and with the macros flush the wire that leaves it passed the obstruction of the macro below
+# closer than M4's spacing (flow-13 and flow-16: the only three router violations left, one at each
+# stack). The two halos cover the gap, so no row is cut into it.
+set stack_gap 0.96
 
 # The macro instances of one master under one unit, in name order, checked against the plan's count.
 proc macro_group { master unit count } {
@@ -79,6 +84,7 @@ set y $core_top
 foreach inst $mesh {
   set y [expr { $y - $mesh_height }]
   place $inst $core_left $y east
+  set y [expr { $y - $stack_gap }]
 }
 
 # COLUMN 2 NORTH: SOURCE TILES
@@ -91,6 +97,7 @@ set y $core_top
 foreach inst $source {
   set y [expr { $y - $source_height }]
   place $inst $x $y west
+  set y [expr { $y - $stack_gap }]
 }
 
 # COLUMN 3 NORTH: REFERENCE BANKS
@@ -117,7 +124,7 @@ if { $x < $column4 } {
 }
 set y [expr { $core_top - $moment_height }]
 place_pair [lindex $moments 0] [lindex $moments 1] $x $y $moment_channel
-place [lindex $moments 2] $x [expr { $y - $moment_height }] east
+place [lindex $moments 2] $x [expr { $y - $moment_height - $stack_gap }] east
 
 # COLUMN 4 SOUTH: COEFFICIENT ROWS
 # Two facing pairs on the south edge at the west side of the column, east of them the apply unit.

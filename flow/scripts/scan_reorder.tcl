@@ -277,9 +277,23 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # The synchronizer pair moves as one unit.
 #
 # scan_in and scan_out are timed from the registers' mean clock arrival, so a late first flop misses hold
-# from scan_in, by up to 58 ps after repair in flow-9, and an early last flop misses it at scan_out. Each
-# chain starts with the unit of earliest clock within 20 um of its stitched start, and ends with the unit
-# of latest clock within 20 um of its stitched end.
+# from scan_in, by up to 58 ps after repair in flow-9, and an early last flop misses it at scan_out. The
+# first and last flops are port registers too, which sign-off holds within 5% of the period of that mean
+# in every mode: flow-16 took the unit of latest clock near each chain's end, and one of them, behind two
+# clock gates, ended 54.1 ps after the mean against a 42.1 ps window. Each chain now starts with the unit
+# whose clock lies nearest 10 ps before the mean, within 20 um of its stitched start, and ends with the
+# one nearest 10 ps after it, within 20 um of its stitched end. The port buffers take hold repair.
+set clock_sum 0.0
+set clock_count 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set clock_sum [expr { $clock_sum + [scan_clock_arrival $inst max] }]
+    incr clock_count
+  }
+}
+set clock_mean [expr { $clock_sum / $clock_count }]
+set head_target [expr { $clock_mean - 10.0 }]
+set tail_target [expr { $clock_mean + 10.0 }]
 set ::scan_clock_paths [dict create]
 set ::scan_near_levels 4
 set port_reach [ord::microns_to_dbu 20]
@@ -310,9 +324,9 @@ foreach entry $chains {
   for { set i 0 } { $i < [llength $units] } { incr i } {
     set flop [lindex $units $i 0]
     if { [scan_distance [$flop getLocation] $stitched_start] <= $port_reach } {
-      set arrival [scan_clock_arrival $flop max]
-      if { $head == "" || $arrival < [lindex $head 1] } {
-        set head [list $i $arrival]
+      set distance [expr { abs([scan_clock_arrival $flop max] - $head_target) }]
+      if { $head == "" || $distance < [lindex $head 1] } {
+        set head [list $i $distance]
       }
     }
   }
@@ -322,9 +336,9 @@ foreach entry $chains {
   for { set i 0 } { $i < [llength $units] } { incr i } {
     set flop [lindex $units $i end]
     if { $i != $head && [scan_distance [$flop getLocation] $stitched_end] <= $port_reach } {
-      set arrival [scan_clock_arrival $flop min]
-      if { $tail == "" || $arrival > [lindex $tail 1] } {
-        set tail [list $i $arrival]
+      set distance [expr { abs([scan_clock_arrival $flop max] - $tail_target) }]
+      if { $tail == "" || $distance < [lindex $tail 1] } {
+        set tail [list $i $distance]
       }
     }
   }
@@ -501,6 +515,16 @@ foreach net $left_nets {
     set net $next
   }
 }
+
+# CHAIN ENDS
+set offsets {}
+foreach entry $orders {
+  set order [lindex $entry 3]
+  lappend offsets [format "%+.0f/%+.0f" [expr { [scan_clock_arrival [lindex $order 0] max] - $clock_mean }] \
+    [expr { [scan_clock_arrival [lindex $order end] max] - $clock_mean }]]
+}
+utl::info FLW 890 [format "Chain ends against the mean clock arrival of %.1f ps (first/last flop, ps): %s" \
+  $clock_mean [join $offsets { }]]
 
 # CHAIN LIST
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]

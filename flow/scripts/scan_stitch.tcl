@@ -1,7 +1,10 @@
 # Scan chains are stitched by location after global placement. The die is cut into as many strips as
 # chains, each with the same number of flops; a chain runs north through the west half of its strip and
 # back south through the east half, grouping flops by clock within each step. SDFH has only QN, so each
-# stage inverts the shifted data. The port buffers that global placement added get their supplies here too.
+# stage inverts the shifted data. Each scan port gets a buffer of its own beside its pin, since the
+# placement's port buffering found the scan inputs unread and the scan outputs tied (flow-16: 22 of 32
+# scan ports without a buffer after placement, six after routing, which sign-off's electrical check
+# counts). The port buffers that global placement added get their supplies here too.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -116,6 +119,74 @@ for { set i 0 } { $i < $chain_count } { incr i } {
 }
 set chains [lsort -integer -index 0 $chains]
 
+# PORT BUFFERS
+# A buffer stands on the core's edge level with the port's pin; detailed placement legalizes it.
+proc port_buffer { bterm name } {
+  set block [ord::get_db_block]
+  set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set core_box [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] placed x y
+  set x [expr { min(max($x, [$core_box xMin]), [$core_box xMax] - [$port_buffer_master getWidth]) }]
+  set y [expr { min(max($y, [$core_box yMin]), [$core_box yMax] - [$port_buffer_master getHeight]) }]
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The output of a buffer or inverter with one input and one output, or nothing.
+proc stitch_pass_output { inst } {
+  if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+    return ""
+  }
+  set outputs {}
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      lappend outputs $iterm
+    } elseif { [$iterm isInputSignal] } {
+      incr inputs
+    }
+  }
+  if { $inputs != 1 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] == "NULL" } {
+    return ""
+  }
+  return [lindex $outputs 0]
+}
+
+# Cells left driving nothing, such as a scan output's tie cell and the buffer that placement put after
+# it, go, and so does each net that no longer joins anything.
+proc remove_dangling { net } {
+  while { $net != "" && [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 } {
+      return
+    }
+    set next ""
+    if { $driver != "" } {
+      foreach iterm [$driver getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getSigType] == "SIGNAL" && [$iterm getNet] != "NULL" } {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # ORDER
 # A half strip is walked in 21.6 um steps (north in the west half, south in the east half). Within a step
 # the flops of one clock, the root's or a clock gate's, follow each other, so that most shift paths join
@@ -158,11 +229,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [concat [order_half $west 0] [order_half $east 1]]
 
   lassign [lindex $chains $chain] x scan_in scan_out
-  set previous [net_of $scan_in]
-  if { $previous == "" } {
-    set previous [odb::dbNet_create $block "scan_in_net_[$scan_in getName]"]
-    $scan_in connect $previous
+  regexp {\[([0-9]+)\]} [$scan_in getName] match port
+  set in_net [net_of $scan_in]
+  if { $in_net == "" } {
+    set in_net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $in_net
   }
+  # A buffer that placement put on the unread port goes first.
+  foreach iterm [$in_net getITerms] {
+    set output [stitch_pass_output [$iterm getInst]]
+    if { [$iterm isInputSignal] && $output != "" } {
+      remove_dangling [$output getNet]
+    }
+  }
+  if { [llength [$in_net getITerms]] > 0 } {
+    utl::error FLW 847 "[$scan_in getName] drives [llength [$in_net getITerms]] pins before the stitch"
+  }
+  set buffer [port_buffer $scan_in "scan_in_buffer_$port"]
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
+  [$buffer findITerm Y] connect $previous
   set position 0
   foreach unit $order {
     foreach inst [lindex $unit 2] {
@@ -179,17 +265,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   lappend lengths $position
 
-  # The scan output leaves its tie cell, which goes when nothing else uses it.
+  # The scan output leaves its tie cell, which goes with anything that then drives nothing.
   set tie_net [net_of $scan_out]
   $scan_out disconnect
-  $scan_out connect $previous
-  if { $tie_net != "" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
-    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbNet_destroy $tie_net
+  if { $tie_net != "" } {
+    remove_dangling $tie_net
   }
+  set buffer [port_buffer $scan_out "scan_out_buffer_$port"]
+  [$buffer findITerm A] connect $previous
+  # A tie net that other pins still use gives up the port's name.
+  set out_net [$block findNet [$scan_out getName]]
+  if { $out_net != "NULL" } {
+    $out_net rename "scan_out_tie_$port"
+  }
+  set out_net [odb::dbNet_create $block [$scan_out getName]]
+  [$buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
 }
 close $report
 global_connect
-utl::info FLW 844 "Stitched $total flops into $chain_count chains of [join $lengths { }] flops."
+utl::info FLW 844 "Stitched $total flops into $chain_count chains of [join $lengths { }] flops, with a buffer at each of\
+  their [expr { 2 * $chain_count }] ports."
 
 source flow/scripts/scan_enable_tree.tcl
