@@ -220,6 +220,18 @@ is the scan flush simulation of the final flow-8 netlist (``scripts/scan_flush.p
 which shifted a pattern through all 16 chains for 1,616 cycles at 10 ns and passed every
 chain. The flow-9 polarities follow from its lengths by the rule above.
 
+Since flow-12 the chains are reordered after the clock tree, by clock leaf, so that
+neighbours in a chain share as much of the tree as they can; each chain keeps its strip
+and its ports. Its first flop is the one whose clock lies nearest 10 ps before the
+registers' mean arrival within 20 um of the stitched start, and its last flop the one
+nearest 10 ps after it within 20 um of the stitched end (flow-17 on). Each scan port has a
+buffer beside its pin from the stitch on; in flow-17 the reorder removed the buffers of
+the scan outputs, 15 of which got a link buffer instead, and ``scan_out[1]`` hangs on its
+last flop's output net with no buffer (Porgy README, section Status). flow-17 has 26,892
+scan flops in chains of 1,680 flops (chains 0, 2, 6 and 13, data passed true) and 1,681
+flops (the other twelve, data inverted), and the scan flush of its final netlist
+shifted a pattern through all 16 chains and passed every chain.
+
 Shift
 ~~~~~
 

@@ -206,3 +206,14 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 127,659
      - 75,163
      - flow-16
+   * - flow-17
+     - 3bf74c2 (flow inputs), signed off at a0a9dda
+     - sign-off
+     - -22.9 after the tree, -17.6 at global route (flow), +9.1 at sign-off
+     - 0.00 at sign-off
+     - +0.7 at sign-off (FF), +18.3 at SS
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 127,659
+     - 75,163
+     - flow-17
