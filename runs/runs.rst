@@ -217,3 +217,14 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 127,659
      - 75,163
      - flow-17
+   * - flow-18
+     - flow-17's inputs with the reorder correction (branch not kept; the correction is on main with this record)
+     - sign-off
+     - -16.7 at global route (flow), +0.9 after the ECO (its own reading)
+     - 0.00 after the ECO
+     - +2.2 after the ECO (FF), +5.1 at SS
+     - 0
+     - 0 router violations
+     - 127,659
+     - 75,163
+     - flow-18

@@ -9,11 +9,13 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
 
 # SLEW AND LOAD MARGINS
-# The repair after global routing works to limits 15% (slew) and 10% (load) inside Liberty's and the
+# The repair after global routing works to limits 25% (slew) and 10% (load) inside Liberty's and the
 # SDC's, since detailed routing and extraction add to what global routing's parasitics show: flow-16's
 # repair here fixed 218 slew violations to none, and 224 pins were over the slew limit again on the
 # routed database at SS, 16 after the ECO (worst 360.6 ps against 320), with one load 0.15 fF over at FF.
-set ::env(SLEW_MARGIN) 15
+# At 15% inside, flow-17 kept 1 pin over after the ECO (320.6 ps) and flow-18 kept 5 (worst 332 ps, 22%
+# above the repair's target of 272 ps); 25% inside puts that target at 240 ps.
+set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 10
 
 # CLOCK GATES

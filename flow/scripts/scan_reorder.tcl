@@ -377,15 +377,28 @@ foreach entry $chains {
 
 # LINKS
 # A link runs from a source net to the pin that takes it on: the scan_in net to the first scan input, each
-# QN net to the next scan input, and the last QN net to the pin that leads on to scan_out, which may be
-# the input of the port's buffer. Links are {source sink location predecessor}.
+# QN net to the next scan input, and the last QN net to the pin that leads on to scan_out. That pin is
+# found by tracing back from scan_out through the pass cells that drive nothing else (the port's buffer
+# among them) to the old last flop's own QN net, so the port and its buffer stay where they are and only
+# the input of the first of those cells moves to the new last flop. Tracing to any net that carries the
+# last QN (through the functional buffers behind it) stopped at the port buffer's own output in flow-17,
+# moved the port and left scan_out[1] unbuffered. Links are {source sink location predecessor}.
+proc scan_net_sinks { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getSigType] == "SIGNAL" } {
+      incr count
+    }
+  }
+  return $count
+}
 set links {}
 foreach entry $orders {
   lassign $entry scan_in scan_out flops order
   set sink $scan_out
   set net [$scan_out getNet]
-  set last_nets [scan_equal_nets [[[lindex $flops end] findITerm QN] getNet]]
-  while { [lsearch -exact $last_nets $net] < 0 } {
+  set last_net [[[lindex $flops end] findITerm QN] getNet]
+  while { $net != $last_net && [scan_net_sinks $net] == 1 } {
     set driver NULL
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -393,7 +406,7 @@ foreach entry $orders {
       }
     }
     if { $driver == "NULL" || [scan_pass_output $driver] == "NULL" } {
-      utl::error FLW 899 "no buffer path from [[lindex $flops end] getName] to [$scan_out getName]"
+      break
     }
     foreach iterm [$driver getITerms] {
       if { [$iterm isInputSignal] && [$iterm getSigType] == "SIGNAL" } {
@@ -401,6 +414,9 @@ foreach entry $orders {
       }
     }
     set net [$sink getNet]
+  }
+  if { [lsearch -exact [scan_equal_nets $last_net] $net] < 0 } {
+    utl::error FLW 899 "no buffer path from [[lindex $flops end] getName] to [$scan_out getName]"
   }
   if { $sink == $scan_out } {
     lassign [$scan_out getFirstPinLocation] valid x y
