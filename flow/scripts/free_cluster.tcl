@@ -39,7 +39,8 @@ foreach cluster $clusters {
   hang_cluster $cluster [$buffer findITerm Y] free_clock_$index
   incr index
 }
-utl::info FLW 882 "Put [llength $sinks] free-running flops behind $index cluster buffers."
+utl::info FLW 882 "Put [llength $sinks] free-running flops behind $index cluster buffers; $::macro_splits clusters\
+  of gates and free-running flops were split at a macro."
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -27,9 +27,49 @@ proc center { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Split a list of {iterm x y} at the median of its longer side until each part is small and compact. An
-# outlying register gets a gate of its own: flow-13 left up to four on one gate, and leaf nets of two
-# registers 80 um apart reached 185 ps of clock slew at SS.
+# Macro outlines, left bottom right top. With PORGY_MACRO_SPLIT = 1, no cluster spans one: the router
+# takes a leaf net round a macro on the lower layers (the tree's M5 floor holds above the leaves only),
+# and in flow-19 a free-running cluster with flops on both sides of the row-0 register file reached
+# 79.8 ps of clock slew at TT on the five flops beyond it. Tried after the tree step only (flow-19 record).
+set ::cluster_macros {}
+set ::macro_splits 0
+foreach inst [$block getInsts] {
+  if { $::env(PORGY_MACRO_SPLIT) == 1 && [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::cluster_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A macro that lies inside the box of the sinks and has sinks on both of its sides along one axis, as
+# {axis cut}, or an empty list.
+proc macro_cut { sinks left bottom right top } {
+  foreach macro $::cluster_macros {
+    lassign $macro macro_left macro_bottom macro_right macro_top
+    if { $macro_left >= $right || $macro_right <= $left || $macro_bottom >= $top || $macro_top <= $bottom } {
+      continue
+    }
+    foreach axis {1 2} low [list $macro_left $macro_bottom] high [list $macro_right $macro_top] {
+      set before 0
+      set after 0
+      foreach sink $sinks {
+        if { [lindex $sink $axis] <= $low } {
+          incr before
+        } elseif { [lindex $sink $axis] >= $high } {
+          incr after
+        }
+      }
+      if { $before > 0 && $after > 0 } {
+        return [list $axis [expr { ($low + $high) / 2 }]]
+      }
+    }
+  }
+  return {}
+}
+
+# Split a list of {iterm x y} at the median of its longer side until each part is small and compact, and a
+# part that is small and compact but spans a macro at that macro. An outlying register gets a gate of its
+# own: flow-13 left up to four on one gate, and leaf nets of two registers 80 um apart reached 185 ps of
+# clock slew at SS.
 proc split_sinks { sinks } {
   set xs {}
   set ys {}
@@ -37,10 +77,29 @@ proc split_sinks { sinks } {
     lappend xs [lindex $sink 1]
     lappend ys [lindex $sink 2]
   }
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set left [tcl::mathfunc::min {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set right [tcl::mathfunc::max {*}$xs]
+  set top [tcl::mathfunc::max {*}$ys]
+  set width [expr { $right - $left }]
+  set height [expr { $top - $bottom }]
   if { [llength $sinks] <= $::cluster_registers && $width <= $::cluster_span && $height <= $::cluster_span } {
-    return [list $sinks]
+    set cut [macro_cut $sinks $left $bottom $right $top]
+    if { $cut == "" } {
+      return [list $sinks]
+    }
+    lassign $cut axis position
+    set near {}
+    set far {}
+    foreach sink $sinks {
+      if { [lindex $sink $axis] < $position } {
+        lappend near $sink
+      } else {
+        lappend far $sink
+      }
+    }
+    incr ::macro_splits
+    return [concat [split_sinks $near] [split_sinks $far]]
   }
   if { [llength $sinks] == 1 } {
     return [list $sinks]
