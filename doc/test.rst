@@ -225,9 +225,11 @@ neighbours in a chain share as much of the tree as they can; each chain keeps it
 and its ports. Its first flop is the one whose clock lies nearest 10 ps before the
 registers' mean arrival within 20 um of the stitched start, and its last flop the one
 nearest 10 ps after it within 20 um of the stitched end (flow-17 on). Each scan port has a
-buffer beside its pin from the stitch on; in flow-17 the reorder removed the buffers of
-the scan outputs, 15 of which got a link buffer instead, and ``scan_out[1]`` hangs on its
-last flop's output net with no buffer (Porgy README, section Status). flow-17 has 26,892
+buffer beside its pin from the stitch on. In flow-17 the reorder removed the buffers of
+the scan outputs, 15 of which got a link buffer instead, and ``scan_out[1]`` hung on its
+last flop's output net with no buffer; from flow-18 on the reorder keeps each port and
+its buffer and moves only the input of the first cell after the old last flop, and in
+flow-19 every scan port meets a buffer (sign-off's port buffer check). flow-19 has 26,892
 scan flops in chains of 1,680 flops (chains 0, 2, 6 and 13, data passed true) and 1,681
 flops (the other twelve, data inverted), and the scan flush of its final netlist
 shifted a pattern through all 16 chains and passed every chain.

@@ -228,3 +228,14 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 127,659
      - 75,163
      - flow-18
+   * - flow-19
+     - b920382 (flow inputs), signed off at b3dd20a
+     - sign-off
+     - -22.9 after the tree, -15.5 at global route (flow), +2.7 at sign-off
+     - 0.00 at sign-off
+     - +2.3 at sign-off (FF), +13.3 at SS
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 127,659
+     - 75,163
+     - flow-19

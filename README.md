@@ -10,7 +10,7 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Routing, M2 to M7](doc/routing.png)
 
-Both pictures show run flow-17 after detailed routing, drawn by `make pictures` from the
+Both pictures show run flow-19 after detailed routing, drawn by `make pictures` from the
 routed database and its GDS. In the first, macros are dark grey, flops and the cells that
 kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
 named on their own are light grey. The second shows M2 to M7, power straps included, with
@@ -20,10 +20,11 @@ the macros' outlines.
 
 The block is not signed off. Every figure names the run and commit that made it; the runs
 are listed in `runs/runs.rst`, and each miss of the last full sign-off stands in
-`signoff/pending`. Bench figures are those of the sign-off bench at commit ef21146. flow-17
-is built from the floorplan to GDS from the flow inputs of 3bf74c2 and signed off in full
-from a clean checkout of commit a0a9dda (same flow inputs, its views committed) with
-`make signoff`; that run's figures are in `runs/signoff.csv`.
+`signoff/pending`. Bench figures are those of the sign-off bench at commit ef21146. flow-19
+is built from synthesis to GDS from the flow inputs of b920382 and signed off in full
+from a clean checkout of commit b3dd20a (same flow inputs, its views committed) with
+`make signoff`; that run's figures are in `runs/signoff.csv`. Figures of flow-17 are
+those of the run before it (flow inputs 3bf74c2, signed off at a0a9dda).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -34,22 +35,22 @@ from a clean checkout of commit a0a9dda (same flow inputs, its views committed) 
 | Bench time | all runs under 40 s together | 27.6 s | sign-off bench, ef21146 |
 | Coverage | 90% of lines and branches | 99.66% lines, 98.87% branches | sign-off coverage, ef21146 |
 | Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, ef21146 |
-| Size | about 50,000 cells | 127,659 cells at synthesis, 136,881 placed after routing | flow-17 sign-off, a0a9dda |
-| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.8% after routing | flow-17 sign-off, a0a9dda |
-| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-17 sign-off, a0a9dda |
-| SLVT share | at most 28% | 6.88% of the routed cells | flow-17 sign-off, a0a9dda |
-| Clock tree | designed, SRAMs early | mean insertion 376.8 ps at SS, 282.7 at TT, 229.1 at FF; flops spread 156.9 ps at SS after the tree step, the flops behind two gates 53.0 ps late on average; SRAMs 47.7 to 61.5 ps ahead of their flops at SS; no clock pin over 60 ps at TT (worst 53.6 ps); every port register inside the window (worst 34.2 of 42.1 ps) | flow-17 sign-off, a0a9dda; tree step of flow-17 |
-| Hold buffers | | 313 after the tree step, 377 after global routing | flow-17 |
-| Global route | no overflow | 0, 1,258,726 um, setup -17.6 ps (flow estimate) | flow-17 |
-| Detailed route | clean | 0 violations, 35 min 05 s on 14 threads, peak 48.4 GB | flow-17 |
-| Sign-off timing | met in every mode and corner | met: setup +9.1 ps at SS; hold +18.3 ps at SS, +0.7 ps at FF | flow-17 sign-off, a0a9dda |
-| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-17 sign-off, a0a9dda |
-| Electrical | Liberty and SDC limits | 1 pin over 320 ps slew at SS (320.6 ps), no load over its limit, 1 scan port (`scan_out[1]`) without a buffer | flow-17 sign-off, a0a9dda |
-| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-17 sign-off, a0a9dda |
-| IR | at most 3% per rail | VDD 1.93% (13.5 mV), VSS 1.51% | flow-17 sign-off, a0a9dda |
-| Power | from the workload | 199.2 mW (macros 134.0 mW, estimates) | flow-17 sign-off, a0a9dda |
-| Netlist checks | structure, equivalence, gate simulation | pass | flow-17 sign-off, a0a9dda |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; electrical open (one slew pin 0.6 ps over, one scan output without a buffer), in `signoff/pending` | flow-17 sign-off, a0a9dda |
+| Size | about 50,000 cells | 127,659 cells at synthesis, 137,329 placed after routing | flow-19 sign-off, b3dd20a |
+| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.9% after routing | flow-19 sign-off, b3dd20a |
+| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-19 sign-off, b3dd20a |
+| SLVT share | at most 28% | 6.81% of the routed cells | flow-19 sign-off, b3dd20a |
+| Clock tree | designed, SRAMs early | mean insertion 377.2 ps at SS, 283.3 at TT, 229.7 at FF; flops spread 156.9 ps at SS after the tree step, the flops behind two gates 53.0 ps late on average; SRAMs 47.7 to 61.5 ps ahead of their flops at SS; 5 register clock pins over 60 ps at TT (worst 79.8 ps, one cluster net across a macro); every port register inside the window (worst 35.0 of 42.1 ps) | flow-19 sign-off, b3dd20a; tree step of flow-17 and flow-19 (same figures) |
+| Hold buffers | | 313 after the tree step (its repair stopped early, RSZ-0064), 539 after global routing | flow-19 |
+| Global route | no overflow | 0, 1,259,593 um, setup -15.5 ps (flow estimate), 36 min 25 s | flow-19 |
+| Detailed route | clean | 0 violations, 38 min 54 s on 14 threads, peak 48.8 GB | flow-19 |
+| Sign-off timing | met in every mode and corner | met: setup +2.7 ps at SS; hold +13.3 ps at SS, +2.3 ps at FF | flow-19 sign-off, b3dd20a |
+| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-19 sign-off, b3dd20a |
+| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 315.6 ps at SS), no load over its limit, every port buffered | flow-19 sign-off, b3dd20a |
+| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-19 sign-off, b3dd20a |
+| IR | at most 3% per rail | VDD 1.93% (13.5 mV), VSS 1.50% | flow-19 sign-off, b3dd20a |
+| Power | from the workload | 199.2 mW (macros 134.0 mW, estimates) | flow-19 sign-off, b3dd20a |
+| Netlist checks | structure, equivalence, gate simulation | pass | flow-19 sign-off, b3dd20a |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; clocks open (5 register clock pins over 60 ps at TT), in `signoff/pending` | flow-19 sign-off, b3dd20a |
 
 ## Status
 
@@ -62,30 +63,27 @@ mutants pass their bars in CI, and the four-state run passes.
 
 The flow runs from synthesis through the clock tree, global and detailed routing, the
 post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
-sign-off and the project's own checks on the routed block. flow-17 is the current
+sign-off and the project's own checks on the routed block. flow-19 is the current
 routed block: the tree stops at the cloned gates and cluster buffers, the SRAMs sit on
 early branches, the scan chains are reordered by clock leaf with their ends near the
-mean clock, stacked macros stand 0.96 um apart, M8 and M9 carry straps every 5.4 um,
-global routing's repair keeps slew and load margins, and the ECO changes only threshold
-flavours, so that every wire stays as routed. Its sign-off passes 28 checks and ends
-open on electrical alone.
+mean clock and their port buffers kept, stacked macros stand 0.96 um apart, M8 and M9
+carry straps every 5.4 um, global routing's repair works 25% inside the slew limit and
+10% inside the load limit, and the ECO changes only threshold flavours, so that every
+wire stays as routed. Its sign-off passes 28 checks and ends open on clocks alone.
 
 Open, with the work that each needs:
 
 - Size: 127,659 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- Scan output buffer: `scan_out[1]` meets its last register's output net with no
-  buffer. The stitch in placement buffers every scan port, but the scan reorder after
-  the tree follows buffers back from each `scan_out` to the old last register, counts
-  the port buffer's own output as that register's net, moves the port itself and then
-  removes the port buffer as driving nothing; 15 chains got a link buffer instead. The
-  reorder's trace must stop at the old last register's own net, and the port buffers
-  must be kept from repair; that needs a tree step and a route.
-- Slew: one pin 0.6 ps over 320 ps at SS (`_151063_/A2`), which the flavour ECO could
-  not speed up further.
+- Clock slew: 5 register clock pins over 60 ps at TT (worst 79.8 ps). All five hang on
+  one free-running cluster net whose 12 flops stand on both sides of the row-0
+  register-file macro; the router took that leaf net round the macro on M3 and M4, 2.4
+  kohm from its buffer to the five flops beyond the macro. The tree step can split such
+  clusters at the macro (`PORGY_MACRO_SPLIT`, off in flow-19; tried after the tree step
+  only, flow-19 record); that needs a new tree step and route.
 - Clock tree: the flops behind two gates come 53 ps late on average after the tree step
-  (flow-17); every port register is inside the window. Moving the bank gates to the
+  (flow-17, flow-19); every port register is inside the window. Moving the bank gates to the
   root clock with both enables evened the flops out but cost 4,000 more hold buffers
   and 58 ps of setup after the tree (flow-16, trial H), so it was dropped.
 - ECO: a detailed route in a new session reads the routed database with violations all
