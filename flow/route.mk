@@ -11,8 +11,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # within its 50 um diameter, here 20 um), so that every gate sits at leaf depth.
 export PORGY_GATE_CLUSTER = 20
 export PORGY_GATE_SPAN = 20
-# 1 splits a clock cluster that spans a macro at that macro (gate_clone.tcl); off in every routed run.
-export PORGY_MACRO_SPLIT = 0
+# 1 splits a clock cluster that spans a macro at that macro (gate_clone.tcl), so no leaf net is routed round one.
+export PORGY_MACRO_SPLIT = 1
 # Over 300 clock gates sit at the top of their branches. Level balancing is asked for, but a trial with and
 # without it gave the same arrivals: flops still spread over about 200 to 280 ps.
 # The tree is built on clk alone and stops at the gates and cluster buffers, which drive their registers
