@@ -8,15 +8,14 @@ fabric on the north edge, and clock, reset and test pins on the south edge. Its 
 registers and packets are specified in the Porgy interface, and its test modes in the
 Porgy test description.
 
-Figures name the database or run they come from. flow-19 is the current routed database
-(the frozen RTL with the wrappers' BIST registers, built from synthesis on with the
-flow inputs of b920382 and the flavour ECO), judged by the full sign-off from commit
-b3dd20a. The bench
+Figures name the database or run they come from. flow-20 is the current routed database
+(the frozen RTL with the wrappers' BIST registers, synthesis and placement from the flow
+inputs of b920382, the tree step and routing from those of 2d15a58, and the flavour ECO),
+judged by the full sign-off from commit 8c24e5f. The bench
 figures are those of the sign-off bench at commit ef21146, whose RTL is the frozen RTL
-with the wrappers' BIST registers per 16-bit group (commit 69c8da7). The block is not
-signed off: flow-19's sign-off ended in SIGNOFF OPEN, with five register clock pins over
-the 60 ps clock slew limit at TT open (worst 79.8 ps; Porgy README, section Targets and
-results). The SRAM macros are the
+with the wrappers' BIST registers per 16-bit group (commit 69c8da7). The block is signed
+off: flow-20's sign-off ended in SIGNOFF PASS in every mode and corner (Porgy README,
+section Targets and results). The SRAM macros are the
 kit's abstract models, so every figure of power, IR drop and macro timing below is an
 estimate.
 
@@ -194,8 +193,8 @@ The block has one supply, VDD with VSS. Its grid:
 
 The M9 straps are the block's supply pins: 72 for VDD and 72 for VSS, each 1.6 um wide
 and running from y = 1.071 to 194.409 um. The first VSS strap starts at x = 2.28 um and
-the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-16 to flow-19 and the
-views committed from flow-19). flow-13 had half as many, at 10.8 um.
+the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-16 to flow-20 and the
+views committed from flow-20). flow-13 had half as many, at 10.8 um.
 
 Bumps
 ~~~~~
@@ -213,7 +212,7 @@ place the block's bumps at these positions, or the IR figures below do not apply
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the workload run in ``func`` at TT, flow-19 draws 199.2 mW:
+On the workload run in ``func`` at TT, flow-20 draws 199.7 mW:
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +222,13 @@ On the workload run in ``func`` at TT, flow-19 draws 199.2 mW:
    * - macros
      - 134.0
    * - clock tree
-     - 23.2
+     - 23.8
    * - sequential cells
      - 24.7
    * - combinational cells
-     - 17.2
+     - 17.3
    * - total
-     - 199.2
+     - 199.7
    * - of which leakage
      - 3.0
 
@@ -237,8 +236,8 @@ The macros' share is what their Liberty states together with the specification's
 (3 mW for each 256x128 or 64x256 macro, 1.5 mW for each smaller one), and glitches are
 left out, so the total is an estimate.
 
-At that power, with ideal supplies at the feed points, the static drop in flow-19 is
-13.5 mV (1.93%) on VDD and 10.5 mV (1.50%) on VSS. The specification allows 3% per rail. The
+At that power, with ideal supplies at the feed points, the static drop in flow-20 is
+14.3 mV (2.04%) on VDD and 10.3 mV (1.46%) on VSS. The specification allows 3% per rail. The
 block's sign-off holds its own drop, from the feed points down to the cells, to that 3%.
 The drop of the package and the bumps adds to the block's at chip level. The Porgy plan
 sets no split of the 3% between the chip and the block, so that share must be set with
@@ -253,8 +252,8 @@ cells and wires and 10% on the macros' arcs and setup times, whose views are typ
 only. The tree is built from the ``clk`` pin on the south edge with LVT buffers, routed
 on M5 and above, and stops at the cloned clock gates and the buffers of the free-running
 clusters. The SRAM clock pins are tapped from the register tree so that each macro is
-clocked ahead of the flops beside it, by 47.7 to 61.5 ps at SS and 20.4 to 30.5 ps at FF
-(flow-17 and flow-19 after the tree step, placement parasitics).
+clocked ahead of the flops beside it, by 50.7 to 61.4 ps at SS and 20.3 to 30.5 ps at FF
+(flow-20 after the tree step, placement parasitics).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -266,18 +265,19 @@ register taken midway between its early and late arrival. It is the same in ever
    :header-rows: 1
 
    * - Corner
-     - flow-19, routed, extracted (sign-off)
+     - flow-20, routed, extracted (sign-off)
    * - SS
-     - 377.2 ps
+     - 377.9 ps
    * - TT
-     - 283.3 ps
+     - 283.5 ps
    * - FF
-     - 229.7 ps
+     - 229.6 ps
 
-The flops' arrivals spread over 156.9 ps at SS after the tree step (placement
-parasitics), set by the registers behind two clock gates. Every one of the 660 port
-registers is inside the sign-off's window of 42.1 ps around the mean; the worst,
-``u_egress.pix_credit``, is 35.0 ps early at SS (flow-19 sign-off).
+The flops' arrivals spread over 167.7 ps at SS after the tree step (placement
+parasitics), set by the registers behind two clock gates (51.6 ps late on average). Every
+one of the 661 port registers is inside the sign-off's window of 42.1 ps around the mean;
+the worst, ``u_egress.count[1]``, is 31.7 ps early at SS (flow-20 sign-off). No register
+clock pin is over 60 ps of slew at TT (worst 53.9 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -458,8 +458,8 @@ Views
 
 ``make views`` writes the hand-off views from the routed database of the build into the
 build's ``views`` folder. The abstract and the two port timing models are also kept in
-``views/`` of the repository, written from run flow-19 (flow inputs of b920382, with
-the flavour ECO, signed off at commit b3dd20a), and the sign-off's rebuilt check
+``views/`` of the repository, written from run flow-20 (the database described above, signed off at
+commit 8c24e5f), and the sign-off's rebuilt check
 compares them with those that make views writes.
 
 .. list-table::

@@ -229,7 +229,8 @@ buffer beside its pin from the stitch on. In flow-17 the reorder removed the buf
 the scan outputs, 15 of which got a link buffer instead, and ``scan_out[1]`` hung on its
 last flop's output net with no buffer; from flow-18 on the reorder keeps each port and
 its buffer and moves only the input of the first cell after the old last flop, and in
-flow-19 every scan port meets a buffer (sign-off's port buffer check). flow-19 has 26,892
+flow-19 and flow-20 every scan port meets a buffer (sign-off's port buffer check). flow-20
+(signed off at commit 8c24e5f) has 26,892
 scan flops in chains of 1,680 flops (chains 0, 2, 6 and 13, data passed true) and 1,681
 flops (the other twelve, data inverted), and the scan flush of its final netlist
 shifted a pattern through all 16 chains and passed every chain.

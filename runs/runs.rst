@@ -239,3 +239,14 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 127,659
      - 75,163
      - flow-19
+   * - flow-20
+     - 2d15a58 (tree step on flow-19's placement, macro split), signed off at 8c24e5f
+     - sign-off
+     - -32.6 after the tree, -17.9 at global route (flow), +6.1 at sign-off
+     - 0.00 at sign-off
+     - +3.1 at sign-off (FF), +11.4 at SS
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 127,659
+     - 75,163
+     - flow-20

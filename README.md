@@ -10,7 +10,7 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Routing, M2 to M7](doc/routing.png)
 
-Both pictures show run flow-19 after detailed routing, drawn by `make pictures` from the
+Both pictures show run flow-20 after detailed routing, drawn by `make pictures` from the
 routed database and its GDS. In the first, macros are dark grey, flops and the cells that
 kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
 named on their own are light grey. The second shows M2 to M7, power straps included, with
@@ -18,13 +18,14 @@ the macros' outlines.
 
 ## Targets and results
 
-The block is not signed off. Every figure names the run and commit that made it; the runs
-are listed in `runs/runs.rst`, and each miss of the last full sign-off stands in
-`signoff/pending`. Bench figures are those of the sign-off bench at commit ef21146. flow-19
-is built from synthesis to GDS from the flow inputs of b920382 and signed off in full
-from a clean checkout of commit b3dd20a (same flow inputs, its views committed) with
-`make signoff`; that run's figures are in `runs/signoff.csv`. Figures of flow-17 are
-those of the run before it (flow inputs 3bf74c2, signed off at a0a9dda).
+The block is signed off: `make signoff` from a clean checkout of commit 8c24e5f ended in
+`SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
+and the project's own checks passed on the same database. Every figure names the run and
+commit that made it; the runs are listed in `runs/runs.rst`, and `signoff/pending` is
+empty. Bench figures are those of the sign-off bench at commit ef21146. flow-20 takes
+flow-19's synthesis and placement (flow inputs of b920382) through the tree step with the
+macro split (2d15a58), routing, the ECO and GDS; its views are committed at 8c24e5f, and
+that run's figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -35,22 +36,22 @@ those of the run before it (flow inputs 3bf74c2, signed off at a0a9dda).
 | Bench time | all runs under 40 s together | 27.6 s | sign-off bench, ef21146 |
 | Coverage | 90% of lines and branches | 99.66% lines, 98.87% branches | sign-off coverage, ef21146 |
 | Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, ef21146 |
-| Size | about 50,000 cells | 127,659 cells at synthesis, 137,329 placed after routing | flow-19 sign-off, b3dd20a |
-| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.9% after routing | flow-19 sign-off, b3dd20a |
-| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-19 sign-off, b3dd20a |
-| SLVT share | at most 28% | 6.81% of the routed cells | flow-19 sign-off, b3dd20a |
-| Clock tree | designed, SRAMs early | mean insertion 377.2 ps at SS, 283.3 at TT, 229.7 at FF; flops spread 156.9 ps at SS after the tree step, the flops behind two gates 53.0 ps late on average; SRAMs 47.7 to 61.5 ps ahead of their flops at SS; 5 register clock pins over 60 ps at TT (worst 79.8 ps, one cluster net across a macro); every port register inside the window (worst 35.0 of 42.1 ps) | flow-19 sign-off, b3dd20a; tree step of flow-17 and flow-19 (same figures) |
-| Hold buffers | | 313 after the tree step (its repair stopped early, RSZ-0064), 539 after global routing | flow-19 |
-| Global route | no overflow | 0, 1,259,593 um, setup -15.5 ps (flow estimate), 36 min 25 s | flow-19 |
-| Detailed route | clean | 0 violations, 38 min 54 s on 14 threads, peak 48.8 GB | flow-19 |
-| Sign-off timing | met in every mode and corner | met: setup +2.7 ps at SS; hold +13.3 ps at SS, +2.3 ps at FF | flow-19 sign-off, b3dd20a |
-| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-19 sign-off, b3dd20a |
-| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 315.6 ps at SS), no load over its limit, every port buffered | flow-19 sign-off, b3dd20a |
-| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-19 sign-off, b3dd20a |
-| IR | at most 3% per rail | VDD 1.93% (13.5 mV), VSS 1.50% | flow-19 sign-off, b3dd20a |
-| Power | from the workload | 199.2 mW (macros 134.0 mW, estimates) | flow-19 sign-off, b3dd20a |
-| Netlist checks | structure, equivalence, gate simulation | pass | flow-19 sign-off, b3dd20a |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; clocks open (5 register clock pins over 60 ps at TT), in `signoff/pending` | flow-19 sign-off, b3dd20a |
+| Size | about 50,000 cells | 127,659 cells at synthesis, 137,210 placed after routing | flow-20 sign-off, 8c24e5f |
+| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.9% after routing | flow-20 sign-off, 8c24e5f |
+| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-20 sign-off, 8c24e5f |
+| SLVT share | at most 28% | 6.94% of the routed cells | flow-20 sign-off, 8c24e5f |
+| Clock tree | designed, SRAMs early | mean insertion 377.9 ps at SS, 283.5 at TT, 229.6 at FF; flops spread 167.7 ps at SS after the tree step, the flops behind two gates 51.6 ps late on average; SRAMs 50.7 to 61.4 ps ahead of their flops at SS; no register clock pin over 60 ps at TT (worst 53.9 ps); every port register inside the window (worst 31.7 of 42.1 ps) | flow-20 sign-off, 8c24e5f; tree step of flow-20 |
+| Hold buffers | | 4,380 after the tree step (its repair ran to the end), 395 after global routing | flow-20 |
+| Global route | no overflow | 0, 1,260,819 um, setup -17.9 ps (flow estimate), 37 min 48 s | flow-20 |
+| Detailed route | clean | 0 violations, 42 min 22 s on 14 threads, peak 48.2 GB | flow-20 |
+| Sign-off timing | met in every mode and corner | met: setup +6.1 ps at SS; hold +11.4 ps at SS, +3.1 ps at FF | flow-20 sign-off, 8c24e5f |
+| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-20 sign-off, 8c24e5f |
+| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 313.0 ps at SS), no load over its limit, every port buffered | flow-20 sign-off, 8c24e5f |
+| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-20 sign-off, 8c24e5f |
+| IR | at most 3% per rail | VDD 2.04% (14.3 mV), VSS 1.46% | flow-20 sign-off, 8c24e5f |
+| Power | from the workload | 199.7 mW (macros 134.0 mW, estimates) | flow-20 sign-off, 8c24e5f |
+| Netlist checks | structure, equivalence, gate simulation | pass | flow-20 sign-off, 8c24e5f |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none open | flow-20 sign-off, 8c24e5f |
 
 ## Status
 
@@ -63,27 +64,24 @@ mutants pass their bars in CI, and the four-state run passes.
 
 The flow runs from synthesis through the clock tree, global and detailed routing, the
 post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
-sign-off and the project's own checks on the routed block. flow-19 is the current
+sign-off and the project's own checks on the routed block. flow-20 is the current
 routed block: the tree stops at the cloned gates and cluster buffers, the SRAMs sit on
 early branches, the scan chains are reordered by clock leaf with their ends near the
-mean clock and their port buffers kept, stacked macros stand 0.96 um apart, M8 and M9
+mean clock and their port buffers kept, no clock cluster spans a macro, stacked macros stand 0.96 um apart, M8 and M9
 carry straps every 5.4 um, global routing's repair works 25% inside the slew limit and
 10% inside the load limit, and the ECO changes only threshold flavours, so that every
-wire stays as routed. Its sign-off passes 28 checks and ends open on clocks alone.
+wire stays as routed. Its sign-off passes all 29 checks that apply (SIGNOFF PASS).
 
-Open, with the work that each needs:
+Weaknesses that stay, with the work that each needs (none is a sign-off miss):
 
 - Size: 127,659 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
   rates, and the per-lane register copies that timing needs.
-- Clock slew: 5 register clock pins over 60 ps at TT (worst 79.8 ps). All five hang on
-  one free-running cluster net whose 12 flops stand on both sides of the row-0
-  register-file macro; the router took that leaf net round the macro on M3 and M4, 2.4
-  kohm from its buffer to the five flops beyond the macro. The tree step can split such
-  clusters at the macro (`PORGY_MACRO_SPLIT`, off in flow-19; tried after the tree step
-  only, flow-19 record); that needs a new tree step and route.
-- Clock tree: the flops behind two gates come 53 ps late on average after the tree step
-  (flow-17, flow-19); every port register is inside the window. Moving the bank gates to the
+- Clock tree: the flops behind two gates come 52 ps late on average after the tree step
+  (flow-20; 53 ps in flow-17 and flow-19); every port register is inside the window. The
+  macro split of flow-20 gave a different tree with 4,380 hold buffers after the tree step
+  (flow-19: 313, with its repair stopped early), so the block carries about 3,900 more
+  hold buffers than flow-19. Moving the bank gates to the
   root clock with both enables evened the flops out but cost 4,000 more hold buffers
   and 58 ps of setup after the tree (flow-16, trial H), so it was dropped.
 - ECO: a detailed route in a new session reads the routed database with violations all
