@@ -250,3 +250,14 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - 127,659
      - 75,163
      - flow-20
+   * - release-1.0
+     - 3005b59, on flow-20's database
+     - sign-off with the release bars
+     - +6.1 at sign-off
+     - 0.00 at sign-off
+     - +3.1 at sign-off (FF), +11.4 at SS
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 127,659
+     - 75,163
+     - release-1.0

@@ -1,0 +1,49 @@
+Release 1.0
+===========
+
+Release commit 3005b59: the RTL, flow, constraints, views and sign-off configuration of
+8c24e5f, with the flow-20 record, README, integration notes and test description on top
+(3005b59 changes only ``README.md``, ``doc/`` and ``runs/``).
+
+How it was built and judged
+---------------------------
+
+- Database: run flow-20 (``runs/flow-20.rst``): flow-19's synthesis and placement (flow
+  inputs of b920382), the tree step with the macro split and routing (2d15a58), the flavour
+  ECO and the finish. ``make views NUM_CORES=4`` wrote the views from it; the LEF and the
+  SS and FF models were committed at 8c24e5f (``make views-check``: 12 arcs within 1.0 ps).
+- ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` from a clean checkout of 8c24e5f
+  (same flow and sign-off inputs as the release commit): SIGNOFF PASS, and the project's
+  own checks passed (flow-20 record, section Sign-off).
+- ``signoff run signoff/porgy.toml --release -j 11`` from a clean checkout of 3005b59 on
+  the same database (its report: release true, no check left unrun):
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS porgy: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Not run again at the release commit: ``make signoff`` itself (its sign-off part is the
+release run above, and the release commit changes no input of the flow, the sign-off or
+the own checks) and ``make views`` (the rebuilt check of the release run compares the
+committed views with those built from this database).
+
+Figures
+-------
+
+As in the flow-20 record and ``runs/signoff.csv``: setup +6.1 ps at SS, hold +11.4 ps at
+SS and +3.1 ps at FF in every mode; no register clock pin over 60 ps at TT (worst
+53.9 ps); every port register inside the 42.1 ps window (worst 31.7 ps); mean insertion
+377.9 / 283.5 / 229.6 ps at SS / TT / FF; no slew or load over its limit; IR drop VDD
+2.04% (14.3 mV), VSS 1.46%; 199.7 mW on the workload at TT; 137,210 cells, 58.9%
+utilization, 989,595 um of wire; routing, deck DRC and LVS clean; SRAM reserve 42 ps on
+all 21 macros; MBIST 5,142 cycles; 16 scan chains of 1,680 to 1,681 flops, scan flush
+passes; SLVT 6.94%.
+
+Open at the release
+-------------------
+
+Nothing in ``signoff/pending``. The weaknesses that stay are listed in the README
+(section Status): the design's size against the planned 50,000 cells, the flops behind two
+clock gates about 52 ps late after the tree step and the hold buffers that costs, the
+ECO limited to threshold flavours, and mutant 113.

@@ -27,6 +27,12 @@ flow-19's synthesis and placement (flow inputs of b920382) through the tree step
 macro split (2d15a58), routing, the ECO and GDS; its views are committed at 8c24e5f, and
 that run's figures are in `runs/signoff.csv`.
 
+**Release 1.0** is commit 3005b59. `signoff run signoff/porgy.toml --release` from a clean
+checkout of it, on the flow-20 database, ended in `SIGNOFF PASS porgy: 30 passed; not
+applicable: frozen, antenna, levels, faults` (the record check now compares the figures
+with `runs/signoff.csv`); how it was built and what was not run again at that commit is in
+`runs/release-1.0.rst`. Nothing is open in `signoff/pending`.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload, ef21146 |
