@@ -23,10 +23,15 @@ How it was built and judged
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS porgy: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Not run again at the release commit: ``make signoff`` itself (its sign-off part is the
-release run above, and the release commit changes no input of the flow, the sign-off or
-the own checks) and ``make views`` (the rebuilt check of the release run compares the
-committed views with those built from this database).
+At the release commit (tree clean, after the release record was committed) the parts of
+``make signoff`` that follow the sign-off run were run again on the same database, and
+passed: ``make checks`` (slvt_share 6.94%, sram_reserve 21 macros keep 42.0 ps, four_state
+rtl, scan_flush 16 chains and 0 failures, mbist_cycles 5,142 from the release run's own
+MBIST log, bist_copies), ``make checks-selftest`` (each check failed on its bad input) and
+the floorplan check with its failing case (101 passed, 0 failed). ``make views`` found the
+views up to date with the flow-20 database ("Nothing to be done"). ``make signoff`` was
+not run as one command at the release commit: its sign-off run is the release run above,
+and the release commit changes no input of the flow, the sign-off or the own checks.
 
 Figures
 -------
