@@ -13,8 +13,23 @@ REPORTS := $(ORFS_HOME)/reports/asap7/porgy/base
 # it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(ORFS_HOME) RESULTS_DIR=$(RESULTS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+# THREADS
+# Each stage runs on a fixed number of threads, whatever NUM_CORES says, so that a build repeats the
+# recorded run: the placer, the tree step's repairs and the router give other results on another count.
+# flow-20 ran 14 threads up to the router, 6 for the ECO, 8 for the final report and GDS, and 4 for
+# the hand-off views. NUM_CORES still sets the parallel jobs of the sign-off and of CI.
+# The router's memory does not follow its thread count (flow-21 record: 17.8 GB on 14 threads and
+# 16.8 GB on 7 a tenth of the way through the first pass), so 14 threads cost no memory.
+FLOW_THREADS := 14
+ECO_THREADS := 6
+FINISH_THREADS := 8
+VIEWS_THREADS := 4
+
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ORFS_HOME) RESULTS_DIR=$(RESULTS) NUM_CORES=$(1) DONT_USE_CELLS="$(DONT_USE)"
+ORFS := $(call ORFS_AT,$(FLOW_THREADS))
+ORFS_ECO := $(call ORFS_AT,$(ECO_THREADS))
+ORFS_FINISH := $(call ORFS_AT,$(FINISH_THREADS))
 
 RTL := $(wildcard rtl/*.sv)
 SYNTH_FILES := flow/config.mk flow/scripts/synth.tcl \
@@ -121,20 +136,20 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.inputs
 	cp $(BUILD)/route.odb $(RESULTS)/5_route_pre_eco.odb
 ifeq ($(PORGY_ECO),0)
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_connect.tcl RUN_LOG_NAME_STEM=5_4_eco_connect
+	$(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco_connect.tcl RUN_LOG_NAME_STEM=5_4_eco_connect
 else ifeq ($(PORGY_ECO),flavour)
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_flavour.tcl RUN_LOG_NAME_STEM=5_4_eco_flavour
+	$(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco_flavour.tcl RUN_LOG_NAME_STEM=5_4_eco_flavour
 else
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 endif
 	cp $(RESULTS)/5_route.odb $@
 
 finish: $(BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/eco.odb
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS_FINISH) do-finish
+	$(ORFS_FINISH) do-gds
 	cp $(RESULTS)/6_final.gds $@
 
 # PICTURES

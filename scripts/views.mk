@@ -8,7 +8,7 @@ VIEWS_CORNERS := ss ff
 VIEWS_SDC := $(filter-out porgy_flow.sdc,$(notdir $(wildcard flow/constraints/porgy_*.sdc)))
 VIEWS_SPEF := $(RESULTS)/6_final.spef
 VIEWS_GDS := $(RESULTS)/6_final.gds
-VIEWS_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+VIEWS_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
 VIEWS_FILES := $(addprefix $(VIEWS)/,porgy.gds porgy.lef porgy.v porgy.pg.v \
 	$(foreach corner,$(VIEWS_CORNERS),porgy_$(corner).lib porgy_$(corner).spef) \
@@ -86,7 +86,7 @@ views-update: $(VIEWS)/porgy.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/porg
 # MODEL CHECK
 # A few arcs of each model against the routed block's own timing at that corner.
 VIEWS_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/views_check.py --odb $(FINAL) --spef $(VIEWS_SPEF) \
-	--sdc $(VIEWS)/model/porgy_func.sdc --openroad $(OPENROAD) --threads $(NUM_CORES)
+	--sdc $(VIEWS)/model/porgy_func.sdc --openroad $(OPENROAD) --threads $(VIEWS_THREADS)
 
 views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/porgy_$(corner).lib) | $(VIEWS)/check
 	@failed=0; \

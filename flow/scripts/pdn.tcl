@@ -23,7 +23,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails overlap along their whole length, and the default array puts a V1 cut every
+# 0.036 um there: 5.2 million cuts, which every detailed-route worker loads and checks. The router of
+# flow-20 peaked at 48.2 GB with them, on a machine of 48 GiB. One cut every 0.54 um (ten contacted
+# poly pitches) leaves 0.35 million; on flow-20's global-route database the router's first pass then
+# read 22.5 GB a fifth of the way through, against 33.1 GB (flow-21 record). No cell pin is more than
+# 0.27 um of rail from a cut, and the rails' share of the drop stays negligible.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default cut arrays break the V6 and V8 spacing rules of the kit, so their pitch is set.
