@@ -203,14 +203,15 @@ power-sources: $(BUILD)/floorplan.odb
 		{ echo "FAIL power sources: signoff/porgy.sources.toml is not that of this floorplan"; exit 1; }
 
 # SIGN-OFF
-# The whole sign-off of the routed block, then the project's own checks on the same database. Every step
+# The hand-off views are written first, since the sign-off compares them with the committed ones. Then the
+# whole sign-off of the routed block, and the project's own checks on the same database. Every step
 # runs; the target fails if any of them does.
 FINAL := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/porgy
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run (not in CI, which cannot record).
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: finish views
 	@failed=0; \
 	$(MAKE) --no-print-directory power-sources || failed=1; \
 	signoff run signoff/porgy.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
