@@ -8,13 +8,15 @@ fabric on the north edge, and clock, reset and test pins on the south edge. Its 
 registers and packets are specified in the Porgy interface, and its test modes in the
 Porgy test description.
 
-Figures name the database or run they come from. flow-20 is the current routed database
-(the frozen RTL with the wrappers' BIST registers, synthesis and placement from the flow
-inputs of b920382, the tree step and routing from those of 2d15a58, and the flavour ECO),
-judged by the full sign-off from commit 8c24e5f. The bench
+Figures name the database or run they come from. flow-21 is the current routed database,
+built by ``make signoff`` from an empty build folder at commit dc564d5 and judged by the
+full sign-off from commit b5aadba. Its cells and signal wires are those of flow-20 (the
+frozen RTL with the wrappers' BIST registers, the tree step with the macro split, and the
+flavour ECO), and only its supply rails differ, with a V1 cut every 0.54 um, so figures
+of flow-20 below hold for flow-21 too. The bench
 figures are those of the sign-off bench at commit ef21146, whose RTL is the frozen RTL
 with the wrappers' BIST registers per 16-bit group (commit 69c8da7). The block is signed
-off: flow-20's sign-off ended in SIGNOFF PASS in every mode and corner (Porgy README,
+off: flow-21's sign-off ended in SIGNOFF PASS in every mode and corner (Porgy README,
 section Targets and results). The SRAM macros are the
 kit's abstract models, so every figure of power, IR drop and macro timing below is an
 estimate.
@@ -236,8 +238,9 @@ The macros' share is what their Liberty states together with the specification's
 (3 mW for each 256x128 or 64x256 macro, 1.5 mW for each smaller one), and glitches are
 left out, so the total is an estimate.
 
-At that power, with ideal supplies at the feed points, the static drop in flow-20 is
-14.3 mV (2.04%) on VDD and 10.3 mV (1.46%) on VSS. The specification allows 3% per rail. The
+At that power, with ideal supplies at the feed points, the static drop in flow-21 is
+15.0 mV (2.15%) on VDD and 11.4 mV (1.62%) on VSS (flow-20: 2.04% and 1.46%, with a V1 cut
+every 0.036 um along the rails). The specification allows 3% per rail. The
 block's sign-off holds its own drop, from the feed points down to the cells, to that 3%.
 The drop of the package and the bumps adds to the block's at chip level. The Porgy plan
 sets no split of the 3% between the chip and the block, so that share must be set with
@@ -458,8 +461,8 @@ Views
 
 ``make views`` writes the hand-off views from the routed database of the build into the
 build's ``views`` folder. The abstract and the two port timing models are also kept in
-``views/`` of the repository, written from run flow-20 (the database described above, signed off at
-commit 8c24e5f), and the sign-off's rebuilt check
+``views/`` of the repository, written from run flow-20 and equal byte for byte to those that ``make views`` writes from
+flow-21 (signed off at commit b5aadba), and the sign-off's rebuilt check
 compares them with those that make views writes.
 
 .. list-table::

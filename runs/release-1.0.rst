@@ -33,6 +33,28 @@ views up to date with the flow-20 database ("Nothing to be done"). ``make signof
 not run as one command at the release commit: its sign-off run is the release run above,
 and the release commit changes no input of the flow, the sign-off or the own checks.
 
+Clean rebuild
+-------------
+
+Release 1.0 cannot be rebuilt from its checkout on a machine of the project's kind.
+``make signoff NUM_CORES=14`` from a clean checkout of 5f56496 (the release 1.0 inputs),
+with an empty build folder, on a machine of 15 cores and 48 GiB (48,327 MB), was killed
+in detailed routing for lack of memory, 3 h 27 min into the run:
+
+.. code-block:: text
+
+       Completing 70% with 14569 violations.
+       elapsed time = 00:16:44, memory = 46614.29 (MB).
+   Command terminated by signal 9
+   Elapsed time: 43:07.17[h:]min:sec. CPU time: user 29462.29 sys 1011.13 (1177%). Peak memory: 49014664KB.
+   Out of memory: Killed process (openroad.bin) total-vm:50019580kB, anon-rss:49014396kB
+
+Everything before the router repeated flow-20 exactly (1,797 gate clones, 628 cluster
+buffers, 4,380 and 395 hold buffers, 29,208 violations after the router's first pass).
+The router's memory reached 49.0 GB in its second pass. flow-17 to flow-20 peaked at 48.2
+to 48.8 GB, within a few hundred megabytes of the machine. Release 1.0.1 removes the
+cause (release 1.0.1 record).
+
 Figures
 -------
 

@@ -3,7 +3,9 @@ Runs
 
 One row a run, newest last. Slack is setup at the slow corner in ``func``, and hold at
 the fast corner, from our own timing of the stage named in the column (placement
-parasitics, constraints of ``func``), unless the record says otherwise.
+parasitics, constraints of ``func``), unless the record says otherwise. Route peak and
+route time come from the detailed router's log: its stage's ``Peak memory`` and ``Elapsed
+time`` line, or for a route that was stopped, the router's own ``peak`` and ``elapsed time``.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +18,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - Hold ps
      - Overflow
      - DRC
+     - Route peak
+     - Route time
      - Cells
      - Core um2
      - Record
@@ -27,6 +31,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - not timed
      - none
      - none
+     - not routed
+     - not routed
      - 169,368
      - none
      - synth-1
@@ -36,6 +42,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -368 (before placement)
      - not timed
      - not timed
+     - not routed
+     - not routed
      - not routed
      - not routed
      - 164,360
@@ -49,6 +57,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - not timed
      - not routed
      - not routed
+     - not routed
+     - not routed
      - 120,683
      - 72,671
      - flow-3
@@ -60,6 +70,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - not timed
      - none
      - none
+     - not routed
+     - not routed
      - 121,255
      - none
      - none
@@ -69,6 +81,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -928 (before repair)
      - -1,067
      - not timed
+     - not routed
+     - not routed
      - not routed
      - not routed
      - 120,683
@@ -82,6 +96,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - not timed
      - not routed
      - not routed
+     - not routed
+     - not routed
      - 121,255
      - 73,497
      - flow-5
@@ -93,6 +109,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -160 after the tree
      - 0 at global route
      - 42,191 after the first pass
+     - 44 GB
+     - first pass 1 h 50 min on 8 threads; stopped in the second
      - 149,653 after hold repair
      - 73,497
      - flow-6
@@ -103,6 +121,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -3.56 at placement (-149 before repair)
      - -238 after the tree (both corners)
      - 0
+     - not routed
+     - not routed
      - not routed
      - 122,215
      - 75,163
@@ -115,6 +135,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -227.4 at sign-off (SS), -163.7 (FF)
      - 0
      - 2,988 router markers; sign-off 2,027 rule hits, 67 deck hits, 75 shorts
+     - 44 GB
+     - two passes, 3 h 58 min on 8 threads (stopped there)
      - 141,937 routed nets
      - 75,163
      - flow-8
@@ -125,6 +147,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -2.37 at placement, -31.7 after the tree, -92.6 at global route
      - -96.8 after the tree (both corners)
      - 0
+     - not routed
+     - not routed
      - not routed
      - 121,366
      - 75,163
@@ -137,6 +161,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -47.4 after the tree (both corners)
      - 0
      - not routed
+     - not routed
+     - not routed
      - 125,388
      - 75,163
      - flow-10
@@ -147,6 +173,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -14.70 at placement, -7.83 after the tree
      - -60.0 after the tree, -10.2 at global route against a 15 ps margin
      - 0
+     - not routed
+     - not routed
      - not routed
      - 127,680
      - 75,163
@@ -159,6 +187,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -17.5 after the tree, -29.7 at global route against a 15 ps margin
      - 0
      - 1,807 router violations after the third pass
+     - 46.3 GB
+     - three passes, 2 h 41 min on 12 threads (stopped)
      - 127,680
      - 75,163
      - flow-12
@@ -170,6 +200,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - +1.7 after the tree, +4.7 at global route, -2.3 at sign-off (FF)
      - 0
      - 9 router violations after five passes; deck DRC clean; 1 short
+     - 48.8 GB
+     - 3 h 00 min on 14 threads
      - 127,659
      - 75,163
      - flow-13
@@ -181,6 +213,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -2.3 before, +5.2 after the repair (FF)
      - not rerouted globally
      - 12,949 router violations after the ECO's second pass
+     - 47.4 GB
+     - ECO route, two passes, 2 h 08 min (stopped)
      - 127,659
      - 75,163
      - flow-14
@@ -191,6 +225,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - -2.38 after the tree
      - +13.6 after the tree, +15.0 at global route
      - 0
+     - not routed
+     - not routed
      - not routed
      - 127,659
      - 75,163
@@ -203,6 +239,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - +0.9 at sign-off (FF), -3.0 at sign-off (SS, one scan input)
      - 0
      - 3 router violations; deck DRC clean; LVS clean
+     - 48.2 GB
+     - 41 min 45 s on 14 threads
      - 127,659
      - 75,163
      - flow-16
@@ -214,6 +252,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - +0.7 at sign-off (FF), +18.3 at SS
      - 0
      - 0 router violations; deck DRC clean; LVS clean
+     - 48.4 GB
+     - 35 min 05 s on 14 threads
      - 127,659
      - 75,163
      - flow-17
@@ -225,6 +265,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - +2.2 after the ECO (FF), +5.1 at SS
      - 0
      - 0 router violations
+     - 47.7 GB
+     - 40 min 41 s on 14 threads
      - 127,659
      - 75,163
      - flow-18
@@ -236,6 +278,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - +2.3 at sign-off (FF), +13.3 at SS
      - 0
      - 0 router violations; deck DRC clean; LVS clean
+     - 48.8 GB
+     - 38 min 54 s on 14 threads
      - 127,659
      - 75,163
      - flow-19
@@ -247,6 +291,8 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - +3.1 at sign-off (FF), +11.4 at SS
      - 0
      - 0 router violations; deck DRC clean; LVS clean
+     - 48.2 GB
+     - 42 min 22 s on 14 threads
      - 127,659
      - 75,163
      - flow-20
@@ -258,6 +304,47 @@ parasitics, constraints of ``func``), unless the record says otherwise.
      - +3.1 at sign-off (FF), +11.4 at SS
      - 0
      - 0 router violations; deck DRC clean; LVS clean
+     - flow-20's
+     - flow-20's
      - 127,659
      - 75,163
      - release-1.0
+   * - rebuild-1.0
+     - 5f56496 (release 1.0 inputs), clean checkout, empty build folder
+     - detailed route, killed for lack of memory in its second pass
+     - -32.6 after the tree, -17.9 at global route (flow)
+     - not timed
+     - not timed
+     - 0
+     - 14,569 router violations when killed
+     - 49.0 GB (killed)
+     - killed after 43 min 07 s on 14 threads
+     - 127,659
+     - 75,163
+     - release-1.0 (section Clean rebuild)
+   * - flow-21
+     - dc564d5 (clean checkout, empty build folder), signed off at b5aadba on the same build
+     - sign-off
+     - -32.6 after the tree, -17.9 at global route (flow), +6.1 at sign-off
+     - 0.00 at sign-off
+     - +3.1 at sign-off (FF), +11.4 at SS
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 37.0 GB
+     - 40 min 17 s on 14 threads
+     - 127,659
+     - 75,163
+     - flow-21
+   * - release-1.0.1
+     - b5aadba, on flow-21's database
+     - sign-off with the release bars
+     - +6.1 at sign-off
+     - 0.00 at sign-off
+     - +3.1 at sign-off (FF), +11.4 at SS
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - flow-21's
+     - flow-21's
+     - 127,659
+     - 75,163
+     - release-1.0.1

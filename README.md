@@ -11,27 +11,38 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 ![Routing, M2 to M7](doc/routing.png)
 
 Both pictures show run flow-20 after detailed routing, drawn by `make pictures` from the
-routed database and its GDS. In the first, macros are dark grey, flops and the cells that
+routed database and its GDS. flow-21, the current block, has the same cells and signal
+wires (its final DEF's components and nets are equal byte for byte). In the first, macros are dark grey, flops and the cells that
 kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
 named on their own are light grey. The second shows M2 to M7, power straps included, with
 the macros' outlines.
 
 ## Targets and results
 
-The block is signed off: `make signoff` from a clean checkout of commit 8c24e5f ended in
-`SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
-and the project's own checks passed on the same database. Every figure names the run and
-commit that made it; the runs are listed in `runs/runs.rst`, and `signoff/pending` is
-empty. Bench figures are those of the sign-off bench at commit ef21146. flow-20 takes
-flow-19's synthesis and placement (flow inputs of b920382) through the tree step with the
-macro split (2d15a58), routing, the ECO and GDS; its views are committed at 8c24e5f, and
-that run's figures are in `runs/signoff.csv`.
+The block is signed off on run flow-21: `make signoff` at commit b5aadba ended in
+`SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on the same database. That
+build folder was made by `make signoff` from a clean checkout of dc564d5 (the same flow
+inputs) with an empty build folder, whose sign-off failed only because `make signoff` did
+not yet write the hand-off views that it compares. `make signoff` has not yet run as one
+command from a clean checkout of b5aadba with an empty build folder. Every figure names the
+run and commit that made it; the runs are listed in `runs/runs.rst`, and `signoff/pending`
+is empty. Bench figures are those of the sign-off bench at commit ef21146. flow-21 has the
+same cells and wires as flow-20, with fewer V1 cuts between the supply rails, so its
+timing, power and views are flow-20's, and its figures are in `runs/signoff.csv`.
 
-**Release 1.0** is commit 3005b59. `signoff run signoff/porgy.toml --release` from a clean
-checkout of it, on the flow-20 database, ended in `SIGNOFF PASS porgy: 30 passed; not
-applicable: frozen, antenna, levels, faults` (the record check now compares the figures
-with `runs/signoff.csv`); how it was built and what was not run again at that commit is in
-`runs/release-1.0.rst`. Nothing is open in `signoff/pending`.
+**Release 1.0.1** is commit b5aadba. `signoff run signoff/porgy.toml --release` from a
+clean checkout of it, on the flow-21 database, ended in `SIGNOFF PASS porgy: 30 passed; not applicable: frozen, antenna, levels, faults`
+(the record check passed 22 of 22 figures against `runs/signoff.csv`); how it was built
+and what was not run is in `runs/release-1.0.1.rst`. Nothing is open in
+`signoff/pending`.
+
+**Release 1.0** is commit 3005b59, signed off on the flow-20 database (`SIGNOFF PASS
+porgy: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`). It
+cannot be rebuilt from its checkout on a machine of the project's kind: a clean `make
+signoff` of release 1.0 was killed in detailed routing at 49.0 GB on a 48 GiB machine
+(`runs/release-1.0.rst`, section Clean rebuild). Its router's workers each loaded the V1
+cuts of the supply rails in their window (5.2 million in all); flow-21 connects the rails with a cut every 0.54 um and
+routes the same wires at a peak of 37.0 GB.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -42,22 +53,22 @@ with `runs/signoff.csv`); how it was built and what was not run again at that co
 | Bench time | all runs under 40 s together | 27.6 s | sign-off bench, ef21146 |
 | Coverage | 90% of lines and branches | 99.66% lines, 98.87% branches | sign-off coverage, ef21146 |
 | Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, ef21146 |
-| Size | about 50,000 cells | 127,659 cells at synthesis, 137,210 placed after routing | flow-20 sign-off, 8c24e5f |
-| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.9% after routing | flow-20 sign-off, 8c24e5f |
-| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-20 sign-off, 8c24e5f |
-| SLVT share | at most 28% | 6.94% of the routed cells | flow-20 sign-off, 8c24e5f |
-| Clock tree | designed, SRAMs early | mean insertion 377.9 ps at SS, 283.5 at TT, 229.6 at FF; flops spread 167.7 ps at SS after the tree step, the flops behind two gates 51.6 ps late on average; SRAMs 50.7 to 61.4 ps ahead of their flops at SS; no register clock pin over 60 ps at TT (worst 53.9 ps); every port register inside the window (worst 31.7 of 42.1 ps) | flow-20 sign-off, 8c24e5f; tree step of flow-20 |
-| Hold buffers | | 4,380 after the tree step (its repair ran to the end), 395 after global routing | flow-20 |
-| Global route | no overflow | 0, 1,260,819 um, setup -17.9 ps (flow estimate), 37 min 48 s | flow-20 |
-| Detailed route | clean | 0 violations, 42 min 22 s on 14 threads, peak 48.2 GB | flow-20 |
-| Sign-off timing | met in every mode and corner | met: setup +6.1 ps at SS; hold +11.4 ps at SS, +3.1 ps at FF | flow-20 sign-off, 8c24e5f |
-| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-20 sign-off, 8c24e5f |
-| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 313.0 ps at SS), no load over its limit, every port buffered | flow-20 sign-off, 8c24e5f |
-| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-20 sign-off, 8c24e5f |
-| IR | at most 3% per rail | VDD 2.04% (14.3 mV), VSS 1.46% | flow-20 sign-off, 8c24e5f |
-| Power | from the workload | 199.7 mW (macros 134.0 mW, estimates) | flow-20 sign-off, 8c24e5f |
-| Netlist checks | structure, equivalence, gate simulation | pass | flow-20 sign-off, 8c24e5f |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none open | flow-20 sign-off, 8c24e5f |
+| Size | about 50,000 cells | 127,659 cells at synthesis, 137,210 placed after routing | flow-21 sign-off, b5aadba |
+| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.9% after routing | flow-21 sign-off, b5aadba |
+| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-21 sign-off, b5aadba |
+| SLVT share | at most 28% | 6.94% of the routed cells | flow-21 sign-off, b5aadba |
+| Clock tree | designed, SRAMs early | mean insertion 377.9 ps at SS, 283.5 at TT, 229.6 at FF; flops spread 167.7 ps at SS after the tree step, the flops behind two gates 51.6 ps late on average; SRAMs 50.7 to 61.4 ps ahead of their flops at SS; no register clock pin over 60 ps at TT (worst 53.9 ps); every port register inside the window (worst 31.7 of 42.1 ps) | flow-21 sign-off, b5aadba; tree step of flow-21 |
+| Hold buffers | | 4,380 after the tree step (its repair ran to the end), 395 after global routing | flow-21 |
+| Global route | no overflow | 0, 1,260,819 um, setup -17.9 ps (flow estimate), 37 min 07 s | flow-21 |
+| Detailed route | clean, within the machine's 48 GiB | 0 violations, 40 min 17 s on 14 threads, peak 37.0 GB (flow-20: 48.2 GB) | flow-21 |
+| Sign-off timing | met in every mode and corner | met: setup +6.1 ps at SS; hold +11.4 ps at SS, +3.1 ps at FF | flow-21 sign-off, b5aadba |
+| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-21 sign-off, b5aadba |
+| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 313.0 ps at SS), no load over its limit, every port buffered | flow-21 sign-off, b5aadba |
+| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-21 sign-off, b5aadba |
+| IR | at most 3% per rail | VDD 2.15% (15.0 mV), VSS 1.62% (11.4 mV) | flow-21 sign-off, b5aadba |
+| Power | from the workload | 199.7 mW (macros 134.0 mW, estimates) | flow-21 sign-off, b5aadba |
+| Netlist checks | structure, equivalence, gate simulation | pass | flow-21 sign-off, b5aadba |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none open | flow-21 sign-off, b5aadba |
 
 ## Status
 
@@ -70,15 +81,23 @@ mutants pass their bars in CI, and the four-state run passes.
 
 The flow runs from synthesis through the clock tree, global and detailed routing, the
 post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
-sign-off and the project's own checks on the routed block. flow-20 is the current
-routed block: the tree stops at the cloned gates and cluster buffers, the SRAMs sit on
+sign-off and the project's own checks on the routed block. Every stage runs on a fixed
+thread count whatever `NUM_CORES` says (14 up to the router, 6 for the ECO, 8 for the final
+report and GDS, 4 for the views), so a build repeats the recorded run. flow-21 is the
+current routed block: the supply rails are tied by a V1 cut every 0.54 um, the tree stops at the cloned gates and cluster buffers, the SRAMs sit on
 early branches, the scan chains are reordered by clock leaf with their ends near the
 mean clock and their port buffers kept, no clock cluster spans a macro, stacked macros stand 0.96 um apart, M8 and M9
 carry straps every 5.4 um, global routing's repair works 25% inside the slew limit and
 10% inside the load limit, and the ECO changes only threshold flavours, so that every
-wire stays as routed. Its sign-off passes all 29 checks that apply (SIGNOFF PASS).
+wire stays as routed. Its sign-off passes all 29 checks that apply (SIGNOFF PASS), and
+its detailed route peaks at 37.0 GB.
 
 Weaknesses that stay, with the work that each needs (none is a sign-off miss):
+
+- Clean rebuild: `make signoff` has built the block from an empty build folder (flow-21,
+  from dc564d5) and signed it off at b5aadba on that folder, but it has not yet run as one
+  command from a clean checkout of b5aadba. Such a run takes about three and a half hours
+  on 15 cores.
 
 - Size: 127,659 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
   its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
@@ -127,8 +146,8 @@ It runs `signoff run signoff/porgy.toml --only lock,design,bench,coverage,mutant
 through global placement with the flow's own constraint, macro and supply checks,
 `signoff run --early` on the placed database, and the floorplan check with its failing
 case. `make flow` builds to GDS (stages synth, floorplan, global_place, place, cts,
-global_route, route, eco, finish), `make signoff` runs the whole sign-off and the project's own
-checks on the routed block, `make checks` runs the project's own checks, and
+global_route, route, eco, finish), `make signoff` builds what is missing, writes the
+hand-off views, and runs the whole sign-off and the project's own checks on the routed block, `make checks` runs the project's own checks, and
 `make checks-selftest` shows each of them failing on a bad input.
 
 ## Repository
