@@ -67,7 +67,7 @@ module porgy
   logic        stats_start;
   logic        stats_abandon;
   logic        fetch_idle;
-  logic        fabric_error;
+  logic        error_beat;
   logic        grid_done;
   logic        grid_applied;
   logic        grid_fill;
@@ -75,6 +75,7 @@ module porgy
   logic        prep_line0;
   logic        status_request;
   logic        status_sent;
+  logic        status_done;
   status_t     status;
 
   // PIXEL PATH
@@ -208,6 +209,7 @@ module porgy
     .input_hold      (input_hold),
     .restart         (restart),
     .status_sent     (status_sent),
+    .status_done     (status_done),
     .dropped_packets (status.dropped_packets),
     .frame_restart   (status.frame_restart)
   );
@@ -228,7 +230,7 @@ module porgy
     .cfg_stats        (cfg_stats),
     .stats_abandon    (stats_abandon),
     .fetch_idle       (fetch_idle),
-    .fabric_error     (fabric_error),
+    .error_beat       (error_beat),
     .grid_done        (grid_done),
     .grid_applied     (grid_applied),
     .grid_fill        (grid_fill),
@@ -239,6 +241,7 @@ module porgy
     .mbist_fail       (mbist_fail),
     .status_request   (status_request),
     .status_sent      (status_sent),
+    .status_done      (status_done),
     .grid_count       (status.grid_count),
     .stats_running    (status.stats_running),
     .stats_abandoned  (status.stats_abandoned),
@@ -288,7 +291,7 @@ module porgy
     .cfg_stats       (cfg_stats),
     .stats_abandon   (stats_abandon),
     .fetch_idle      (fetch_idle),
-    .fabric_error    (fabric_error),
+    .error_beat      (error_beat),
     .mesh_req        (fetch_mesh_req),
     .mesh_addr       (fetch_mesh_addr),
     .mesh_gnt        (fetch_mesh_gnt),
@@ -510,6 +513,7 @@ module porgy
     .status        (status),
     .status_request(status_request),
     .status_sent   (status_sent),
+    .status_done   (status_done),
     .cor_tvalid    (cor_tvalid),
     .cor_tready    (cor_tready),
     .cor_tdata     (cor_tdata),

@@ -21,7 +21,7 @@ module porgy_control
   output cfg_t        cfg_stats,
   output logic        stats_abandon,
   input  logic        fetch_idle,
-  input  logic        fabric_error,
+  input  logic        error_beat,
   input  logic        grid_done,
 
   // COEFFICIENT GRID
@@ -38,6 +38,7 @@ module porgy_control
   // STATUS
   output logic        status_request,
   input  logic        status_sent,
+  input  logic        status_done,
   output logic [15:0] grid_count,
   output logic        stats_running,
   output logic        stats_abandoned,
@@ -109,7 +110,7 @@ module porgy_control
 
   // STATS FRAME END
   logic grid_ready;                           // the running stats frame finished its grid
-  logic stats_error;                          // fabric error seen in the running stats frame
+  logic stats_error;                          // error beat seen in the running stats frame
   logic grid_ready_now;
   logic end_stats;
   logic apply_grid;
@@ -117,7 +118,7 @@ module porgy_control
 
   assign grid_ready_now = grid_ready | (stats_running & grid_done);
   assign end_stats = frame_end & stats_running & grid_ready_now;
-  assign apply_grid = end_stats & !stats_error & !fabric_error;
+  assign apply_grid = end_stats & !stats_error & !error_beat;
   assign abandon = test_hold & stats_running & !end_stats;
 
   always_ff @(posedge clk) begin
@@ -138,7 +139,7 @@ module porgy_control
         grid_ready <= 1'b0;
       end else begin
         grid_ready <= grid_ready_now;
-        stats_error <= stats_error | (stats_running & fabric_error);
+        stats_error <= stats_error | (stats_running & error_beat);
       end
     end
   end
@@ -284,7 +285,7 @@ module porgy_control
           end
         end
         TEST_REPORT: begin
-          if (status_sent) begin
+          if (status_done) begin
             state <= RESTART;
             restart <= 1'b1;
           end
@@ -296,19 +297,15 @@ module porgy_control
 
   // STATUS FLAGS
   // Sticky flags clear on status_sent, the cycle in which the egress samples them.
-  logic fabric_error_q;
-
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      fabric_error_q <= 1'b0;
       fabric_flag <= 1'b0;
       stats_abandoned <= 1'b0;
       mbist_status_done <= 1'b0;
       mbist_pass <= 1'b0;
       mbist_fail_group <= '0;
     end else begin
-      fabric_error_q <= fabric_error;
-      fabric_flag <= (fabric_flag & !status_sent) | (fabric_error & !fabric_error_q);
+      fabric_flag <= (fabric_flag & !status_sent) | error_beat;
       stats_abandoned <= (stats_abandoned & !status_sent) | abandon;
 
       if ((state == TEST_RUN) & (&done_seen)) begin

@@ -20,6 +20,7 @@ module porgy_egress
   input  status_t     status,
   input  logic        status_request,
   output logic        status_sent,
+  output logic        status_done,
 
   // CORRECTED STREAM
   output logic        cor_tvalid,
@@ -29,7 +30,8 @@ module porgy_egress
   output logic        cor_tlast
 );
 
-  localparam int ENTRIES = DEPTH - 1;         // the output register holds the last word
+  // The buffer alone holds every credited pixel, since the output register may hold a status word.
+  localparam int ENTRIES = DEPTH;
 
   // RESET
   logic reset_q;
@@ -77,7 +79,8 @@ module porgy_egress
 
   // STATUS MARKER
   // At most one marker waits at a time, because the next frame's first word is held until
-  // status_sent. It is kept as the number of buffered pixels ahead of it.
+  // status_done and a memory test starts only after status_sent. It is kept as the number of
+  // buffered pixels ahead of it.
   logic       marker;
   logic [4:0] marker_ahead;
   logic       marker_head;
@@ -188,12 +191,14 @@ module porgy_egress
     end
   end
 
-  // CREDIT RETURN
+  // CREDIT RETURN AND PACKET END
   always_ff @(posedge clk) begin
     if (reset_q) begin
       pix_credit <= 1'b0;
+      status_done <= 1'b0;
     end else begin
       pix_credit <= cor_tvalid & cor_tready & cor_pixel;
+      status_done <= cor_tvalid & cor_tready & !cor_pixel & cor_tlast;
     end
   end
 

@@ -23,7 +23,7 @@ module porgy_fetch
   input  cfg_t         cfg_stats,
   input  logic         stats_abandon,
   output logic         fetch_idle,
-  output logic         fabric_error,
+  output logic         error_beat,
 
   // MESH READS
   output logic         mesh_req,
@@ -679,15 +679,16 @@ module porgy_fetch
   end
 
   // FRAME STATE
+  // error_beat pulses once for every beat with an error response, drained beats included.
   always_ff @(posedge clk) begin
     if (reset_q || restart) begin
       running <= 1'b0;
       dropping <= 1'b0;
-      fabric_error <= 1'b0;
+      error_beat <= 1'b0;
     end else begin
+      error_beat <= skid_pop && skid_error[skid_read];
       if (stats_start) begin
         running <= 1'b1;
-        fabric_error <= 1'b0;
       end else if (stats_abandon) begin
         running <= 1'b0;
       end else if (!walk_more && table_issue == table_walk && issue_state == ISSUE_IDLE && !cand_valid) begin
@@ -697,9 +698,6 @@ module porgy_fetch
         dropping <= 1'b1;
       end else if (outstanding == 8'd0 && !arvalid_q && !ar_accept_q && skid_valid == 2'b00) begin
         dropping <= 1'b0;
-      end
-      if (skid_pop && skid_error[skid_read] && !dropping) begin
-        fabric_error <= 1'b1;
       end
     end
   end

@@ -39,6 +39,7 @@ module porgy_ingress
   input  logic        input_hold,
   input  logic        restart,
   input  logic        status_sent,
+  input  logic        status_done,
 
   // STATUS
   output logic [7:0]  dropped_packets,
@@ -98,7 +99,7 @@ module porgy_ingress
   logic        expect_first;                  // the next pixel must carry tuser[0]
   logic        line_open;
   logic [11:0] lines_left;                    // lines after the current one
-  logic        status_pending;                // frame ended, status packet not yet sent
+  logic        status_pending;                // frame ended, last status word not yet sent
   logic        line_ok;
   logic        first_ok;
   logic        early_end;
@@ -132,7 +133,7 @@ module porgy_ingress
     line_open_next = line_open;
     status_pending_next = status_pending;
 
-    if (status_sent) begin
+    if (status_done) begin
       status_pending_next = 1'b0;
     end
 

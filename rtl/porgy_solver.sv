@@ -547,6 +547,8 @@ module porgy_solver
   logic                 issue_end;
   logic                 check_pivot;
   logic                 pivot_positive;
+  logic                 pivot_failed;
+  logic                 abort_wait;           // pivot failed, the previous bin's result still held
   logic                 abort;
   logic                 count_low;
   logic                 start;
@@ -559,9 +561,9 @@ module porgy_solver
   logic [3:0]           count_bits;
   logic [14:0]          arriving_count;
 
-  assign hold = op.sync & coeff_busy;
+  assign hold = (op.sync & coeff_busy) | abort_wait;
   assign issue = running & op.multiply & !hold;
-  assign issue_div = running & op.divide;
+  assign issue_div = running & op.divide & !abort_wait;
   assign issue_end = running & op.finish & !result_full;
   assign advance = issue | issue_div;
   assign step = advance | issue_end;
@@ -729,7 +731,18 @@ module porgy_solver
     end
   end
 
-  assign abort = check_pivot & !pivot_positive;
+  // An abort loads the result register, so it waits while the previous bin's result is still
+  // held there, with the program stopped.
+  assign pivot_failed = (check_pivot & !pivot_positive) | abort_wait;
+  assign abort = pivot_failed & !result_full;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      abort_wait <= 1'b0;
+    end else begin
+      abort_wait <= pivot_failed & result_full;
+    end
+  end
 
   assign start = moment_full & !flush
                & ((!running & (!count_low | !result_full)) | (issue_end & !count_low));

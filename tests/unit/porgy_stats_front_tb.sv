@@ -29,6 +29,7 @@ module porgy_stats_front_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (beat_error === 1'b1) beat_errors <= beat_errors + 1;
   end
 
   // DEVICE
@@ -41,7 +42,8 @@ module porgy_stats_front_tb;
   logic [7:0]   mesh_addr = '0;
   logic [31:0]  mesh_wdata = '0;
   logic         fetch_idle;
-  logic         fabric_error;
+  logic         beat_error;
+  int unsigned  beat_errors = 0;
   logic         status_sent = 1'b0;
   logic [15:0]  outside_samples;
 
@@ -133,7 +135,7 @@ module porgy_stats_front_tb;
     .cfg_stats       (cfg_stats),
     .stats_abandon   (stats_abandon),
     .fetch_idle      (fetch_idle),
-    .fabric_error    (fabric_error),
+    .error_beat      (beat_error),
     .mesh_req        (fetch_mesh_req),
     .mesh_addr       (fetch_mesh_addr),
     .mesh_gnt        (fetch_mesh_gnt),
@@ -442,7 +444,7 @@ module porgy_stats_front_tb;
     repeat (50) @(posedge clk);
     if (!fetch_idle) fail("fetch not idle at the end of the stats frame");
     if (pair_valid) fail("pairs beyond the stats frame");
-    if ((error_beat != 0) != fabric_error) fail($sformatf("fabric_error %0d", fabric_error));
+    if (beat_errors != ((error_beat != 0) ? 1 : 0)) fail($sformatf("error beats reported %0d", beat_errors));
     $fclose(pair_log);
     $display("pairs %0d outside %0d beats %0d", pair_count, outside_samples, beat_count);
     if (pair_count > 1) begin
