@@ -79,7 +79,7 @@ module porgy_control
   // FRAME TRACKING
   logic frame_open;
   logic frame_open_next;
-  logic status_pending;                       // frame ended, its status packet not yet sent
+  logic status_pending;                       // frame ended, its last status word not yet sent
   logic test_pending;
   logic test_pending_next;
   logic test_hold;
@@ -94,7 +94,7 @@ module porgy_control
       status_pending <= 1'b0;
     end else begin
       frame_open <= frame_open_next;
-      status_pending <= frame_end | (status_pending & !status_sent);
+      status_pending <= frame_end | (status_pending & !status_done);
     end
   end
 

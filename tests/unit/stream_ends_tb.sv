@@ -17,6 +17,7 @@ module stream_ends_tb;
   logic   rst_n = 1'b0;
   longint cycle = 0;
   int     errors = 0;
+  int     max_errors = 20;
 
   always #1 clk = !clk;
 
@@ -27,7 +28,7 @@ module stream_ends_tb;
   task automatic error(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       $display("FAIL stream_ends: too many errors");
       $finish;
     end
@@ -63,7 +64,7 @@ module stream_ends_tb;
   logic        stats_start;
   logic        stats_abandon;
   logic        fetch_idle = 1'b1;
-  logic        fabric_error = 1'b0;
+  logic        error_beat = 1'b0;
   logic        grid_done = 1'b0;
   logic        grid_applied;
   logic        grid_fill;
@@ -71,6 +72,7 @@ module stream_ends_tb;
   logic        prep_line0;
   logic        status_request;
   logic        status_sent;
+  logic        status_done;
   status_t     status;
   logic        pix_valid;
   logic [29:0] pix_data;
@@ -127,6 +129,7 @@ module stream_ends_tb;
     .input_hold      (input_hold),
     .restart         (restart),
     .status_sent     (status_sent),
+    .status_done     (status_done),
     .dropped_packets (status.dropped_packets),
     .frame_restart   (status.frame_restart)
   );
@@ -147,7 +150,7 @@ module stream_ends_tb;
     .cfg_stats        (cfg_stats),
     .stats_abandon    (stats_abandon),
     .fetch_idle       (fetch_idle),
-    .fabric_error     (fabric_error),
+    .error_beat       (error_beat),
     .grid_done        (grid_done),
     .grid_applied     (grid_applied),
     .grid_fill        (grid_fill),
@@ -158,6 +161,7 @@ module stream_ends_tb;
     .mbist_fail       (mbist_fail),
     .status_request   (status_request),
     .status_sent      (status_sent),
+    .status_done      (status_done),
     .grid_count       (status.grid_count),
     .stats_running    (status.stats_running),
     .stats_abandoned  (status.stats_abandoned),
@@ -181,6 +185,7 @@ module stream_ends_tb;
     .status        (status),
     .status_request(status_request),
     .status_sent   (status_sent),
+    .status_done   (status_done),
     .cor_tvalid    (cor_tvalid),
     .cor_tready    (cor_tready),
     .cor_tdata     (cor_tdata),
@@ -301,25 +306,28 @@ module stream_ends_tb;
   end
 
   // FETCH AND SOLVER STAND-IN
+  // Owed error beats leave one a cycle, while the stats frame runs or while an abandoned
+  // stats frame drains.
   int grid_cycles = 500;                      // stats_start to grid_done
   int solve_timer = 0;
   int drain_timer = 0;
-  bit inject_fabric_error = 1'b0;
+  int error_beats = 0;                        // owed by the running stats frame
+  int drain_error_beats = 0;                  // owed by the next drain
 
   always @(posedge clk) begin
     grid_done <= 1'b0;
+    error_beat <= 1'b0;
     if (unit_reset || restart) begin
       solve_timer = 0;
       drain_timer = 0;
       fetch_idle <= 1'b1;
-      fabric_error <= 1'b0;
     end else if (stats_start) begin
       solve_timer = grid_cycles;
       fetch_idle <= 1'b0;
-      fabric_error <= 1'b0;
     end else if (stats_abandon) begin
       solve_timer = 0;
-      drain_timer = $urandom_range(60, 1);
+      error_beats = 0;
+      drain_timer = $urandom_range(60, drain_error_beats + 1);
     end else begin
       if (solve_timer > 0) begin
         solve_timer--;
@@ -327,15 +335,19 @@ module stream_ends_tb;
           grid_done <= 1'b1;
           fetch_idle <= 1'b1;
         end
-        if (inject_fabric_error) begin
-          fabric_error <= 1'b1;
-          inject_fabric_error = 1'b0;
+        if (error_beats > 0) begin
+          error_beat <= 1'b1;
+          error_beats--;
         end
       end
       if (drain_timer > 0) begin
         drain_timer--;
         if (drain_timer == 0) begin
           fetch_idle <= 1'b1;
+        end
+        if (drain_error_beats > 0) begin
+          error_beat <= 1'b1;
+          drain_error_beats--;
         end
       end
     end
@@ -403,6 +415,16 @@ module stream_ends_tb;
   bit    random_ready = 1'b0;
   int    ready_percent = 60;
 
+  // Long stalls of cor_tready inside status packets
+  int    stall_words = 0;                     // words of each packet before the stall, 0 for none
+  bit    stall_report = 1'b0;                 // stall a memory test packet before its first word
+  int    stall_cycles = 600;
+  int    stall_timer = 0;
+  int    status_words_sent = 0;               // of the packet on cor
+  int    packets_sampled = 0;
+  int    report_packet = -1;
+  int    seen_stalls = 0;
+
   always @(posedge clk) begin
     bit holding;
     holding = src_tvalid && !src_tready;
@@ -419,12 +441,44 @@ module stream_ends_tb;
         src_tvalid <= 1'b0;
       end
     end
-    cor_tready <= random_ready ? ($urandom_range(99, 0) < ready_percent) : 1'b1;
+
+    // A memory test packet is the next to be sampled after status_request, because the test
+    // starts only after the frame packets before it were sampled.
+    if (unit_reset) begin
+      stall_timer = 0;
+      status_words_sent = 0;
+    end else begin
+      if (status_request) begin
+        report_packet = packets_sampled;
+      end
+      if (status_sent) begin
+        if (stall_report && packets_sampled == report_packet) begin
+          stall_timer = stall_cycles;
+          seen_stalls++;
+        end
+        packets_sampled++;
+      end
+      if (cor_tvalid && cor_tready && cor_tuser == {PKT_STATUS, 1'b0}) begin
+        status_words_sent = cor_tlast ? 0 : status_words_sent + 1;
+        if (status_words_sent != 0 && status_words_sent == stall_words) begin
+          stall_timer = stall_cycles;
+          seen_stalls++;
+        end
+      end
+    end
+
+    if (stall_timer > 0) begin
+      stall_timer--;
+      cor_tready <= 1'b0;
+    end else begin
+      cor_tready <= random_ready ? ($urandom_range(99, 0) < ready_percent) : 1'b1;
+    end
   end
 
   // REFERENCE MODEL
   typedef struct {
     bit          status;
+    bit          report;                      // memory test packet
     int          index;
     logic [31:0] data;
     logic        sof;
@@ -472,6 +526,7 @@ module stream_ends_tb;
   accepted_t   model_deferred_word;
   bit          model_frame_open;
   int          model_status_owed;
+  int          model_packets_open;            // status packets before their last word
 
   // Control state
   bit          control_next_complete;
@@ -501,6 +556,7 @@ module stream_ends_tb;
   longint      prep_at = -100;
   longint      restart_at = -100;
   longint      fill_done_at = -100;
+  longint      restart_due = -1;
 
   // Coverage counts
   int          seen_frames;
@@ -516,6 +572,7 @@ module stream_ends_tb;
   int          seen_latency_checked;
   int          seen_resets;
   int          seen_first_access;
+  int          seen_error_beats;
 
   function automatic cfg_t write_register(cfg_t value, logic [15:0] addr, logic [31:0] data);
     cfg_t result;
@@ -569,6 +626,8 @@ module stream_ends_tb;
     control_test_active = 1'b1;
     control_report_pending = 1'b0;
     expect_restart = 1'b1;
+    restart_due = -1;
+    model_packets_open = 0;
     control_applied = 1'b0;
     model_restart();
   endtask
@@ -588,11 +647,12 @@ module stream_ends_tb;
     control_applied = 1'b0;
   endtask
 
-  task automatic push_status();
+  task automatic push_status(bit report);
     for (int index = 0; index < 3; index++) begin
-      cor_expect.push_back('{status: 1'b1, index: index, data: '0, sof: 1'b0, last: index == 2,
-                             accept: 0, timed: 1'b0});
+      cor_expect.push_back('{status: 1'b1, report: report, index: index, data: '0, sof: 1'b0,
+                             last: index == 2, accept: 0, timed: 1'b0});
     end
+    model_packets_open++;
   endtask
 
   task automatic push_pixel(accepted_t item, bit sof, bit timed);
@@ -600,8 +660,9 @@ module stream_ends_tb;
     if (corrupt && expected_pixels == 1000) begin
       item.word.data[0] = !item.word.data[0];
     end
-    cor_expect.push_back('{status: 1'b0, index: 0, data: {2'b00, item.word.data[29:0]}, sof: sof,
-                           last: item.word.last, accept: item.accept, timed: timed & check_latency});
+    cor_expect.push_back('{status: 1'b0, report: 1'b0, index: 0, data: {2'b00, item.word.data[29:0]},
+                           sof: sof, last: item.word.last, accept: item.accept,
+                           timed: timed & check_latency});
     pix_expect.push_back('{token: 1'b0, data: item.word.data[29:0], sof: sof, eol: item.word.last,
                            due: item.accept + longint'(INGRESS_LATENCY), timed: timed});
   endtask
@@ -611,7 +672,7 @@ module stream_ends_tb;
       error("frame_end missing");
     end
     pix_expect.push_back('{token: 1'b1, data: '0, sof: 1'b0, eol: 1'b0, due: trigger + 4, timed: 1'b1});
-    push_status();
+    push_status(1'b0);
     model_expect_first = 1'b1;
     model_line_open = 1'b0;
     model_frames++;
@@ -713,7 +774,7 @@ module stream_ends_tb;
         seen_stats++;
       end
     end else if (control_running) begin
-      control_error = control_error | fabric_error;
+      control_error = control_error | error_beat;
     end
 
     if (frame_start) begin
@@ -725,7 +786,7 @@ module stream_ends_tb;
       expect_prep = 1'b1;
       grid_ready_now = control_grid_ready | (control_running & grid_done);
       if (control_running && grid_ready_now) begin
-        if (!control_error && !fabric_error) begin
+        if (!control_error && !error_beat) begin
           control_applied = !control_applied;
           if (control_grid_count < 65535) begin
             control_grid_count++;
@@ -779,7 +840,7 @@ module stream_ends_tb;
 
   // MONITOR
   int     reset_edges = 0;
-  logic   last_fabric_error = 1'b0;
+  logic   last_status_end = 1'b0;
   logic   last_fetch_idle = 1'b1;
   logic [3:0] last_done = '0;
   logic   last_pixel_accept = 1'b0;
@@ -874,7 +935,6 @@ module stream_ends_tb;
           model_status_owed--;
         end else if (control_report_pending) begin
           control_report_pending = 1'b0;
-          expect_restart = 1'b1;
         end else begin
           error("status packet without a frame end or a memory test");
         end
@@ -904,15 +964,24 @@ module stream_ends_tb;
         control_mbist_pass = fail_groups == 4'd0;
         control_mbist_fail = fail_groups;
         control_report_pending = 1'b1;
-        push_status();
+        push_status(1'b1);
       end
+      if (status_done != last_status_end) begin
+        error($sformatf("status_done is %0b, expected %0b", status_done, last_status_end));
+      end
+
+      // Restart after the test packet
       if (restart) begin
-        if (!expect_restart) begin
-          error("restart other than after reset or after the memory test status packet");
+        if (!expect_restart && cycle != restart_due) begin
+          error("restart other than after reset or two cycles after the memory test packet's last word");
         end
         expect_restart = 1'b0;
+        restart_due = -1;
         restart_at = cycle;
         model_restart();
+      end else if (cycle == restart_due) begin
+        error("restart missing after the memory test packet's last word");
+        restart_due = -1;
       end
       if (grid_fill != (cycle == restart_at + 1)) begin
         error("grid_fill is not the cycle after restart");
@@ -947,6 +1016,9 @@ module stream_ends_tb;
       if (frame_start && last_input_hold) begin
         error("frame started while the input was held");
       end
+      if (frame_start && model_packets_open != 0) begin
+        error("frame started before the last word of the status packet");
+      end
       if (frame_start && model_deferred) begin
         model_deferred = 1'b0;
         model_frame_start(model_deferred_word, 1'b0);
@@ -956,13 +1028,17 @@ module stream_ends_tb;
       applied_toggle_due = control_applied != applied_before;
       last_grid_applied = grid_applied;
 
-      if (fabric_error && !last_fabric_error) begin
+      if (error_beat) begin
         control_fabric_flag = 1'b1;
+        seen_error_beats++;
       end
 
       // Source port
       if (last_pixel_accept && src_tready) begin
         error("src_tready high in the cycle after a pixel");
+      end
+      if (src_tready && model_expect_first && model_packets_open != 0) begin
+        error("src_tready high between frames before the last word of the status packet");
       end
       if (src_tvalid && src_tready) begin
         accepted.push_back('{word: '{data: src_tdata, user: src_tuser, last: src_tlast}, accept: cycle});
@@ -1022,6 +1098,12 @@ module stream_ends_tb;
               error($sformatf("status word %0d is %h tuser %b tlast %b, expected %h", expected.index,
                               cor_tdata, cor_tuser, cor_tlast, expected.data));
             end
+            if (expected.last) begin
+              model_packets_open--;
+              if (expected.report) begin
+                restart_due = cycle + 2;
+              end
+            end
           end else begin
             seen_pixels_out++;
             if (cor_tuser != {2'b00, expected.sof} || cor_tlast != expected.last || cor_tdata != expected.data) begin
@@ -1031,12 +1113,12 @@ module stream_ends_tb;
           end
         end
       end
-      if (u_egress.count > 5'd23) begin
+      if (u_egress.count > 5'($size(u_egress.buffer))) begin
         error("egress buffer overflow");
       end
     end
 
-    last_fabric_error = fabric_error;
+    last_status_end = cor_tvalid && cor_tready && cor_tuser == {PKT_STATUS, 1'b0} && cor_tlast;
     last_fetch_idle = fetch_idle;
     last_done = mbist_done;
     last_pixel_accept = src_tvalid && src_tready && (src_tuser[2:1] == PKT_PIXEL);
@@ -1132,6 +1214,7 @@ module stream_ends_tb;
     longint mark;
 
     corrupt = $test$plusargs("corrupt");
+    void'($value$plusargs("max_errors=%d", max_errors));
     model_power_up();
     reset_block(6);
     wait (src_tready);
@@ -1241,7 +1324,7 @@ module stream_ends_tb;
       begin
         wait (stats_start);
         repeat (50) @(posedge clk);
-        inject_fabric_error = 1'b1;
+        error_beats = 1;
       end
     join_none
     repeat (2) send_frame(WIDTH, HEIGHT);
@@ -1251,11 +1334,43 @@ module stream_ends_tb;
     send_register(REG_CONTROL, 32'd3);
     repeat (2) send_frame(WIDTH, HEIGHT);
     wait_idle();
+
+    // Error beats on both sides of a status packet, then a stats frame without errors
+    begin
+      int dropped;
+      int swaps;
+      dropped = seen_dropped_grids;
+      swaps = seen_swaps;
+      count = seen_error_beats;
+      grid_cycles = 2200;
+      fork
+        begin
+          wait (stats_start);
+          repeat (50) @(posedge clk);
+          error_beats = 3;
+          wait (status_sent);
+          repeat (20) @(posedge clk);
+          error_beats = 1;
+        end
+      join_none
+      repeat (6) send_frame(WIDTH, HEIGHT);
+      wait_idle();
+      while (control_running) begin
+        send_frame(WIDTH, HEIGHT);
+        wait_idle();
+      end
+      check(seen_error_beats == count + 4, $sformatf("%0d error beats, expected 4", seen_error_beats - count));
+      check(seen_dropped_grids == dropped + 1 && seen_swaps == swaps + 1,
+            "error beats did not drop exactly their own grid");
+    end
     $display("cycle %0d: stats frames %0d, grids applied %0d, dropped %0d", cycle, seen_stats, seen_swaps,
              seen_dropped_grids);
 
     // MEMORY TEST REQUESTED INSIDE A LINE
+    // The abandoned stats frame drains two error beats.
     grid_cycles = 5000;
+    drain_error_beats = 2;
+    count = seen_error_beats;
     send_mesh(MESH_NODES - 1);
     send_frame(WIDTH, HEIGHT);
     insert.delete();
@@ -1266,6 +1381,7 @@ module stream_ends_tb;
     send_frame(WIDTH, HEIGHT);
     wait_idle();
     check(seen_tests == 1 && seen_abandons == 1, "memory test inside a frame did not run with an abandon");
+    check(seen_error_beats == count + 2 && drain_error_beats == 0, "drained error beats missing");
 
     // MEMORY TEST BETWEEN FRAMES, EARLY FIRST WORD HELD ACROSS IT
     fail_groups = 4'b0000;
@@ -1303,7 +1419,36 @@ module stream_ends_tb;
       end
     end
     wait_idle();
+
+    // LONG STALLS IN STATUS PACKETS
+    // The next frame waits at the port while cor_tready is held low after one or two words
+    // of each status packet, or before the first word of a memory test packet.
     gap_percent = 0;
+    ready_percent = 60;
+    count = seen_stalls;
+    for (int words = 1; words <= 2; words++) begin
+      stall_words = words;
+      send_frame(WIDTH, HEIGHT);
+      send_frame(WIDTH, HEIGHT, -1, -1, '{}, 6, 12);
+      send_frame(WIDTH, HEIGHT);
+      wait_idle();
+    end
+    stall_words = 0;
+    stall_report = 1'b1;
+    send_register(REG_COMMAND, 32'h1);
+    send_frame(WIDTH, HEIGHT);
+    wait_idle();
+    stall_report = 1'b0;
+    stall_words = 1;
+    insert.delete();
+    insert.push_back(config_word({16'h0000, REG_COMMAND}, 1'b0));
+    insert.push_back(config_word(32'h1, 1'b1));
+    send_frame(WIDTH, HEIGHT, 3, 8, insert);
+    send_frame(WIDTH, HEIGHT);
+    wait_idle();
+    stall_words = 0;
+    check(seen_stalls == count + 10, $sformatf("%0d long stalls, expected 10", seen_stalls - count));
+    check(seen_tests == 5, $sformatf("%0d memory tests ran, expected 5", seen_tests));
     $display("cycle %0d: random ready done", cycle);
 
     // RESET IN MID-TRAFFIC
@@ -1337,8 +1482,9 @@ module stream_ends_tb;
              seen_pixels_out, seen_latency_checked);
     $display("early first words %0d, discarded pixels %0d, stats frames %0d, grids applied %0d, dropped %0d",
              seen_early, seen_discard, seen_stats, seen_swaps, seen_dropped_grids);
-    $display("memory tests %0d, abandons %0d, resets %0d, first cycle accesses %0d, line 0 redone %0d", seen_tests,
-             seen_abandons, seen_resets, seen_first_access, line0_redone);
+    $write("memory tests %0d, abandons %0d, resets %0d, first cycle accesses %0d, line 0 redone %0d, ", seen_tests,
+           seen_abandons, seen_resets, seen_first_access, line0_redone);
+    $display("error beats %0d, long stalls %0d", seen_error_beats, seen_stalls);
     check(seen_first_access == 3, "reset rounds did not all end with a first cycle access");
     check(seen_swaps >= 3 && seen_dropped_grids >= 1 && seen_discard >= 3, "coverage of grid swaps or discards too low");
     if (errors == 0) begin
