@@ -339,7 +339,8 @@ outstanding.
      - low from the second rising edge of ``clk`` at which ``rst_n`` is low
      - low during the restart sequence (identity fill of both coefficient sets, 192
        cycles, and line 0). The first word waiting across the release was accepted 367
-       cycles after it (``mbist`` run of the sign-off bench at ef21146). Configuration
+       rising edges of ``clk`` after the first one at which ``rst_n`` is high (``mbist``
+       run of the sign-off bench at ef21146). Configuration
        packets are then accepted, and pixel words are dropped until the first word of a
        frame
    * - ``cor_tvalid``
@@ -363,8 +364,15 @@ outstanding.
 
 Registers take their reset values, so every field that differs from its reset value, and
 the mesh, must be written again after a reset (Porgy interface, section Reset and
-restart). The bench's ``mbist`` run resets the block 900 cycles into a frame with 30
-fabric reads outstanding and checks these outputs in reset and at its edges.
+restart). A reset of Porgy alone cuts the packet or line in progress. On ``cor_*`` the
+words after the cut are lost, and the cut line or status packet ends without its
+``tlast``. On ``src_*`` the next configuration word is taken as a header, so the rest of
+a cut packet would be written as a new one (a cut mesh packet can write ``LIVE_SIZE`` or
+any other register, or request a memory test). The chip must therefore reset the
+source's and the sink's stream interfaces with ``rst_n``, or have the source start a new
+packet after a reset of the block. The bench's ``mbist`` run resets the block 900 cycles
+into a frame with 30 fabric reads outstanding and checks these outputs in reset and at
+its edges.
 
 Fabric port
 -----------

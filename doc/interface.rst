@@ -134,8 +134,9 @@ arrive on ``src_*`` are dropped and counted. A packet may arrive anywhere betwee
 stream words, also inside a line. A configuration packet of only a header word writes
 nothing.
 
-A frame is ``live_height`` lines, each ended by a pixel word with ``tlast``. The frame
-ends with the ``tlast`` of its last line. There is no end-of-frame mark on the stream.
+A frame is ``live_height`` lines of exactly ``live_width`` pixels, each ended by a pixel
+word with ``tlast``. Other line lengths are not allowed. The frame ends with the
+``tlast`` of its last line. There is no end-of-frame mark on the stream.
 
 Pixel words leave on ``cor_*`` in the order they came, with the same ``tuser[0]`` and
 ``tlast``, corrected as the plan describes. The upper two bits of a pixel word are
@@ -215,15 +216,18 @@ is written straight into the next mesh memory. Bits not listed are ignored on wr
      - write 1 to request the memory test
 
 A write to an address that is not listed is ignored. A mesh write to node 186 (the last)
-marks the next mesh complete, and a write to any other node marks it incomplete.
+marks the next mesh complete, and a write to any other node marks it incomplete. A swap
+leaves the next mesh incomplete until node 186 is written again.
 
 Status packet
 -------------
 
 Porgy sends a status packet on ``cor_*`` after the last pixel of every frame, and once
 after each memory test. It holds three words with ``tuser = 3'b100`` and ``tlast`` on
-the third. Counters saturate and count since the previous status packet. Flags marked
-sticky clear when a status packet is sent.
+the third. Counters saturate. Those of word 0 count since the last restart, and those
+of word 1 since the previous status packet. Samples outside and kept bins are counted
+also in a stats frame whose grid is dropped. Flags marked sticky clear when a status
+packet is sent.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +247,8 @@ sticky clear when a status packet is sent.
      - samples outside the fetched window or the reference frame
    * - 1
      - ``[23:16]``
-     - bins that kept their coefficients (too few samples or no solution)
+     - bins that kept their coefficients (too few samples or a pivot that is not
+       positive)
    * - 1
      - ``[31:24]``
      - packets dropped on ``src_*`` (status and reserved types)
@@ -252,7 +257,9 @@ sticky clear when a status packet is sent.
      - fabric error, sticky
    * - 2
      - bit 1
-     - stats frame abandoned for a memory test, sticky
+     - stats frame abandoned for a memory test, sticky. It appears in the first status
+       packet sent after the abandon, which is the packet of the frame whose end starts
+       the test, or the memory test's own packet when the request comes between frames
    * - 2
      - bit 2
      - stats frame running
@@ -281,8 +288,8 @@ Normal operation runs as follows.
 #. The first word of frame k is accepted. All shadow registers become active at once.
    If no stats frame is running and stats are enabled, the next mesh becomes current if
    it is complete, and a stats frame starts if the current mesh is valid. The stats
-   frame takes the mesh, buffer addresses, strides, tile counts and fit fields at this
-   point and keeps them to its end, whatever is written later.
+   frame takes the mesh, buffer addresses, strides, tile counts, fit fields and filter
+   weight at this point and keeps them to its end, whatever is written later.
 #. Each line is corrected with coefficients prepared during the line before it. The
    first word of a line waits (``src_tready`` low) only if that line's coefficients are
    not ready.
@@ -316,8 +323,18 @@ Reset and restart
 two-stage synchronizer. From the second rising edge of ``clk`` at which ``rst_n`` is
 low, ``src_tready``, ``mem_rready`` and ``mem_arvalid`` are low, and so is
 ``cor_tvalid`` one cycle later, so no transfer completes on any port while the block is
-in reset. A read request that was waiting is withdrawn, which AXI4 allows in reset. Words inside the block are lost. ``rst_n`` is also the fabric port's
-ARESETn, so the fabric drops the reads that were outstanding.
+in reset. A read request that was waiting is withdrawn, which AXI4 allows in reset.
+Words inside the block are lost. ``rst_n`` is also the fabric port's ARESETn, so the
+fabric drops the reads that were outstanding.
+
+A reset cuts the packet or line in progress on both streams. On ``cor_*`` the words
+after the cut are lost, and a cut line or status packet ends without its ``tlast``. On
+``src_*`` the next configuration word after the reset is taken as a header, and the
+block cannot tell the rest of a cut packet from a new one, so the rest of a cut mesh
+packet would be written as a new packet to ``LIVE_SIZE``, any other register or
+``COMMAND``. The chip must therefore reset the source's and the sink's stream
+interfaces with ``rst_n``, or have the source start a new packet after a reset of the
+block.
 
 After reset, and after each memory test, a restart sequence runs before ``src_tready``
 rises: both coefficient sets are written with identity (192 cycles), the stats state,
@@ -330,23 +347,30 @@ and take their reset values after reset.
 Memory test
 -----------
 
-Writing 1 to ``COMMAND`` bit 0 requests the memory test. The request waits for the end
-of the frame in progress (at once between frames), stops new fabric reads, and waits
-for every outstanding read to return. A stats frame in progress is abandoned and
+Writing 1 to ``COMMAND`` bit 0 requests the memory test. A request made while another
+is pending is ignored. The request waits for the end of the frame in progress (at once
+between frames), stops new fabric reads, and waits for every outstanding read to
+return. Between frames a fabric read request can still start at the two rising edges
+after the one that accepts the ``COMMAND`` word. It belongs to the abandoned stats frame,
+and the test waits for it. A stats frame in progress is abandoned and
 flagged. The four controllers then test all 21 macros at the clock rate, with
 ``src_tready`` low. Each runs March C- with a solid and a checkerboard background, one
 operation a cycle, over its deepest macro, so the test takes 20 x 256 + 9 = 5,129 cycles,
 and the status packet follows within 5,200 cycles of the last read's return (the 20,000
-cycles of the requirements are the bound). The result is sent in a status packet,
-and the restart sequence follows.
+cycles of the requirements are the bound). The result is sent in a status packet, which
+shows the current mesh invalid (word 2 bit 3 is 0), and the restart sequence follows.
+A first word that waits in the input register when the test starts enters after the
+restart as the first word of a frame.
 
 Latency and throughput
 ----------------------
 
 The latency from the cycle in which a pixel word is accepted on ``src_*`` to the cycle
 in which it is first offered on ``cor_*`` is a constant of at most 18 cycles while
-``cor_tready`` is high. Porgy accepts a pixel word at most every second cycle and
-sustains that rate across line ends. ``src_tready`` is registered, so it can't depend on
+``cor_tready`` is high. Porgy accepts a pixel word at most every second cycle. It
+sustains that rate across line ends in lines of at least 91 pixels, since a line's
+first word is accepted no earlier than 182 cycles after the first word of the line
+before. ``src_tready`` is registered, so it can't depend on
 the word offered in the same cycle. It is low in the cycle after a pixel word is
 accepted, at a line's first word until that line's coefficients are ready, and between
 frames until the status packet has been sent and line 0 is ready. Otherwise

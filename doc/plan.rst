@@ -165,7 +165,9 @@ short chain of them, of the form::
 
   mac(terms, sh, c, csh) = sat36((c * 2^csh + sum(a * b) + rnd) >> sh)
 
-with ``rnd = 2^(sh - 1)`` where the step rounds and 0 elsewhere. ``>>`` is a floor shift and
+with ``rnd = 2^(sh - 1)`` in the steps that produce coefficients (``m2``, ``m1``, ``m0``
+and ``o``), which round, and ``rnd = 0`` in every ``mac`` step (``A``, ``B``, ``r``,
+``u`` and ``w``), which floors. ``>>`` is a floor shift and
 ``sat36`` clamps to the signed 36-bit range. The steps that produce coefficients clamp to
 the signed 16-bit range instead. The serial divider returns the normalized reciprocal of a
 positive value ``x < 2^36``::
