@@ -19,6 +19,7 @@ module porgy_tb;
   localparam logic [7:0] OP_IDLE = 8'h03;
   localparam logic [7:0] OP_RESET = 8'h04;
   localparam logic [7:0] OP_WAIT = 8'h05;
+  localparam logic [7:0] OP_HOLD = 8'h06;
   localparam logic [7:0] OP_LOOP_END = 8'h07;
   localparam logic [7:0] OP_SET = 8'h08;
   localparam logic [7:0] OP_GRID = 8'h09;
@@ -40,6 +41,10 @@ module porgy_tb;
   localparam int SET_ABANDONED_EXPECTED = 9;
   localparam int SET_MBIST_FAIL_EXPECTED = 10;
   localparam int SET_MEASURE = 13;
+  localparam int SET_SOURCE_HELD = 14;
+  localparam int SET_FABRIC_ERROR_BEAT = 15;
+  localparam int SET_FABRIC_ERROR_ALL = 16;
+  localparam int SET_FABRIC_ERROR_EXACT = 17;
 
   localparam int LATENCY_LIMIT = 18;
   localparam int MBIST_LIMIT = 20000;
@@ -48,6 +53,7 @@ module porgy_tb;
   localparam int STALL_GUARD = 64;            // cycles of cor_tready high before a pixel counts as unstalled
   localparam int PROGRESS_LIMIT = 20000;      // cycles without any stream transfer, four memory tests
   localparam int SOURCE_BEATS_PER_STATS = 2880;
+  localparam int ERROR_MARGIN = 64;           // cycles from an error beat to the first packet that must show it
 
   // CLOCK AND RESET
   real period_ns = 0.8417;
@@ -149,6 +155,12 @@ module porgy_tb;
   int mbist_fail_expected = 0;
   localparam longint WATCHDOG = 300000;
   bit measure = 1'b0;
+  bit source_held = 1'b0;                     // no source word from a frame end until its packet has left
+  bit held_reported = 1'b0;
+  longint fabric_error_beats [$];             // numbers of the read beats answered with SLVERR
+  bit fabric_error_all = 1'b0;
+  int fabric_error_all_beats = 0;
+  bit fabric_error_exact = 1'b0;              // judge the fabric error bit of every status packet
 
   // CHECK RESULTS
   int errors = 0;
@@ -319,6 +331,23 @@ module porgy_tb;
   logic [31:0] cor_held_data;
   logic [3:0] cor_held_user;
   bit cor_waiting = 1'b0;
+  longint status_offered = 0;                 // cycle in which the packet's first word was first offered
+
+  // HOLD STATE
+  // A hold lets the pixels accepted before it and hold_words status words leave, waits hold_delay
+  // cycles, then keeps cor_tready low for hold_length cycles.
+  bit hold_armed = 1'b0;
+  bit holds_used = 1'b0;
+  int hold_pixels = 0;
+  int hold_words = 0;
+  int hold_delay = 0;
+  int hold_length = 0;
+  int hold_left = 0;
+  bit hold_met_packet = 1'b0;                 // a status word waited during the hold
+
+  // FABRIC ERROR REPORTS
+  longint error_cycles [$];                   // error beats that no status packet has shown yet
+  bit error_optional = 1'b0;                  // an error beat that the last packet may have missed
 
   // FABRIC STATE
   longint burst_address [$];
@@ -335,6 +364,7 @@ module porgy_tb;
   longint stats_pair_cycles = 0;
   longint stats_pair_count = 0;
   longint last_progress = 0;
+  longint beats_offered = 0;
 
   function automatic bit quiescent();
     return !frame_open && frames_ended == packets_received && !mbist_pending && accept_cycle.size() == 0
@@ -427,6 +457,8 @@ module porgy_tb;
     burst_length.delete();
     burst_due.delete();
     burst_error.delete();
+    error_cycles.delete();
+    error_optional = 1'b0;
     beat = 0;
     ar_waiting = 1'b0;
     mem_rvalid <= 1'b0;
@@ -529,6 +561,16 @@ module porgy_tb;
             setting(int'(command[119:96]), command[95:64]);
             pc++;
           end
+          OP_HOLD: begin
+            if (hold_armed || hold_left > 0) fail("hold command while the previous hold is pending");
+            hold_armed = 1'b1;
+            holds_used = 1'b1;
+            hold_pixels = accept_cycle.size();
+            hold_words = int'(command[119:96]);
+            hold_delay = int'(command[95:64]);
+            hold_length = int'(command[63:32]);
+            pc++;
+          end
           OP_GRID: begin
             if (!quiescent()) break;
             if (current_grid != int'(command[95:64])) begin
@@ -560,6 +602,18 @@ module porgy_tb;
   endtask
 
   task automatic accept(logic [127:0] command);
+    // reported once per packet
+    if (source_held && !held_reported) begin
+      if (packets_received != frames_ended && !(early_word && src_tuser == 3'b001)) begin
+        fail($sformatf("source word accepted after a frame end with %0d of its status packet's 3 words sent",
+                       status_index));
+        held_reported = 1'b1;
+      end else if (mbist_pending && !frame_open) begin
+        fail($sformatf("source word accepted before the memory test's status packet was sent (%0d of 3 words)",
+                       status_index));
+        held_reported = 1'b1;
+      end
+    end
     if (src_tuser[2:1] != 2'd0) begin
       if (command[100]) dropped_count++;
       if (command[101]) begin
@@ -620,6 +674,17 @@ module porgy_tb;
       SET_ABANDONED_EXPECTED: abandoned_expected = int'(value);
       SET_MBIST_FAIL_EXPECTED: mbist_fail_expected = int'(value);
       SET_MEASURE: measure = value[0];
+      SET_SOURCE_HELD: source_held = value[0];
+      SET_FABRIC_ERROR_BEAT: fabric_error_beats.push_back(beats_offered + longint'(value));
+      SET_FABRIC_ERROR_ALL: begin
+        if (fabric_error_all && !value[0]) begin
+          $display("BENCH %0d read beats answered with SLVERR", fabric_error_all_beats);
+          if (fabric_error_all_beats == 0) fail("no read beat came while every beat was answered with SLVERR");
+        end
+        fabric_error_all = value[0];
+        fabric_error_all_beats = 0;
+      end
+      SET_FABRIC_ERROR_EXACT: fabric_error_exact = value[0];
       default: fail($sformatf("unknown setting %0d", knob));
     endcase
   endtask
@@ -628,7 +693,27 @@ module porgy_tb;
   task automatic monitor();
     // stalls
     if (!cor_tready) last_stall = cycle;
-    if (stall_left > 0) begin
+    if (hold_armed && cor_tvalid && cor_tready && rst_n) begin
+      if (cor_tuser[2:1] == 2'd0 && hold_pixels > 0) hold_pixels--;
+      if (cor_tuser[2:1] == 2'd2 && hold_words > 0) hold_words--;
+    end
+    if (hold_armed && hold_pixels == 0 && hold_words == 0) begin
+      if (hold_delay > 0) begin
+        hold_delay--;
+      end else begin
+        hold_armed = 1'b0;
+        hold_left = hold_length;
+        hold_met_packet = 1'b0;
+      end
+    end
+    if (hold_left > 0) begin
+      if (cor_tvalid && cor_tuser[2:1] == 2'd2) hold_met_packet = 1'b1;
+      hold_left--;
+      cor_tready <= 1'b0;
+      if (hold_left == 0 && !hold_met_packet) begin
+        fail($sformatf("hold of %0d cycles kept no status word waiting", hold_length));
+      end
+    end else if (stall_left > 0) begin
       stall_left--;
       cor_tready <= stall_left == 0;
     end else if (rst_n && chance(stall_rate)) begin
@@ -644,6 +729,7 @@ module porgy_tb;
         fail("cor word changed or withdrawn before it was taken");
       end
     end
+    if (cor_tvalid && cor_tuser[2:1] == 2'd2 && status_index == 0 && !cor_waiting) status_offered = cycle;
     cor_waiting = cor_tvalid && !cor_tready && rst_n && powered_up;
     cor_held_data = cor_tdata;
     cor_held_user = {cor_tuser, cor_tlast};
@@ -734,6 +820,33 @@ module porgy_tb;
     end
   endtask
 
+  // An error beat must show in the first packet offered ERROR_MARGIN cycles after it, and a packet may
+  // show the flag only for a beat that no earlier packet has shown.
+  task automatic check_error_flag();
+    bit flag;
+    bit required;
+    flag = status_word[2][0];
+    required = error_cycles.size() > 0 && error_cycles[0] + ERROR_MARGIN <= status_offered;
+    if (required && !flag) begin
+      fail($sformatf("fabric error response of cycle %0d not shown by the status packet offered in cycle %0d",
+                     error_cycles[0], status_offered));
+    end
+    if (flag && error_cycles.size() == 0 && !error_optional) begin
+      fail($sformatf("fabric error flag in the packet offered in cycle %0d, no error response since the packet before",
+                     status_offered));
+    end
+    error_optional = 1'b0;
+    if (flag || required) begin
+      while (error_cycles.size() > 0 && error_cycles[0] + ERROR_MARGIN <= status_offered) begin
+        void'(error_cycles.pop_front());
+      end
+    end
+    if (flag && error_cycles.size() > 0) begin
+      error_optional = 1'b1;
+      error_cycles.delete();
+    end
+  endtask
+
   task automatic check_status();
     int frames;
     int grid;
@@ -741,6 +854,8 @@ module porgy_tb;
     int kept;
     int dropped;
     bit running;
+    held_reported = 1'b0;
+    if (fabric_error_exact) check_error_flag();
     if (status_word[2][5]) begin
       mbist_packets++;
       if (!mbist_pending) fail("memory test status packet without a request");
@@ -751,7 +866,8 @@ module porgy_tb;
       end
       if (status_word[2][0]) fabric_error_seen = 1'b1;
       abandoned_seen += int'(status_word[2][1]);
-      mbist_cycles = cycle - mbist_start;
+      // A run with holds may keep the packet waiting, so its length counts to the first offer.
+      mbist_cycles = (holds_used ? status_offered : cycle) - mbist_start;
       $display("BENCH memory test packet at cycle %0d, %0d cycles after the request, word 2 %h", cycle,
                cycle - mbist_request_cycle, status_word[2]);
       if (mbist_cycles > MBIST_LIMIT) fail($sformatf("memory test took %0d cycles", mbist_cycles));
@@ -923,6 +1039,7 @@ module porgy_tb;
     if (mem_rvalid && mem_rready) begin
       int r;
       if (mbist_pending) mbist_start = cycle;
+      if (mem_rresp != 2'b00) error_cycles.push_back(cycle);
       r = region_of(burst_address[0], 32);
       if (r >= 0 && !region_reference[r]) begin
         source_beats++;
@@ -946,7 +1063,14 @@ module porgy_tb;
       if (burst_address.size() > 0 && burst_due[0] <= cycle && chance(fabric_beat_rate)) begin
         mem_rvalid <= 1'b1;
         mem_rdata <= beat_data(burst_address[0] + 32 * beat);
-        mem_rresp <= burst_error[0] ? 2'b10 : 2'b00;
+        beats_offered++;
+        if (fabric_error_beats.size() > 0 && fabric_error_beats[0] == beats_offered) begin
+          void'(fabric_error_beats.pop_front());
+          mem_rresp <= 2'b10;
+        end else begin
+          mem_rresp <= burst_error[0] || fabric_error_all ? 2'b10 : 2'b00;
+        end
+        if (fabric_error_all) fabric_error_all_beats++;
         mem_rlast <= beat == burst_length[0];
       end else begin
         mem_rvalid <= 1'b0;
@@ -970,6 +1094,9 @@ module porgy_tb;
 
   task automatic finish_run();
     if (fabric_error_expected && !fabric_error_seen) fail("no status packet showed the fabric error");
+    if (fabric_error_beats.size() > 0) begin
+      fail($sformatf("read beat %0d, due an error response, never came", fabric_error_beats[0]));
+    end
     if (abandoned_seen != abandoned_expected) begin
       fail($sformatf("stats abandoned flag seen %0d times, expected %0d", abandoned_seen, abandoned_expected));
     end

@@ -13,6 +13,7 @@ FRAME = 0x02
 IDLE = 0x03
 RESET = 0x04
 WAIT = 0x05
+HOLD = 0x06
 LOOP_END = 0x07
 SET = 0x08
 GRID = 0x09
@@ -52,6 +53,10 @@ FABRIC_ERROR_EXPECTED = 8
 ABANDONED_EXPECTED = 9
 MBIST_FAIL_EXPECTED = 10
 MEASURE = 13
+SOURCE_HELD = 14
+FABRIC_ERROR_BEAT = 15
+FABRIC_ERROR_ALL = 16
+FABRIC_ERROR_EXACT = 17
 
 STATS_TILES_ONE = 0x0101
 
@@ -227,6 +232,11 @@ class Scenario:
     def wait(self):
         self.commands.append((WAIT, 0, 0, 0, 0))
 
+    def hold(self, words, cycles, delay=0):
+        """cor_tready low for cycles, once the pixels accepted so far and words status words have left
+        and delay cycles have passed."""
+        self.commands.append((HOLD, words, delay, cycles, 0))
+
     def idle(self, cycles):
         self.commands.append((IDLE, 0, cycles, 0, 0))
 
@@ -266,6 +276,8 @@ SOURCE_WIDE = (0x00_0001_0020, 1568)
 REFERENCE_WIDE = (0x00_4010_0FA0, 1568)
 SOURCE_TALL = (0x00_4000_0000, 768)
 REFERENCE_TALL = (0x00_5020_0F80, 800)
+SOURCE_KEPT = (0x03_0200_0040, 832)
+REFERENCE_KEPT = (0x03_0300_0FC0, 768)
 SEED_A = 11
 SEED_B = 23
 
@@ -296,7 +308,16 @@ def pair_tall(s):
              images.reference_frame(SEED_A, 192, 240, 1, -1), True)
 
 
+def pair_kept(s):
+    """Cells whose odd bin keeps its coefficients at a zero pivot beside a fitted even bin."""
+    s.buffer(*SOURCE_KEPT, ("kept source", SEED_A), images.source_frame(SEED_A, 192, 120, images.kept_pixel),
+             False)
+    s.buffer(*REFERENCE_KEPT, ("kept reference", SEED_A),
+             images.reference_frame(SEED_A, 192, 120, 0, 0, images.kept_pixel), True)
+
+
 MESH_A = images.mesh_wobble(1, 1, 5, 16, -16, 3)
+MESH_IDENTITY = images.mesh_affine(1, 1, 1, 1, 0, 0)
 MESH_B = images.mesh_wobble(1, 1, 9, -32, 16, 5)
 MESH_TALL = images.mesh_wobble(1, 2, 13, 32, 16, 4)
 
@@ -509,7 +530,95 @@ def mbist_fault(h):
     return s
 
 
-RUNS = [workload, mbist, fabric_error, mbist_fault]
+def packet_wait(h):
+    s = Scenario("packet_wait", h)
+    s.set(SOURCE_HELD, 1)
+
+    # frame packets held on cor with two, one and none of their words gone, the next frame offered
+    # No mesh is loaded, so no stats frame runs.
+    s.live_size(96, 8)
+    s.frame(101)
+    s.frame(102)
+    s.hold(2, 600)
+    s.frame(103)
+    s.hold(1, 600)
+    s.frame(101)
+    s.hold(0, 600)
+    s.frame(102)
+    s.wait()
+
+    # early first word waiting in the input register while the cut frame's packet is held
+    s.live_size(48, 8)
+    s.frame(103, count=11)
+    s.hold(0, 600)
+    s.frame(101)
+    s.wait()
+
+    # memory test requested inside a frame, its packet held while the next frame is offered
+    # The march takes at least 5,129 cycles after the frame's packet, so the hold starts before
+    # the test's packet is offered.
+    number = s.frame(103, count=100)
+    s.config(registers.COMMAND, [1])
+    s.rest(number, 103, 100)
+    s.hold(3, 900, delay=5100)
+    s.frame(101)
+    s.wait()
+
+    # frame packet held for longer than a memory test requested inside its frame
+    number = s.frame(102, count=100)
+    s.config(registers.COMMAND, [1])
+    s.rest(number, 102, 100)
+    s.hold(0, 6000)
+    s.frame(103)
+    s.wait()
+    return s
+
+
+def error_grid(h):
+    s = Scenario("error_grid", h)
+    s.set(FABRIC_ERROR_EXPECTED, 1)
+    s.set(FABRIC_ERROR_EXACT, 1)
+    s.set(ABANDONED_EXPECTED, 1)
+    pair_a(s)
+    pair_kept(s)
+
+    # memory test between frames with reads outstanding on a slow fabric, every beat returned after
+    # the request answered with SLVERR
+    s.set(FABRIC_LATENCY, 1500)
+    configure(s, mesh=MESH_IDENTITY, width=48, height=8)
+    s.frame(101)
+    s.frame(102)
+    s.frame(103)
+    s.wait()
+    s.config(registers.COMMAND, [1])
+    s.set(FABRIC_ERROR_ALL, 1)
+    s.wait()
+    s.set(FABRIC_ERROR_ALL, 0)
+    s.frame(101)
+
+    # two error beats several packets apart, so the grid of their stats frame is dropped
+    s.set(FABRIC_LATENCY, 20)
+    s.set(FABRIC_ERROR_BEAT, 50)
+    s.set(FABRIC_ERROR_BEAT, 3000)
+    s.mesh(MESH_IDENTITY)
+    s.loop_frames([102, 103], UNTIL_STATS_IDLE, fabric_error=True)
+    s.check_grid()
+
+    # next stats frame applied, with kept bins beside fitted ones against the identity
+    # lambda 0, since the ridge would lift every zero pivot
+    s.buffers(SOURCE_KEPT[0], REFERENCE_KEPT[0], SOURCE_KEPT[1], REFERENCE_KEPT[1])
+    s.config(registers.FIT, [0])
+    s.config(registers.FILTER, [256])
+    s.live_size(96, 8)
+    s.loop_frames([101, 102], UNTIL_STATS_IDLE)
+    s.check_grid()
+    s.frame(103)
+    s.frame(101)
+    s.wait()
+    return s
+
+
+RUNS = [workload, mbist, fabric_error, mbist_fault, packet_wait, error_grid]
 
 
 def main():

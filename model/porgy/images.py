@@ -1,4 +1,4 @@
-from .stats import CELLS_X, CELLS_Y, pack
+from .stats import CELLS_X, CELLS_Y, luma, pack
 
 MASK32 = 0xFFFFFFFF
 
@@ -67,11 +67,42 @@ def source_pixel(seed, x, y, width, height):
     return color(level, u, v)
 
 
-def source_frame(seed, width, height):
-    return [pack(source_pixel(seed, x, y, width, height)) for y in range(height) for x in range(width)]
+# KEPT BIN CELLS
+# Each cell pairs a fitted bin with the other bin of its grid word, whose samples make one pivot of the
+# elimination exactly zero: all three channels constant (pivot 0), green constant (pivot 1) or blue
+# constant (pivot 2).
+KEPT_CELLS = {11: (0, 0), 14: (0, 1), 29: (0, 2), 40: (2, 0), 57: (2, 1), 66: (2, 2)}
+KEPT_LEVEL = {1: 400, 3: 900}
 
 
-def reference_frame(seed, width, height, shift_x, shift_y):
+def kept_pixel(seed, x, y, width, height):
+    cx = min(max(x * CELLS_X // width, 0), CELLS_X - 1)
+    cy = min(max(y * CELLS_Y // height, 0), CELLS_Y - 1)
+    cell = cy * CELLS_X + cx
+    if cell not in KEPT_CELLS:
+        return source_pixel(seed, x, y, width, height)
+    fitted, pivot = KEPT_CELLS[cell]
+    h = mix(seed, x, y)
+    if h & 1:
+        if fitted == 0:
+            rgb = color(40 + (h >> 1) % 176, (h >> 9) % 81 - 40, (h >> 17) % 81 - 40)
+        else:
+            rgb = color(530 + (h >> 1) % 216, (h >> 9) % 121 - 60, (h >> 17) % 121 - 60)
+        assert luma(rgb) >> 8 == fitted, (cell, rgb)
+        return rgb
+    level = KEPT_LEVEL[fitted + 1]
+    first = level + (h >> 1) % 201 - 100
+    second = level + (h >> 9) % 201 - 100
+    rgb = [(level, level, level), (first, level, second), (first, second, level)][pivot]
+    assert luma(rgb) >> 8 == fitted + 1, (cell, rgb)
+    return rgb
+
+
+def source_frame(seed, width, height, pixel=source_pixel):
+    return [pack(pixel(seed, x, y, width, height)) for y in range(height) for x in range(width)]
+
+
+def reference_frame(seed, width, height, shift_x, shift_y, pixel=source_pixel):
     """The source scene moved by (shift_x, shift_y) pixels under a colour transform that varies over
     the frame, with a little noise."""
     frame = []
@@ -79,7 +110,7 @@ def reference_frame(seed, width, height, shift_x, shift_y):
         for x in range(width):
             sx = min(max(x - shift_x, 0), width - 1)
             sy = min(max(y - shift_y, 0), height - 1)
-            r, g, b = source_pixel(seed, sx, sy, width, height)
+            r, g, b = pixel(seed, sx, sy, width, height)
             gain = 3700 + 600 * x // width
             offset = 40 + 60 * y // height
             noise = mix(seed + 1, x, y)
