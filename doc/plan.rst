@@ -716,7 +716,7 @@ assertions suit every tool that reads the RTL. Icarus rejects concurrent asserti
 Yosys's ``read_slang`` does not support them, while a checker bound from the bench would
 reach inside the design, which the sign-off's rules for the bench exclude. Icarus
 (``scripts/four_state.sh``), synthesis and Verilator accept the assertions, and Verilator
-evaluates them in the bench's four runs on the RTL. Netlists carry none.
+evaluates them in every run of the bench on the RTL. Netlists carry none.
 
 The assertion fails as it should on a controller changed to raise ``ce_q`` together with
 ``enable_q``, whose first access then falls on the first edge after the selects rise. Its

@@ -93,10 +93,10 @@ whatever the live traffic does, and the design costs about the same simulation t
 cycle busy or idle. The runs therefore carry their cases on as few stats frames as the
 cases allow, five in all: two consecutive grids in ``workload`` (the ramp compounding
 and the overrun rule need both), a whole grid and a dropped one elsewhere, and one grid
-at two tiles a cell. Live frames are 96 by 16 pixels unless noted. Together the four runs
-took 36.0 s of processor time on the loaded machine (load 15), against the sign-off's
-40 s, and 34.5 s before the two memory tests cut short by reset went into ``mbist``; before
-the merge, 12 runs took 115 s. The review cases are those of the Porgy
+at two tiles a cell, and three more in ``error_grid``. Live frames are 96 by 16 pixels
+unless noted. The sign-off's bench check counts 31.96 s of simulation for the six runs at
+dff48f7, against its 40 s. A separate run for the kept-bin case took that to 39.27 s, so
+the case rides on the third stats frame of ``error_grid``. The review cases are those of the Porgy
 design review.
 
 .. list-table::
@@ -159,6 +159,27 @@ design review.
        shows
      - ``mbist_cycles``
      -
+   * - ``packet_wait``
+     - the next frame always offered while ``cor_tready`` is held low for 600 cycles after
+       two, one and none of a frame's status words have left (96 by 8 frames), behind a
+       frame cut after 11 pixels by an early first word (48 by 8), for 900 cycles across
+       a memory test's packet, and for 6,000 cycles on the packet of the frame whose end
+       starts a test; no source word may be accepted from a frame end to its packet's last
+       word (with a test pending, to the test's packet), and every pixel leaves in order
+       with its ``tuser[0]`` and ``tlast``
+     - ``mbist_cycles``
+     -
+   * - ``error_grid``
+     - a stats frame on a fabric with 1,500 cycles of read latency, abandoned by a
+       ``COMMAND`` write between frames, with SLVERR on every beat after it (the test's
+       packet must show the fabric error); then at 20 cycles of latency SLVERR on beats 50
+       and 3,000 of one stats frame, each shown in the first packet offered 64 cycles or
+       more after it and no flag without a new error, and that grid dropped; then a stats
+       frame with lambda 0 and filter weight 256 on a source pair whose odd bin has a zero
+       first, second or third pivot beside a fitted even bin, applied and compared pixel by
+       pixel
+     - ``mbist_cycles``
+     -
 
 Two cases are weaker than in the earlier twelve runs. Walking down inside a cell happens
 only in a one by two tile stats frame that the memory test abandons, so it runs but is not
@@ -181,8 +202,8 @@ Figures
   ring, so in the middle of a stats frame the source beat rate is the sampling rate.
 - ``mbist_cycles``: from the last sign of activity before the test (the request, the
   status packet of the frame in progress or the last outstanding fabric beat, whichever is
-  latest) to the memory test packet. The bench fails it outside 5,129 (the march) to 5,200,
-  and above 20,000.
+  latest) to the memory test packet, or to the packet's first offer in a run that holds
+  ``cor_tready``. The bench fails it outside 5,129 (the march) to 5,200, and above 20,000.
 - ``latency_cycles``: the constant pixel latency. ``cycles``: the length of the run.
 
 Mutants
