@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=fabric_error +ram_fault=g_row[2]:sa1:113:3 +verilator+rand+reset+2 +verilator+seed+98",
+      "+test=fabric_error +ram_fault=g_row[2]:sa1:113:3 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=mbist_fault +ram_fault=u_mesh0:sa1:17:19,g_ref[3]:sa0:254:127,u_moment0:sa0:17:3,u_grid_a1:bridge:200:2",
       "+test=packet_wait",
       "+test=error_grid"

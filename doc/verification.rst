@@ -146,7 +146,7 @@ design review.
        (grid count stays 0 when the stats frame ends); row buffer 2 has a stuck bit in a
        word that no line uses, and a memory test during a stats frame names group 2 alone
        and flags the frame abandoned; registers start from random values
-       (``+verilator+rand+reset+2``, seed 98), so a controller that kept its power-up state
+       (``+verilator+rand+reset+2``, seed 10), so a controller that kept its power-up state
        through reset shows
      - ``mbist_cycles``
      - E2
@@ -286,13 +286,14 @@ where a finished test's ``done`` is held through reset.
 
 The catch rests on the seed: Verilator draws each register's start from a hash of its
 name, and the flattened netlist's register numbers change with any RTL edit, after which a
-given seed catches it about one time in 16. The seed is chosen again after an RTL change,
-by reading the start values of the controller's ``phase``, ``enable_q`` and ``request_q``,
-and confirmed with the mutants check. ``fabric_error`` keeps its random start for this
+given seed catches it only now and then. The seed is chosen again after an RTL change
+and confirmed with the mutants check. At fb99d0b the mutants check's own bench, with
+mutant 113 switched on, failed ``fabric_error`` at 7 of the seeds 1 to 60 (10, 12, 15,
+30, 46, 48 and 52), each with ``stats frame 0: outside 23040 kept 384, the model has
+outside 473 kept 78``, and passed it at seed 98. The run now takes seed 10, with which
+the design without the mutant passes. ``fabric_error`` keeps its random start for this
 catch, and because it is the only run in which a register that reset does not reach can
-show. Applied by hand to a copy of the RTL, the mutant fails ``fabric_error`` with seed 98
-and passes it from zeros, and it passes the ``mbist`` run with its memory tests cut short
-by reset.
+show.
 
 What a directed test can reach is a controller that marches on through reset. We applied
 a lost reset of ``phase`` by hand to each controller in turn. Without the memory tests cut
@@ -319,8 +320,10 @@ controller:
 
 The draw of a11ca27 with the four runs passes with 28 of 30 (93%) over all modules and
 16 of 20 (80%) in control logic, before and after the memory tests cut short by reset. The
-survivors are 0, 32, 94, 105, 108 and 112, those above, and 113 is caught by
-``fabric_error`` with seed 98.
+survivors are 0, 32, 94, 105, 108 and 112, those above. On dff48f7 with the six runs the
+draw passes with 28 of 30 (93%) and 15 of 20 (75%). The survivors are 1, 32, 94, 105,
+108, 112 and 113, the last because seed 98 no longer reaches its state; with seed 10 the
+mutants check is run again at sign-off.
 
 Running
 -------
