@@ -94,9 +94,10 @@ cycle busy or idle. The runs therefore carry their cases on as few stats frames 
 cases allow, five in all: two consecutive grids in ``workload`` (the ramp compounding
 and the overrun rule need both), a whole grid and a dropped one elsewhere, and one grid
 at two tiles a cell, and three more in ``error_grid``. Live frames are 96 by 16 pixels
-unless noted. The sign-off's bench check counts 31.96 s of simulation for the six runs at
-dff48f7, against its 40 s. A separate run for the kept-bin case took that to 39.27 s, so
-the case rides on the third stats frame of ``error_grid``. The review cases are those of the Porgy
+unless noted. The sign-off's bench check counted 32.0 s of simulation for the six runs at
+dff48f7 on a machine with two cores free, and 36.0 s at 52067df beside a routing run,
+against its 40 s. A separate run for the kept-bin case took the first figure to 39.3 s,
+so the case rides on the third stats frame of ``error_grid``. The review cases are those of the Porgy
 design review.
 
 .. list-table::
@@ -321,9 +322,9 @@ controller:
 The draw of a11ca27 with the four runs passes with 28 of 30 (93%) over all modules and
 16 of 20 (80%) in control logic, before and after the memory tests cut short by reset. The
 survivors are 0, 32, 94, 105, 108 and 112, those above. On dff48f7 with the six runs the
-draw passes with 28 of 30 (93%) and 15 of 20 (75%). The survivors are 1, 32, 94, 105,
-108, 112 and 113, the last because seed 98 no longer reaches its state; with seed 10 the
-mutants check is run again at sign-off.
+draw passed with 28 of 30 (93%) and 15 of 20 (75%), with 113 among the survivors, since
+seed 98 no longer reached its state. On 52067df, with seed 10, it passes with 28 of 30
+(93%) and 16 of 20 (80%), and the survivors are 1, 32, 94, 105, 108 and 112.
 
 Running
 -------
