@@ -79,19 +79,15 @@ set constraints [open $::env(OBJECTS_DIR)/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
-set clock_period [string trim [exec cat $::env(SDC_FILE_CLOCK_PERIOD)]]
-
-# The stock speed script ends by downsizing every gate up to the mapper's own critical path, timed
-# without wires, which placement then has to undo. It runs here without that last step: on the
-# accumulator alone, worst slack with estimated wires went from -34 to +4 ps for 1% more area.
-set stock [open $::env(SCRIPTS_DIR)/abc_speed.script]
-set commands [lsearch -all -inline -not -exact [split [read $stock] "\n"] "dnsize -c"]
-close $stock
+# The stock speed script maps five times, and each pass recovers area up to the deepest path of the
+# flat design counted in gates, so its target crept from 12 to about 20 gates, set by logic anywhere in
+# the block. One pass keeps the shallowest mapping. The stock final dnsize stays out, because placement
+# has to undo it, and there is no -D, because neither this script nor &nf takes it.
 set script [open $::env(OBJECTS_DIR)/abc_speed.script w]
-puts $script [join $commands "\n"]
+puts $script [join {"&get -n" "&st" "&dch" "&nf" "&put" "buffer -c" "topo" "stime -c" "upsize -c"} "\n"]
 close $script
 abc -script $::env(OBJECTS_DIR)/abc_speed.script {*}$lib_args {*}$dont_use_args \
-  -constr $::env(OBJECTS_DIR)/abc.constr -D $clock_period
+  -constr $::env(OBJECTS_DIR)/abc.constr
 
 splitnets
 opt_clean -purge
