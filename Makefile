@@ -220,6 +220,7 @@ signoff: finish views
 		CHECK_MBIST_LOG=$(SIGNOFF_OUT)/bench/run.test=mbist.log || failed=1; \
 	$(MAKE) --no-print-directory checks-selftest CHECK_PLACED=$(FINAL) SRAM_SPEF=$(RESULTS)/6_final.spef || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad PLACED=$(FINAL) || failed=1; \
+	$(MAKE) --no-print-directory views-sdc-check views-sdc-check-selftest || failed=1; \
 	test $$failed -eq 0
 
 # CI

@@ -492,7 +492,11 @@ compares them with those that make views writes.
        the same port budgets, and ``shift`` is timed flat with the views below
    * - netlist without supply pins
      - ``porgy.v``
-     - chip simulation, and flat timing with the SPEF
+     - chip simulation, and flat timing with the SPEF. A gate-level simulation that
+       starts from unknown register values can lose ``mem_arvalid`` and ``mem_araddr``
+       to unknowns held by ``u_fetch.walk_cell_sx[10:8]`` and ``u_fetch.split_second``,
+       whose next-state gates select on their own unknown output (Porgy verification
+       notes, section Running). Start those three bits at 0 or 1
    * - netlist with supply pins
      - ``porgy.pg.v``
      - chip LVS and power analysis
@@ -500,8 +504,45 @@ compares them with those that make views writes.
      - ``porgy_ss.spef``, ``porgy_ff.spef``
      - flat timing of the block's own paths. The kit's extraction rules hold one process
        corner, so both files are the same extraction
-   * - SDC
-     - ``porgy_func.sdc``, ``porgy_mbist.sdc``, ``porgy_shift.sdc`` with
-       ``porgy_common.sdc``
-     - the block's constraints by mode, for flat timing and for checking the chip's
-       budgets against the block's
+   * - SDC, ``func``
+     - ``porgy_func.sdc``
+     - operation at 841.7 ps, with ``scan_en`` at 0 and every SRAM on the functional
+       side of its BIST mux
+   * - SDC, ``mbist``
+     - ``porgy_mbist.sdc``
+     - memory test at 841.7 ps, with ``scan_en`` at 0 and every SRAM on the BIST side
+   * - SDC, ``shift``
+     - ``porgy_shift.sdc``
+     - scan shift at 10 ns, with ``scan_en`` at 1
+   * - SDC, ``bist_switch``
+     - ``porgy_bist_switch.sdc``
+     - entry to and exit from a memory test at 841.7 ps, with ``scan_en`` at 0 and the
+       BIST selects free. The paths from each select to its macro's address, write
+       enable and data pins have two cycles
+
+The SDC files hold the block's constraints by mode, for flat timing and for checking the
+chip's budgets against the block's. Each is written by the timer from the routed database
+once the mode's constraints have run there as in the sign-off, with the SPEF read first
+and the clock propagated. It therefore holds plain numbers and the names of the ports,
+pins, cells and library cells of ``porgy.v``, and sources no file. Times are in ps and
+capacitances in fF, the units of the kit's Liberty. The port delays count from the clock
+pin of one register, given as ``-reference_pin``, so the chip's timer must time the
+block's own tree with its SPEF. That register is chosen with both corners loaded, as the
+one nearest the block's mean clock arrival at SS and at FF alike, so one file serves
+both corners. The last line of each file sets on-chip variation, which the derates
+assume.
+
+The kit's clock gates (ICG) have a condition on their falling arc from CLK to GCLK
+which, while SE is held at 1, also disables the arc that has no condition. A timer that
+reads the kit's Liberty as it is therefore passes no clock through any gate in
+``shift`` and leaves the registers behind the gates untimed. The sign-off removes that
+condition from its copies of the sequential Liberty, and ``make views`` writes the same
+copies at SS and FF into ``views/liberty`` of the build. The chip's timer needs them, or
+the same change, for ``shift``.
+
+``make views-sdc-check`` reads each SDC alone onto ``porgy.v`` in a fresh OpenSTA
+session, with the kit's Liberty at SS, the mended sequential groups and the macros'
+Liberty. It fails on a ``source`` command, a path into the repository or the sign-off
+tool, any warning or error while the file is read, and any unconstrained endpoint.
+``make views-sdc-check-selftest`` shows it failing on a copy of ``porgy_func.sdc`` with
+a ``source`` line and on one that names a pin the netlist does not have.
