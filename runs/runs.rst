@@ -348,3 +348,16 @@ time`` line, or for a route that was stopped, the router's own ``peak`` and ``el
      - 127,659
      - 75,163
      - release-1.0.1
+   * - flow-22
+     - fb99d0b (clean checkout, empty build folder), sign-off at 52067df on the same build
+     - sign-off (SIGNOFF FAIL), after the flavour ECO stopped in the timer
+     - -154.6 at placement, -130.6 after the tree, -137.4 at global route (flow), -124.7 at sign-off
+     - -10.88 at sign-off
+     - -5.6 at sign-off (FF and SS)
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 36.8 GB
+     - 36 min 07 s on 14 threads
+     - 126,428
+     - 75,163
+     - flow-22

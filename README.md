@@ -19,22 +19,30 @@ the macros' outlines.
 
 ## Targets and results
 
+The RTL at the head differs from the signed-off layout's. Commits 6d5daa5 and fb99d0b mend
+the status packet hand-over, the solver's result on a pivot failure and the fabric error
+reporting, and no layout of that RTL is signed off yet. Its first layout, flow-22, routed
+clean but missed setup by 125 ps at the slow corner, because synthesis mapped the mended
+RTL 117 ps slower than the frozen one (`runs/flow-22.rst`); its misses stand in
+`signoff/pending`. Synthesis now maps in one pass (7023b61), which leaves +307.8 ps before
+any wire on the mended RTL, and flow-23 placed that netlist at -3.3 ps
+(`runs/flow-23.rst`). The table below is that of the signed-off layout, flow-21, built from
+the RTL of 94ca0fb, except for the bench rows, which come from the head's RTL.
+
 The block is signed off on run flow-21: `make signoff` at commit b5aadba ended in
 `SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on the same database. That
 build folder was made by `make signoff` from a clean checkout of dc564d5 (the same flow
 inputs) with an empty build folder, whose sign-off failed only because `make signoff` did
 not yet write the hand-off views that it compares. `make signoff` has not yet run as one
 command from a clean checkout of b5aadba with an empty build folder. Every figure names the
-run and commit that made it; the runs are listed in `runs/runs.rst`, and `signoff/pending`
-is empty. Bench figures are those of the sign-off bench at commit ef21146. flow-21 has the
+run and commit that made it; the runs are listed in `runs/runs.rst`. flow-21 has the
 same cells and wires as flow-20, with fewer V1 cuts between the supply rails, so its
 timing, power and views are flow-20's, and its figures are in `runs/signoff.csv`.
 
 **Release 1.0.1** is commit b5aadba. `signoff run signoff/porgy.toml --release` from a
 clean checkout of it, on the flow-21 database, ended in `SIGNOFF PASS porgy: 30 passed; not applicable: frozen, antenna, levels, faults`
 (the record check passed 22 of 22 figures against `runs/signoff.csv`); how it was built
-and what was not run is in `runs/release-1.0.1.rst`. Nothing is open in
-`signoff/pending`.
+and what was not run is in `runs/release-1.0.1.rst`. It holds the RTL before the mends.
 
 **Release 1.0** is commit 3005b59, signed off on the flow-20 database (`SIGNOFF PASS
 porgy: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`). It
@@ -46,13 +54,13 @@ routes the same wires at a peak of 37.0 GB.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload, ef21146 |
-| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | bench workload, ef21146 |
-| Pixel latency | constant, at most 18 cycles | 16 | every bench run, ef21146 |
-| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,142 to 5,146 cycles | bench mbist, ef21146 |
-| Bench time | all runs under 40 s together | 27.6 s | sign-off bench, ef21146 |
-| Coverage | 90% of lines and branches | 99.66% lines, 98.87% branches | sign-off coverage, ef21146 |
-| Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, ef21146 |
+| Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload, 52067df |
+| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | bench workload, 52067df |
+| Pixel latency | constant, at most 18 cycles | 16 | every bench run, 52067df |
+| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,139 to 5,146 cycles | every bench run with a test, 52067df |
+| Bench time | all runs under 40 s together | 36.0 s for six runs | sign-off bench, 52067df |
+| Coverage | 90% of lines and branches | 99.69% lines, 98.87% branches | sign-off coverage, 52067df |
+| Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, 52067df |
 | Size | about 50,000 cells | 127,659 cells at synthesis, 137,210 placed after routing | flow-21 sign-off, b5aadba |
 | Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.9% after routing | flow-21 sign-off, b5aadba |
 | Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-21 sign-off, b5aadba |
@@ -73,11 +81,14 @@ routes the same wires at a peak of 37.0 GB.
 ## Status
 
 The RTL is complete at full size and was frozen at commit a11ca27 (plan, section RTL
-freeze). Two changes followed, each with its reason in its commit: a register stage for
-the memory test in each macro wrapper (69c8da7) and, for the netlist four-state run, the
-reset of the registers whose unknowns the simulator's pessimism spread (988c256). The
-self-checking bench passes its four runs against the bit-accurate model, coverage and
-mutants pass their bars in CI, and the four-state run passes.
+freeze). The changes since, each with its reason in its commit, are the register stage
+for the memory test in each macro wrapper (69c8da7) and the mends of 6d5daa5: the next
+frame and the restart after a memory test wait for a status packet's last word, a failed
+pivot no longer overwrites the previous bin's fit, and every error beat sets the fabric
+error flag and drops the grid of its own stats frame only. The self-checking bench passes
+its runs against the bit-accurate model, and coverage and mutants pass their bars in CI.
+The four-state run passes on the RTL. On a netlist it keeps unknowns that the Porgy
+verification notes (section Running) trace to the simulator's pessimism.
 
 The flow runs from synthesis through the clock tree, global and detailed routing, the
 post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
@@ -92,7 +103,12 @@ carry straps every 5.4 um, global routing's repair works 25% inside the slew lim
 wire stays as routed. Its sign-off passes all 29 checks that apply (SIGNOFF PASS), and
 its detailed route peaks at 37.0 GB.
 
-Weaknesses that stay, with the work that each needs (none is a sign-off miss):
+Weaknesses that stay, with the work that each needs:
+
+- Mended RTL: no layout of the RTL at the head is signed off. flow-22 missed setup by
+  125 ps and broke scan chain 7 in its tree step's reorder (`runs/flow-22.rst`); a whole
+  build with the one-pass synthesis, a clean `scan_flush` and the sign-off are next, then
+  the release and the views.
 
 - Clean rebuild: `make signoff` has built the block from an empty build folder (flow-21,
   from dc564d5) and signed it off at b5aadba on that folder, but it has not yet run as one
@@ -114,7 +130,7 @@ Weaknesses that stay, with the work that each needs (none is a sign-off miss):
   window of flow-13), so the ECO that resizes and buffers (`PORGY_ECO=1`) is not the
   default; the default changes flavours only.
 - Mutant 113 (the reset term of a memory-test controller's clock enable) is caught only
-  from a chosen random start (the `fabric_error` run, seed 98). From a start of zeros or
+  from a chosen random start (the `fabric_error` run, seed 10). From a start of zeros or
   ones a proof (SymbiYosys, PDR) shows that it changes no output, so no directed test can
   catch it (Porgy verification notes, section Mutants).
 
@@ -122,12 +138,15 @@ Weaknesses that stay, with the work that each needs (none is a sign-off miss):
 
 `make views` writes the views for chip integration from the routed database into
 `build/porgy/views`: GDS, an abstract LEF, Liberty port timing models at SS and FF in
-`func`, the netlist with and without supply pins, SPEF and the SDC of every mode. The
+`func`, the netlist with and without supply pins, SPEF, and one SDC for each mode written
+by the timer from the routed database, which sources nothing. The
 Porgy integration notes say which view serves what, and the Porgy test description gives
 the scan chains and the memory test. `make views-check` compares a few arcs of each model
 with the block's own timing, and `make views-check-selftest` shows that check failing on a
-bad model. The LEF and the models are committed once a routed database is signed off or
-its misses are listed.
+bad model. `make views-sdc-check` reads each SDC alone onto the delivered netlist with the
+kit's Liberty in a fresh timer session, and `make views-sdc-check-selftest` shows it
+failing on a copy with a `source` line and on one with a missing pin. The LEF and the
+models are committed once a routed database is signed off or its misses are listed.
 
 ## Tools
 
