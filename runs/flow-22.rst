@@ -154,6 +154,43 @@ and no flop drives two, so the rest of chain 7 is cut off from ``scan_in[7]``. f
 earlier runs flushed, and the reorder's cause is not found yet. It stands in
 ``signoff/pending``.
 
+Hand-off SDC
+------------
+
+The SDC views of d5a82e7 were written from this database (``make views-sdc``), and
+``make views-sdc-check views-sdc-check-selftest`` passed: each of the four files reads
+onto ``porgy.v`` without a warning, sources nothing and leaves no endpoint unconstrained,
+and the self-test fails on a copy with a ``source`` line and on one naming a missing pin.
+
+Each file was also read alone in a folder outside the repository (``/tmp``), in a fresh
+``sta`` session that loaded only the delivered ``porgy.v`` and the kit's SS Liberty files
+(the standard cells and the five SRAM macros), then ``read_sdc`` and ``check_setup
+-verbose -unconstrained_endpoints``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (lines)
+     - Warnings other than the kit's own Liberty warnings
+     - Unconstrained endpoints
+   * - ``porgy_func.sdc`` (1,481)
+     - none
+     - none
+   * - ``porgy_mbist.sdc`` (1,481)
+     - none
+     - none
+   * - ``porgy_bist_switch.sdc`` (7,566)
+     - none
+     - none
+   * - ``porgy_shift.sdc`` (1,304)
+     - ``There are 31358 unconstrained endpoints.``
+     - 31,358 with the kit's sequential Liberty as shipped, none with the views' copies
+
+The shift result is the kit's clock gate model: with SE held at 1 its conditional falling
+arc also disables the default arc, so no edge passes the gates. The views carry copies of
+the sequential Liberty without that condition, as the sign-off times, and the integration
+notes say so.
+
 Not run
 -------
 

@@ -21,3 +21,30 @@ global routing before a detailed route.
    * - placement, after its setup repair
      - -154.6 ps, TNS -68.4 ns, repair 43 min 25 s
      - -3.3 ps, TNS -3.3 ps, repair 5 min 29 s
+   * - tree step, flops' clock spread at SS
+     - 150.8 ps (two gates 126.3 ps)
+     - 136.1 ps (two gates 105.5 ps)
+   * - tree step, hold buffers
+     - 6,384
+     - 5,159
+   * - after the tree step's repair
+     - -130.6 ps, TNS -27.5 ns, 31 min 20 s
+     - -50.4 ps, TNS -0.38 ns, 13 min 30 s
+
+The one-pass netlist keeps the margin it had before wires: placement is 151 ps better than
+flow-22's and its repair took an eighth of the time. After the tree step the worst slack is
+-50.4 ps, against flow-21's -32.6 ps, with a hundredth of flow-22's negative slack.
+
+The scan chains break in this tree step too. Written out from the tree step's database,
+the netlist fails ``scan_flush``:
+
+.. code-block:: text
+
+   [INFO FLW-0898] Moved 18370 scan inputs and port links to their new predecessors, buffered 94 links (3 of them shorter than 30 um, from predecessors with under 50.0 ps of setup slack) and removed 0 buffers.
+   FAIL scan_flush: chain 9 after 24 flops (\u_apply.hproduct_carry[117]$_SDFF_PP0_) reaches nothing
+
+The reorder listed ``u_apply.hproduct_carry[116]`` after ``hproduct_carry[117]`` in chain
+9, but its scan input hangs on ``load_slew3846``, a slew buffer on the net of
+``u_apply.horizontal[159]``. As in flow-22, one link of the reorder's list is not in the
+netlist after the tree step, with no buffer removed this time. The reorder and the repairs
+that follow it in the tree step must be checked link by link before the next build.
