@@ -30,10 +30,19 @@ global routing before a detailed route.
    * - after the tree step's repair
      - -130.6 ps, TNS -27.5 ns, 31 min 20 s
      - -50.4 ps, TNS -0.38 ns, 13 min 30 s
+   * - global route, after its repair (flow's own timing)
+     - -137.4 ps, 1,901 endpoints, 440 hold buffers, 50 min 24 s
+     - clock slack +12.2 ps (FLW-0009), 165 hold buffers, 29 min 04 s
+   * - global route, wire length and overflow
+     - 1,248,592 um, 0
+     - 1,213,788 um, 0
 
 The one-pass netlist keeps the margin it had before wires: placement is 151 ps better than
 flow-22's and its repair took an eighth of the time. After the tree step the worst slack is
--50.4 ps, against flow-21's -32.6 ps, with a hundredth of flow-22's negative slack.
+-50.4 ps, against flow-21's -32.6 ps, with a hundredth of flow-22's negative slack. Global
+routing met the clock in the flow's own timing (+12.2 ps, where flow-21 had -17.9 ps), so
+the change is judged good for a detailed route. The run stopped there, as it was started,
+and its database is not kept.
 
 The scan chains break in this tree step too. Written out from the tree step's database,
 the netlist fails ``scan_flush``:

@@ -361,3 +361,16 @@ time`` line, or for a route that was stopped, the router's own ``peak`` and ``el
      - 126,428
      - 75,163
      - flow-22
+   * - flow-23
+     - 7023b61 (clean checkout, empty build folder)
+     - global route
+     - -3.3 at placement, -50.4 after the tree, +12.2 at global route (flow)
+     - -0.003 at placement
+     - not timed
+     - 0
+     - not routed
+     - not routed
+     - not routed
+     - 122,759 (synthesis report)
+     - 75,163
+     - flow-23

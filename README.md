@@ -25,8 +25,8 @@ reporting, and no layout of that RTL is signed off yet. Its first layout, flow-2
 clean but missed setup by 125 ps at the slow corner, because synthesis mapped the mended
 RTL 117 ps slower than the frozen one (`runs/flow-22.rst`); its misses stand in
 `signoff/pending`. Synthesis now maps in one pass (7023b61), which leaves +307.8 ps before
-any wire on the mended RTL, and flow-23 placed that netlist at -3.3 ps
-(`runs/flow-23.rst`). The table below is that of the signed-off layout, flow-21, built from
+any wire on the mended RTL, and flow-23 took that netlist through global routing with
++12.2 ps of setup slack in the flow's own timing (`runs/flow-23.rst`). The table below is that of the signed-off layout, flow-21, built from
 the RTL of 94ca0fb, except for the bench rows, which come from the head's RTL.
 
 The block is signed off on run flow-21: `make signoff` at commit b5aadba ended in
