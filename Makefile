@@ -38,8 +38,11 @@ FLOORPLAN_FILES := flow/place.mk $(addprefix flow/scripts/,floorplan_size.tcl sc
 	gap_rows.tcl macro_place.tcl pdn.tcl)
 PLACE_FILES := $(addprefix flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl)
 CTS_FILES := flow/route.mk $(addprefix flow/scripts/,parasitics.tcl cts_pre.tcl cts_post.tcl clock_report.tcl \
-	sram_clock.tcl gate_balance.tcl gate_clone.tcl free_cluster.tcl scan_reorder.tcl port_nets.tcl supply_connect.tcl)
-GRT_FILES := flow/scripts/grt_pre.tcl
+	sram_clock.tcl gate_balance.tcl gate_clone.tcl free_cluster.tcl scan_reorder.tcl scan_trace.tcl port_nets.tcl \
+	supply_connect.tcl)
+GRT_FILES := flow/scripts/grt_pre.tcl flow/scripts/scan_order.tcl
+# The chain count as the flow's configuration sets it.
+SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' flow/place.mk)
 ECO_FILES := flow/route.mk flow/eco.mk $(addprefix flow/scripts/,eco.tcl eco_route.tcl eco_report.tcl eco_connect.tcl eco_flavour.tcl \
 	supply_connect.tcl port_nets.tcl)
 
@@ -115,6 +118,10 @@ global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(BUILD)/global_route.inputs
 	$(ORFS) do-5_1_grt
+	ODB=$(RESULTS)/5_1_grt.odb CHAIN_LIST=$(BUILD)/scan_chains.tsv SCAN_CHAINS=$(SCAN_CHAINS) \
+		$(OPENROAD) -no_init -no_splash -exit flow/scripts/scan_order.tcl > $(BUILD)/scan_order.log 2>&1 || \
+		{ tail -3 $(BUILD)/scan_order.log; exit 1; }
+	grep "FLW-0888" $(BUILD)/scan_order.log
 	cp $(RESULTS)/5_1_grt.odb $@
 
 route: $(BUILD)/route.odb

@@ -80,5 +80,8 @@ puts "Clock arrivals after repair"
 report_clock_arrivals
 sram_clock_table
 
+# Hold and slew repair put buffers on the shift paths; the chains must still follow the reorder's list.
+scan_order_check [ord::get_db_block] $::env(SCAN_CHAINS) $::env(RESULTS_DIR)/scan_chains.tsv
+
 # The tree's cells and every buffer since the floorplan have no supply nets yet.
 source flow/scripts/supply_connect.tcl

@@ -41,21 +41,27 @@ utl::info FLW 927 "[put_back_wires $block $kept_wires] of [expr { [llength $kept
 # The repair does not swap the capturing register. A register whose setup is still short takes the next
 # faster flavour, which shortens its setup time, where its output keeps 10 ps of hold.
 set faster { R L L SL }
-set fast_registers 0
+# Every register is chosen before any is swapped: a swap rebuilds the cell's timing arcs, and in flow-22
+# the next path end's endpoint, read after the first swaps, stopped OpenSTA (vector index assertion in
+# getProperty) with 528 failing endpoints.
+set fast_registers [dict create]
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
   if { $cell == "" } {
     continue
   }
   set inst [sta::sta_to_db_inst $cell]
-  if { ![regexp {^(SDFH.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavour]
+  if { [dict exists $fast_registers $inst]
+    || ![regexp {^(SDFH.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavour]
     || [get_property [get_pins [get_full_name $cell]/QN] slack_min] < 10 } {
     continue
   }
-  $inst swapMaster [[ord::get_db] findMaster "$base[dict get $faster $flavour]"]
-  incr fast_registers
+  dict set fast_registers $inst "$base[dict get $faster $flavour]"
 }
-utl::info FLW 926 "$fast_registers registers short of setup changed to a faster flavour."
+dict for {inst master} $fast_registers {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 926 "[dict size $fast_registers] registers short of setup changed to a faster flavour."
 set odb $::env(OBJECTS_DIR)/5_4_eco_flavour.odb
 write_db $odb
 

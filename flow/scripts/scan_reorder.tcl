@@ -1,52 +1,4 @@
-# Cells that pass the scan data on: buffers, delay cells and inverters with one input and one output.
-proc scan_pass_output { inst } {
-  if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
-    return NULL
-  }
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] != "SIGNAL" } {
-      continue
-    }
-    if { [$iterm isOutputSignal] } {
-      lappend outputs $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lappend inputs $iterm
-    }
-  }
-  if { [llength $inputs] != 1 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] == "NULL" } {
-    return NULL
-  }
-  return [lindex $outputs 0]
-}
-
-# Scan inputs ({flop instance}) and scan outputs ({port name}) that a net reaches through pass cells.
-proc scan_sinks { net } {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if { [string match "scan_out*" [$bterm getName]] } {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
-      if { [[$iterm getMTerm] getName] == "SI" } {
-        lappend found [list flop $inst]
-      }
-      continue
-    }
-    set output [scan_pass_output $inst]
-    if { $output != "NULL" } {
-      lappend found {*}[scan_sinks [$output getNet]]
-    }
-  }
-  return $found
-}
+source flow/scripts/scan_trace.tcl
 
 # The net that drives this one through pass cells, or the net itself.
 proc scan_source_net { net } {
@@ -238,36 +190,10 @@ if { $sync_first == "NULL" } {
 
 # CHAINS AS STITCHED
 # Each chain is traced from its scan_in port, so buffers that repair put on the shift path are followed.
-set chains {}
+set chains [scan_trace_chains $block $chain_count]
 set total 0
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if { $scan_in == "NULL" || $scan_out == "NULL" || [$scan_in getNet] == "NULL" } {
-    utl::error FLW 892 "scan_in\[$chain\] or scan_out\[$chain\] is not stitched"
-  }
-  set flops {}
-  set net [$scan_in getNet]
-  while { 1 } {
-    set sinks [scan_sinks $net]
-    if { [llength $sinks] != 1 } {
-      utl::error FLW 893 "chain $chain reaches [llength $sinks] scan inputs and ports after [llength $flops] flops"
-    }
-    lassign [lindex $sinks 0] kind sink
-    if { $kind == "port" } {
-      break
-    }
-    lappend flops $sink
-    set net [[$sink findITerm QN] getNet]
-    if { $net == "NULL" || [llength $flops] > 100000 } {
-      utl::error FLW 894 "chain $chain does not reach a port after [$sink getName]"
-    }
-  }
-  if { $sink != [$scan_out getName] } {
-    utl::error FLW 894 "chain $chain ends at $sink"
-  }
-  lappend chains [list $scan_in $scan_out $flops]
-  incr total [llength $flops]
+foreach entry $chains {
+  incr total [llength [lindex $entry 2]]
 }
 
 # ORDER
@@ -393,6 +319,7 @@ proc scan_net_sinks { net } {
   return $count
 }
 set links {}
+set port_links {}
 foreach entry $orders {
   lassign $entry scan_in scan_out flops order
   set sink $scan_out
@@ -432,8 +359,13 @@ foreach entry $orders {
     set source [[$flop findITerm QN] getNet]
     set predecessor $flop
   }
-  lappend links [list $source $sink $end_location $predecessor]
+  lappend port_links [list $source $sink $end_location $predecessor]
 }
+# The port links are restitched first. The cells between a port link's sink and scan_out hang on the old
+# last flop's QN net until then, so an earlier link from that flop could join the net behind one of them,
+# which the port link then carried off to the new last flop: in flow-23, u_apply.hproduct_carry[116]
+# followed the new last flop of chain 9 besides scan_out[9], and the chain forked there.
+set links [concat $port_links $links]
 
 # TIGHT PREDECESSORS
 # Slack is read before the netlist changes, for the predecessors that get a new link from further away.
@@ -568,3 +500,6 @@ estimate_parasitics -placement
 
 # Each chain whose port moved leaves its old end net with the port's name.
 source flow/scripts/port_nets.tcl
+
+# Every link is traced again from the ports and must follow the chain list.
+scan_order_check $block $chain_count $::env(RESULTS_DIR)/scan_chains.tsv
