@@ -41,8 +41,9 @@ The one-pass netlist keeps the margin it had before wires: placement is 151 ps b
 flow-22's and its repair took an eighth of the time. After the tree step the worst slack is
 -50.4 ps, against flow-21's -32.6 ps, with a hundredth of flow-22's negative slack. Global
 routing met the clock in the flow's own timing (+12.2 ps, where flow-21 had -17.9 ps), so
-the change is judged good for a detailed route. The run stopped there, as it was started,
-and its database is not kept.
+the change is judged good for a detailed route. The run stopped there, as it was started.
+Its build folder was kept outside the repository, and flow-24 took its synthesis,
+floorplan and placement databases, whose input checksums its commit left unchanged.
 
 The scan chains break in this tree step too. Written out from the tree step's database,
 the netlist fails ``scan_flush``:
@@ -57,3 +58,35 @@ The reorder listed ``u_apply.hproduct_carry[116]`` after ``hproduct_carry[117]``
 ``u_apply.horizontal[159]``. As in flow-22, one link of the reorder's list is not in the
 netlist after the tree step, with no buffer removed this time. The reorder and the repairs
 that follow it in the tree step must be checked link by link before the next build.
+
+Cause of the broken chain
+-------------------------
+
+Found on this run's databases after it ended (netlists written from its placement and
+tree-step databases, each link of the reorder's chain list traced through buffers):
+
+- On the placement, chain 9 ended ``hproduct_carry[116]``, ``hproduct_carry[117]``, and
+  ``hproduct_carry[117]``'s QN net drove the port path ``load_slew3846``, ``wire3845``,
+  ``wire3844``, ``scan_out_buffer_9``, ``scan_out[9]``.
+- The reorder put ``hproduct_carry[117]`` at position 23 and ``hproduct_carry[116]`` at
+  24, and ended the chain with ``u_apply.horizontal[159]``. Its port link therefore moves
+  the input of ``load_slew3846`` (the first cell of the port path) to
+  ``horizontal[159]``'s QN net.
+- The links were restitched in chain order, and a link may join any net that carries its
+  source through buffers. For the link from ``hproduct_carry[117]`` to
+  ``hproduct_carry[116]`` the nearest such net was ``net3846``, behind ``load_slew3846``,
+  which still hung on ``hproduct_carry[117]``. The port link, restitched last, then moved
+  ``load_slew3846`` with ``hproduct_carry[116]``'s scan input on it to
+  ``horizontal[159]``: the chain forked there, and nothing followed
+  ``hproduct_carry[117]``.
+
+No repair after the reorder took part. flow-22's break (``wire4018``) is of the same
+kind. The fix (cde2af8) restitches the port links first, so that the port paths hang on
+the new last flops before any other link looks for a net. The chains are now traced again
+from the ports after the reorder, at the end of the tree step and after global routing,
+and must follow the chain list. On this run's databases that check fails as it should:
+
+.. code-block:: text
+
+   placement: [ERROR FLW-0887] scan_in[0] position 0: the netlist has 'u_ingress.word_data\[20\]$_DFFE_PP_', the chain list 'u_sampler.u_warp.nodes\[3\]\[21\]$_DFFE_PP_'
+   tree step: [ERROR FLW-0893] chain 9 reaches 0 scan inputs and ports after 24 flops (u_apply.hproduct_carry\[117\]$_SDFF_PP0_)

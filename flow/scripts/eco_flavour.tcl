@@ -199,6 +199,39 @@ foreach {inst master} $hold_cells {
 }
 utl::info FLW 925 "[dict size $slowed] cells on hold paths changed to a slower flavour."
 
+# CAPTURING REGISTERS
+# A path from a port has no cell to slow but the port's buffer, which is already R: in flow-24, scan_in[11]
+# to the first register of its chain missed hold by 2.6 ps at FF in sign-off's func constraints. The
+# kit's SDFHx1 needs the least hold time on SI as R (at FF 2.9 ps less than L, 7.7 less than SL), so a
+# register that still misses hold takes R, where its D and SI and the paths it launches keep the setup
+# margin and 20 ps more (R also launches later). Its hold paths read after the swaps above.
+set capture_registers [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+  if { $cell == "" } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if { [dict exists $capture_registers $inst] || [$inst isDoNotTouch]
+    || ![regexp {^(SDFH.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> base flavour] } {
+    continue
+  }
+  set least ""
+  foreach pin {D SI QN} {
+    set slack [get_property [get_pins [get_full_name $cell]/$pin] slack_max]
+    if { [string is double -strict $slack] && ($least == "" || $slack < $least) } {
+      set least $slack
+    }
+  }
+  if { $least != "" && $least > $::env(PORGY_ECO_SETUP_MARGIN) + 20 } {
+    dict set capture_registers $inst "${base}R"
+  }
+}
+dict for {inst master} $capture_registers {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 931 "[dict size $capture_registers] registers that still missed hold changed to R."
+
 # SAME FOOTPRINT
 set swaps 0
 foreach inst [$block getInsts] {
