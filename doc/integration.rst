@@ -8,16 +8,12 @@ fabric on the north edge, and clock, reset and test pins on the south edge. Its 
 registers and packets are specified in the Porgy interface, and its test modes in the
 Porgy test description.
 
-Figures name the database or run they come from. flow-21 is the current routed database,
-built by ``make signoff`` from an empty build folder at commit dc564d5 and judged by the
-full sign-off from commit b5aadba. Its cells and signal wires are those of flow-20 (the
-frozen RTL with the wrappers' BIST registers, the tree step with the macro split, and the
-flavour ECO), and only its supply rails differ, with a V1 cut every 0.54 um, so figures
-of flow-20 below hold for flow-21 too. The bench
-figures are those of the sign-off bench at commit ef21146, whose RTL is the frozen RTL
-with the wrappers' BIST registers per 16-bit group (commit 69c8da7). The block is signed
-off: flow-21's sign-off ended in SIGNOFF PASS in every mode and corner (Porgy README,
-section Targets and results). The SRAM macros are the
+Figures name the database or run they come from. flow-24 is the current routed database:
+the mended RTL, built by ``make signoff`` at commit cde2af8 from flow-23's placement, with
+its ECO, GDS, views and sign-off run again at commit 72f8685. Its sign-off passes every
+check but one: one register clock pin is over the clock slew limit at TT (see Clock), so
+the block is not signed off (Porgy README, section Targets and results). The bench
+figures are those of that sign-off's bench. The SRAM macros are the
 kit's abstract models, so every figure of power, IR drop and macro timing below is an
 estimate.
 
@@ -195,8 +191,8 @@ The block has one supply, VDD with VSS. Its grid:
 
 The M9 straps are the block's supply pins: 72 for VDD and 72 for VSS, each 1.6 um wide
 and running from y = 1.071 to 194.409 um. The first VSS strap starts at x = 2.28 um and
-the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-16 to flow-20 and the
-views committed from flow-20). flow-13 had half as many, at 10.8 um.
+the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-16 to flow-24 and the
+views committed from flow-24). flow-13 had half as many, at 10.8 um.
 
 Bumps
 ~~~~~
@@ -214,7 +210,7 @@ place the block's bumps at these positions, or the IR figures below do not apply
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the workload run in ``func`` at TT, flow-20 draws 199.7 mW:
+On the workload run in ``func`` at TT, flow-24 draws 199.4 mW:
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +220,13 @@ On the workload run in ``func`` at TT, flow-20 draws 199.7 mW:
    * - macros
      - 134.0
    * - clock tree
-     - 23.8
+     - 25.0
    * - sequential cells
-     - 24.7
+     - 23.9
    * - combinational cells
-     - 17.3
+     - 16.5
    * - total
-     - 199.7
+     - 199.4
    * - of which leakage
      - 3.0
 
@@ -238,9 +234,8 @@ The macros' share is what their Liberty states together with the specification's
 (3 mW for each 256x128 or 64x256 macro, 1.5 mW for each smaller one), and glitches are
 left out, so the total is an estimate.
 
-At that power, with ideal supplies at the feed points, the static drop in flow-21 is
-15.0 mV (2.15%) on VDD and 11.4 mV (1.62%) on VSS (flow-20: 2.04% and 1.46%, with a V1 cut
-every 0.036 um along the rails). The specification allows 3% per rail. The
+At that power, with ideal supplies at the feed points, the static drop in flow-24 is
+15.1 mV (2.16%) on VDD and 10.0 mV (1.43%) on VSS (flow-21: 2.15% and 1.62%). The specification allows 3% per rail. The
 block's sign-off holds its own drop, from the feed points down to the cells, to that 3%.
 The drop of the package and the bumps adds to the block's at chip level. The Porgy plan
 sets no split of the 3% between the chip and the block, so that share must be set with
@@ -255,8 +250,8 @@ cells and wires and 10% on the macros' arcs and setup times, whose views are typ
 only. The tree is built from the ``clk`` pin on the south edge with LVT buffers, routed
 on M5 and above, and stops at the cloned clock gates and the buffers of the free-running
 clusters. The SRAM clock pins are tapped from the register tree so that each macro is
-clocked ahead of the flops beside it, by 50.7 to 61.4 ps at SS and 20.3 to 30.5 ps at FF
-(flow-20 after the tree step, placement parasitics).
+clocked ahead of the flops beside it, by 47.1 to 61.8 ps at SS and 21.9 to 32.0 ps at FF
+(flow-24 after the tree step, placement parasitics).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -268,19 +263,24 @@ register taken midway between its early and late arrival. It is the same in ever
    :header-rows: 1
 
    * - Corner
-     - flow-20, routed, extracted (sign-off)
+     - flow-24, routed, extracted (sign-off)
    * - SS
-     - 377.9 ps
+     - 373.0 ps
    * - TT
-     - 283.5 ps
+     - 279.7 ps
    * - FF
-     - 229.6 ps
+     - 226.4 ps
 
-The flops' arrivals spread over 167.7 ps at SS after the tree step (placement
-parasitics), set by the registers behind two clock gates (51.6 ps late on average). Every
-one of the 661 port registers is inside the sign-off's window of 42.1 ps around the mean;
-the worst, ``u_egress.count[1]``, is 31.7 ps early at SS (flow-20 sign-off). No register
-clock pin is over 60 ps of slew at TT (worst 53.9 ps).
+The flops' arrivals spread over 136.1 ps at SS after the tree step (placement
+parasitics), set by the registers behind two clock gates (38.8 ps late on average). Every
+one of the 662 port registers is inside the sign-off's window of 42.1 ps around the mean;
+the worst, ``u_fetch.mem_araddr[22]``, is 25.4 ps early at SS (flow-24 sign-off). One
+register clock pin is over 60 ps of slew at TT: ``u_solver.u_mac.valid_i`` at 75.1 ps,
+the only register on a clone of the solver's datapath gate that also drives 15 gates.
+That miss is open (Porgy README, section Status). The block's worst hold slack is +0.2 ps
+at FF, from ``scan_in[11]`` to the first register of chain 11, and +10.6 ps at SS (flow-24
+sign-off): flat timing at the chip that reads hold a few ps worse than the block alone
+will show that path.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -469,9 +469,11 @@ Views
 
 ``make views`` writes the hand-off views from the routed database of the build into the
 build's ``views`` folder. The abstract and the two port timing models are also kept in
-``views/`` of the repository, written from run flow-20 and equal byte for byte to those that ``make views`` writes from
-flow-21 (signed off at commit b5aadba), and the sign-off's rebuilt check
-compares them with those that make views writes.
+``views/`` of the repository, written from run flow-24 (commit 72f8685), and the
+sign-off's rebuilt check compares them with those that make views writes. flow-24 is not
+signed off (one register clock pin over the slew limit), so these views are for early
+integration of the mended RTL; release 1.0.1 keeps the signed-off views of the RTL before
+the mends.
 
 .. list-table::
    :header-rows: 1

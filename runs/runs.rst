@@ -374,3 +374,16 @@ time`` line, or for a route that was stopped, the router's own ``peak`` and ``el
      - 122,759 (synthesis report)
      - 75,163
      - flow-23
+   * - flow-24
+     - cde2af8 (clean checkout, flow-23's synthesis, floorplan and placement databases); ECO, GDS, views and sign-off again at 72f8685 on a copy of the build folder
+     - sign-off (not signed off: one register clock pin over the TT slew limit)
+     - -50.4 after the tree, +0.2 at global route (flow), +17.3 after routing (flow), +8.6 at sign-off
+     - 0 at sign-off
+     - -2.6 at sign-off (FF) at cde2af8; +0.2 at FF, +10.6 at SS at 72f8685
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 36.4 GB
+     - 36 min 41 s on 14 threads
+     - 122,738
+     - 75,163
+     - flow-24

@@ -10,73 +10,64 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Routing, M2 to M7](doc/routing.png)
 
-Both pictures show run flow-20 after detailed routing, drawn by `make pictures` from the
-routed database and its GDS. flow-21, the current block, has the same cells and signal
-wires (its final DEF's components and nets are equal byte for byte). In the first, macros are dark grey, flops and the cells that
+Both pictures show run flow-24 after detailed routing, drawn by `make pictures` from the
+routed database and its GDS of the sign-off at 72f8685. In the first, macros are dark grey, flops and the cells that
 kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
 named on their own are light grey. The second shows M2 to M7, power straps included, with
 the macros' outlines.
 
 ## Targets and results
 
-The RTL at the head differs from the signed-off layout's. Commits 6d5daa5 and fb99d0b mend
-the status packet hand-over, the solver's result on a pivot failure and the fabric error
-reporting, and no layout of that RTL is signed off yet. Its first layout, flow-22, routed
-clean but missed setup by 125 ps at the slow corner, because synthesis mapped the mended
-RTL 117 ps slower than the frozen one (`runs/flow-22.rst`); its misses stand in
-`signoff/pending`. Synthesis now maps in one pass (7023b61), which leaves +307.8 ps before
-any wire on the mended RTL, and flow-23 took that netlist through global routing with
-+12.2 ps of setup slack in the flow's own timing (`runs/flow-23.rst`). The table below is that of the signed-off layout, flow-21, built from
-the RTL of 94ca0fb, except for the bench rows, which come from the head's RTL.
+The head's layout is flow-24: the mended RTL (6d5daa5, fb99d0b), synthesis in one ABC pass
+(7023b61), the scan reorder's fix (cde2af8) and the flavour ECO's register step (72f8685).
+It routed clean, meets setup and hold in every mode and corner, its scan chains flush, and
+the sign-off at FINAL_COMMIT ended in `SIGNOFF_LINE`: every check passes but clocks, where one
+register clock pin has 75.1 ps of slew at TT against the limit of 60 ps (`signoff/pending`,
+`runs/flow-24.rst`, section The clock pin left). It is therefore not signed off, and no
+release holds the mended RTL yet. The table gives flow-24's figures; every figure names
+the run and commit that made it, and the runs are listed in `runs/runs.rst`.
+`runs/signoff.csv` holds flow-24's figures (the record run at 72f8685), and the committed
+views are flow-24's.
 
-The block is signed off on run flow-21: `make signoff` at commit b5aadba ended in
-`SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on the same database. That
-build folder was made by `make signoff` from a clean checkout of dc564d5 (the same flow
-inputs) with an empty build folder, whose sign-off failed only because `make signoff` did
-not yet write the hand-off views that it compares. `make signoff` has not yet run as one
-command from a clean checkout of b5aadba with an empty build folder. Every figure names the
-run and commit that made it; the runs are listed in `runs/runs.rst`. flow-21 has the
-same cells and wires as flow-20, with fewer V1 cuts between the supply rails, so its
-timing, power and views are flow-20's, and its figures are in `runs/signoff.csv`.
-
-**Release 1.0.1** is commit b5aadba. `signoff run signoff/porgy.toml --release` from a
-clean checkout of it, on the flow-21 database, ended in `SIGNOFF PASS porgy: 30 passed; not applicable: frozen, antenna, levels, faults`
-(the record check passed 22 of 22 figures against `runs/signoff.csv`); how it was built
-and what was not run is in `runs/release-1.0.1.rst`. It holds the RTL before the mends.
+**Release 1.0.1** is commit b5aadba, signed off on run flow-21 (`make signoff` at b5aadba:
+`SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
+and the project's own checks passed). `signoff run signoff/porgy.toml --release` from a
+clean checkout of it, on the flow-21 database, ended in `SIGNOFF PASS porgy: 30 passed; not applicable: frozen, antenna, levels, faults`;
+how it was built and what was not run is in `runs/release-1.0.1.rst`. It holds the RTL
+before the mends, whose faults the Porgy interface's rules on the status packet, the
+fit and fabric errors describe.
 
 **Release 1.0** is commit 3005b59, signed off on the flow-20 database (`SIGNOFF PASS
 porgy: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`). It
 cannot be rebuilt from its checkout on a machine of the project's kind: a clean `make
 signoff` of release 1.0 was killed in detailed routing at 49.0 GB on a 48 GiB machine
-(`runs/release-1.0.rst`, section Clean rebuild). Its router's workers each loaded the V1
-cuts of the supply rails in their window (5.2 million in all); flow-21 connects the rails with a cut every 0.54 um and
-routes the same wires at a peak of 37.0 GB.
+(`runs/release-1.0.rst`, section Clean rebuild).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Apply throughput | at most 2 cycles a pixel | 2.000 | bench workload, 52067df |
-| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | bench workload, 52067df |
-| Pixel latency | constant, at most 18 cycles | 16 | every bench run, 52067df |
-| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,139 to 5,146 cycles | every bench run with a test, 52067df |
-| Bench time | all runs under 40 s together | 36.0 s for six runs | sign-off bench, 52067df |
-| Coverage | 90% of lines and branches | 99.69% lines, 98.87% branches | sign-off coverage, 52067df |
-| Mutants | signoff's bars | 93% of all, 80% in control logic | sign-off mutants, 52067df |
-| Size | about 50,000 cells | 127,659 cells at synthesis, 137,210 placed after routing | flow-21 sign-off, b5aadba |
-| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.9% after routing | flow-21 sign-off, b5aadba |
-| Scan | 16 chains within 10% | 16 chains of 1,680 to 1,681 flops; scan flush passes on the final netlist | flow-21 sign-off, b5aadba |
-| SLVT share | at most 28% | 6.94% of the routed cells | flow-21 sign-off, b5aadba |
-| Clock tree | designed, SRAMs early | mean insertion 377.9 ps at SS, 283.5 at TT, 229.6 at FF; flops spread 167.7 ps at SS after the tree step, the flops behind two gates 51.6 ps late on average; SRAMs 50.7 to 61.4 ps ahead of their flops at SS; no register clock pin over 60 ps at TT (worst 53.9 ps); every port register inside the window (worst 31.7 of 42.1 ps) | flow-21 sign-off, b5aadba; tree step of flow-21 |
-| Hold buffers | | 4,380 after the tree step (its repair ran to the end), 395 after global routing | flow-21 |
-| Global route | no overflow | 0, 1,260,819 um, setup -17.9 ps (flow estimate), 37 min 07 s | flow-21 |
-| Detailed route | clean, within the machine's 48 GiB | 0 violations, 40 min 17 s on 14 threads, peak 37.0 GB (flow-20: 48.2 GB) | flow-21 |
-| Sign-off timing | met in every mode and corner | met: setup +6.1 ps at SS; hold +11.4 ps at SS, +3.1 ps at FF | flow-21 sign-off, b5aadba |
-| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-21 sign-off, b5aadba |
-| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 313.0 ps at SS), no load over its limit, every port buffered | flow-21 sign-off, b5aadba |
-| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-21 sign-off, b5aadba |
-| IR | at most 3% per rail | VDD 2.15% (15.0 mV), VSS 1.62% (11.4 mV) | flow-21 sign-off, b5aadba |
-| Power | from the workload | 199.7 mW (macros 134.0 mW, estimates) | flow-21 sign-off, b5aadba |
-| Netlist checks | structure, equivalence, gate simulation | pass | flow-21 sign-off, b5aadba |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none open | flow-21 sign-off, b5aadba |
+| Apply throughput | at most 2 cycles a pixel | 2.000 | flow-24 sign-off, 72f8685 |
+| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | flow-24 sign-off, 72f8685 |
+| Pixel latency | constant, at most 18 cycles | 16 | every bench run, flow-24 sign-off, 72f8685 |
+| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,139 to 5,146 cycles | every bench run with a test, flow-24 sign-off, 72f8685 |
+| Bench time | all runs under 40 s together | 29.7 s for six runs | flow-24 sign-off, 72f8685 |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.87% branches | flow-24 sign-off, 72f8685 |
+| Mutants | signoff's bars | 93% of all, 80% in control logic | flow-24 sign-off, 72f8685 |
+| Size | about 50,000 cells | 122,738 cells at synthesis (116,557 without buffers and ties), 132,511 placed after routing | flow-24 sign-off, 72f8685 |
+| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.3% after routing | flow-24 sign-off, 72f8685 |
+| Scan | 16 chains within 10% | 16 chains of 1,682 to 1,683 flops; scan flush passes on the final netlist | flow-24, 72f8685 |
+| SLVT share | at most 28% | 9.08% of the routed cells | flow-24, 72f8685 |
+| Clock tree | designed, SRAMs early | mean insertion 373.0 ps at SS, 279.7 at TT, 226.4 at FF; flops spread 136.1 ps at SS after the tree step, the flops behind two gates 38.8 ps late on average; every port register inside the window (worst 25.4 of 42.1 ps); **one register clock pin over 60 ps at TT (75.1 ps)** | flow-24 sign-off, 72f8685; tree step of flow-24 |
+| Hold buffers | | 5,159 after the tree step, 172 after global routing | flow-24 |
+| Global route | no overflow | 0, 1,211,534 um, setup +0.2 ps (flow estimate), 25 min 08 s | flow-24 |
+| Detailed route | clean, within the machine's 48 GiB | 0 violations, 36 min 41 s on 14 threads, peak 36.4 GB | flow-24 |
+| Sign-off timing | met in every mode and corner | met: setup +8.6 ps at SS; hold +10.6 ps at SS, +5.3 at TT, +0.2 at FF | flow-24 sign-off, 72f8685 |
+| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-24, 72f8685 |
+| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 298.7 ps at SS), no load over its limit | flow-24 sign-off, 72f8685 |
+| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-24 sign-off, 72f8685 |
+| IR | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.43% (10.0 mV) | flow-24 sign-off, 72f8685 |
+| Power | from the workload | 199.4 mW (macros 134.0 mW, estimates) | flow-24 sign-off, 72f8685 |
+| Netlist checks | structure, equivalence, gate simulation | pass | flow-24 sign-off, 72f8685 |
+| Full sign-off | SIGNOFF PASS | not met: every check passes but clocks (one clock pin); SIGNOFF_SHORT | FINAL_RUN |
 
 ## Status
 
@@ -94,37 +85,47 @@ The flow runs from synthesis through the clock tree, global and detailed routing
 post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
 sign-off and the project's own checks on the routed block. Every stage runs on a fixed
 thread count whatever `NUM_CORES` says (14 up to the router, 6 for the ECO, 8 for the final
-report and GDS, 4 for the views), so a build repeats the recorded run. flow-21 is the
-current routed block: the supply rails are tied by a V1 cut every 0.54 um, the tree stops at the cloned gates and cluster buffers, the SRAMs sit on
-early branches, the scan chains are reordered by clock leaf with their ends near the
-mean clock and their port buffers kept, no clock cluster spans a macro, stacked macros stand 0.96 um apart, M8 and M9
-carry straps every 5.4 um, global routing's repair works 25% inside the slew limit and
-10% inside the load limit, and the ECO changes only threshold flavours, so that every
-wire stays as routed. Its sign-off passes all 29 checks that apply (SIGNOFF PASS), and
-its detailed route peaks at 37.0 GB.
+report and GDS, 4 for the views), so a build repeats the recorded run. flow-24 is the
+current routed block: synthesis maps in one ABC pass, the supply rails are tied by a V1
+cut every 0.54 um, the tree stops at the cloned gates and cluster buffers, the SRAMs sit
+on early branches, the scan chains are reordered by clock leaf with their ends near the
+mean clock and their port buffers kept (the port links restitched first, and every chain
+traced again after the reorder, the tree step and global routing), no clock cluster
+spans a macro, stacked macros stand 0.96 um apart, M8 and M9 carry straps every 5.4 um,
+global routing's repair works 25% inside the slew limit and 10% inside the load limit,
+and the ECO changes only threshold flavours, so that every wire stays as routed. Its
+sign-off passes every check but clocks (one register clock pin at 75.1 ps of slew at TT
+against 60), and its detailed route peaks at 36.4 GB.
 
 Weaknesses that stay, with the work that each needs:
 
-- Mended RTL: no layout of the RTL at the head is signed off. flow-22 missed setup by
-  125 ps and broke scan chain 7 in its tree step's reorder (`runs/flow-22.rst`); a whole
-  build with the one-pass synthesis, a clean `scan_flush` and the sign-off are next, then
-  the release and the views.
+- Mended RTL: no layout of the RTL at the head is signed off. flow-24 misses the clock
+  slew limit on one register clock pin (`u_solver.u_mac.valid_i`, 75.1 ps at TT against
+  60): it is the only register on a clone of the solver's datapath gate that also drives
+  15 gates, and the tree step gives every such clone an ICGx5 whatever its load. No
+  threshold flavour mends it (67.4 ps as SL); a larger gate (ICGx6p67DC, 56.1 ps in a
+  timer trial) is wider and needs placement and routing, either by the tree step sizing
+  such clones by load or by an ECO that routes again (`runs/flow-24.rst`). Neither has
+  run. The release of the mended RTL and the views' hand-off wait for it.
+- Hold at FF: flow-24's worst hold path is +0.2 ps at FF (scan_in[11] to its chain's
+  first register, after the ECO took that register to R), which leaves none of the 4 to
+  6 ps that a chip's flat timing may lose against the block alone; the integration notes
+  should be read with this in mind.
 
-- Clean rebuild: `make signoff` has built the block from an empty build folder (flow-21,
-  from dc564d5) and signed it off at b5aadba on that folder, but it has not yet run as one
-  command from a clean checkout of b5aadba. Such a run takes about three and a half hours
-  on 15 cores.
+- Clean rebuild: `make signoff` has not run as one command from a clean checkout with an
+  empty build folder for flow-24: its synthesis, floorplan and placement databases are
+  flow-23's (same input checksums), and its ECO, GDS, views and sign-off were run again at
+  72f8685 on a copy of the build folder. Such a run takes about three hours on 15 cores.
 
-- Size: 127,659 cells against the planned 50,000 (the sign-off's ceiling is 1.5 times
-  its 100,000). The bulk is the arithmetic that the plan's formulas need at the stated
-  rates, and the per-lane register copies that timing needs.
-- Clock tree: the flops behind two gates come 52 ps late on average after the tree step
-  (flow-20; 53 ps in flow-17 and flow-19); every port register is inside the window. The
-  macro split of flow-20 gave a different tree with 4,380 hold buffers after the tree step
-  (flow-19: 313, with its repair stopped early), so the block carries about 3,900 more
-  hold buffers than flow-19. Moving the bank gates to the
-  root clock with both enables evened the flops out but cost 4,000 more hold buffers
-  and 58 ps of setup after the tree (flow-16, trial H), so it was dropped.
+- Size: 122,738 cells at synthesis against the planned 50,000 (the sign-off's ceiling is
+  1.5 times its 100,000, counted without buffers and ties: 116,557). The bulk is the
+  arithmetic that the plan's formulas need at the stated rates, and the per-lane
+  register copies that timing needs.
+- Clock tree: the flops behind two gates come 38.8 ps late on average after the tree step
+  (flow-24; 52 ps in flow-20); every port register is inside the window. The tree step
+  adds 5,159 hold buffers (flow-19: 313, with its repair stopped early). Moving the bank
+  gates to the root clock with both enables evened the flops out but cost 4,000 more hold
+  buffers and 58 ps of setup after the tree (flow-16, trial H), so it was dropped.
 - ECO: a detailed route in a new session reads the routed database with violations all
   over the die that the routing session did not have (a probe found 63 in one 60 x 60 um
   window of flow-13), so the ECO that resizes and buffers (`PORGY_ECO=1`) is not the
@@ -146,7 +147,8 @@ with the block's own timing, and `make views-check-selftest` shows that check fa
 bad model. `make views-sdc-check` reads each SDC alone onto the delivered netlist with the
 kit's Liberty in a fresh timer session, and `make views-sdc-check-selftest` shows it
 failing on a copy with a `source` line and on one with a missing pin. The LEF and the
-models are committed once a routed database is signed off or its misses are listed.
+models are committed once a routed database is signed off or its misses are listed. The
+committed ones are flow-24's (72f8685), whose one miss is listed in `signoff/pending`.
 
 ## Tools
 
