@@ -139,6 +139,17 @@ larger gates are 2.592 um wide against 1.188, so they need placement and routing
 an ECO that routes again, or the tree step sizing a clone that drives gates by its load
 (the rule now takes ICGx5 whatever the load). Neither has been run.
 
+The same timer session at TT, over every clock gate's output net, shows that this clone
+is one of eight alike. The ICGx5 clones of the solver's and the moments' datapath gates
+that drive 15 to 17 gates reach 75.4 to 86.3 ps on their gates' clock pins (the moments'
+clone 54: 86.3 ps on 16 gates); every clone with 9 gates or fewer stays under 47.3 ps,
+as do all ICGx4 gates on 16 to 19 registers (48.0 ps at most). The sign-off judges the
+registers' clock pins only, so seven of the eight do not show there, but their slow
+edges feed the registers behind two gates. The tree step's cluster rule counts a gate
+like a register, though a gate's clock pin loads 1.5 to 2.3 fF against a register's
+0.4 to 0.5; counting gates by their load, or a larger gate for such clusters, is the
+change that this run points to.
+
 Own checks
 ----------
 
@@ -160,4 +171,17 @@ models: 12 arcs within 1.0 ps.
 Sign-off at the commit of the views
 -----------------------------------
 
-FINAL_SIGNOFF
+``signoff run signoff/porgy.toml -D build=<the 72f8685 build>/porgy -j 8`` from a clean
+checkout of a334e61, which commits this build's views, its record (``runs/signoff.csv``
+from the 72f8685 run) and a pending list with the clock pin alone:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  electrical   25 of 25 items passed, 1344 s
+   PASS  slack        72 of 72 items passed, 1354 s
+   OPEN  clocks       16 of 20 items passed, 2715 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN porgy (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
+
+It took 45 min 36 s. No release run was made, since a release allows nothing open.

@@ -376,7 +376,7 @@ time`` line, or for a route that was stopped, the router's own ``peak`` and ``el
      - flow-23
    * - flow-24
      - cde2af8 (clean checkout, flow-23's synthesis, floorplan and placement databases); ECO, GDS, views and sign-off again at 72f8685 on a copy of the build folder
-     - sign-off (not signed off: one register clock pin over the TT slew limit)
+     - sign-off (SIGNOFF OPEN at a334e61: clocks open, one register clock pin over the TT slew limit)
      - -50.4 after the tree, +0.2 at global route (flow), +17.3 after routing (flow), +8.6 at sign-off
      - 0 at sign-off
      - -2.6 at sign-off (FF) at cde2af8; +0.2 at FF, +10.6 at SS at 72f8685

@@ -21,7 +21,9 @@ the macros' outlines.
 The head's layout is flow-24: the mended RTL (6d5daa5, fb99d0b), synthesis in one ABC pass
 (7023b61), the scan reorder's fix (cde2af8) and the flavour ECO's register step (72f8685).
 It routed clean, meets setup and hold in every mode and corner, its scan chains flush, and
-the sign-off at FINAL_COMMIT ended in `SIGNOFF_LINE`: every check passes but clocks, where one
+the sign-off from a clean checkout of a334e61 on its build ended in `SIGNOFF OPEN porgy (not
+signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults`:
+every check passes but clocks, where one
 register clock pin has 75.1 ps of slew at TT against the limit of 60 ps (`signoff/pending`,
 `runs/flow-24.rst`, section The clock pin left). It is therefore not signed off, and no
 release holds the mended RTL yet. The table gives flow-24's figures; every figure names
@@ -67,7 +69,7 @@ signoff` of release 1.0 was killed in detailed routing at 49.0 GB on a 48 GiB ma
 | IR | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.43% (10.0 mV) | flow-24 sign-off, 72f8685 |
 | Power | from the workload | 199.4 mW (macros 134.0 mW, estimates) | flow-24 sign-off, 72f8685 |
 | Netlist checks | structure, equivalence, gate simulation | pass | flow-24 sign-off, 72f8685 |
-| Full sign-off | SIGNOFF PASS | not met: every check passes but clocks (one clock pin); SIGNOFF_SHORT | FINAL_RUN |
+| Full sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 29 checks pass, clocks open (one register clock pin) | flow-24 sign-off, a334e61 |
 
 ## Status
 
@@ -106,7 +108,9 @@ Weaknesses that stay, with the work that each needs:
   threshold flavour mends it (67.4 ps as SL); a larger gate (ICGx6p67DC, 56.1 ps in a
   timer trial) is wider and needs placement and routing, either by the tree step sizing
   such clones by load or by an ECO that routes again (`runs/flow-24.rst`). Neither has
-  run. The release of the mended RTL and the views' hand-off wait for it.
+  run. Seven more clones that drive 15 to 17 gates reach 75 to 86 ps on the gates' clock
+  pins, which the sign-off does not judge; the tree step's clusters count a gate like a
+  register, though its clock pin loads about four times as much. The release of the mended RTL and the views' hand-off wait for it.
 - Hold at FF: flow-24's worst hold path is +0.2 ps at FF (scan_in[11] to its chain's
   first register, after the ECO took that register to R), which leaves none of the 4 to
   6 ps that a chip's flat timing may lose against the block alone; the integration notes
