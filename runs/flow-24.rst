@@ -185,3 +185,44 @@ from the 72f8685 run) and a pending list with the clock pin alone:
    SIGNOFF OPEN porgy (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
 
 It took 45 min 36 s. No release run was made, since a release allows nothing open.
+
+Trial: gates weighed by load in the tree step
+---------------------------------------------
+
+After the sign-off, the tree step alone (``make cts``) ran again on flow-24's placement
+database, in a checkout of fc6f849 whose ``split_sinks`` in the tree step's gate cloning
+counted a clock gate as two registers and a register as one against the cluster limit
+of 20 (five lines; not committed). Both tree-step databases were then timed at SS with
+placement parasitics and ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-24
+     - trial
+   * - clock gates after cloning
+     - 2,083
+     - 2,093
+   * - worst clock slew at a gate's output net
+     - 122.9 ps (u_moments.u_datapath_gate.u_icg_clone_84, 17 gates)
+     - 68.5 ps (an ICGx4 on 16 registers; the worst clone on gates 68.5 ps, 9 gates)
+   * - clones of the datapath gates on 15 to 17 gates, slew
+     - eight, 104.8 to 122.9 ps
+     - none
+   * - flops' clock spread
+     - 136.1 ps
+     - 104.6 ps
+   * - flops behind two gates, late against all flops
+     - 38.8 ps on average
+     - 30.7 ps
+   * - hold buffers of the tree step
+     - 5,159
+     - 4,907
+   * - worst setup after the tree step's repair (flow's report)
+     - -50.4 ps
+     - -41.9 ps
+
+At the tree step the change removes the overloaded clones and improves every other figure
+measured. It has not been routed or signed off, so the head's flow keeps the rule of
+flow-24; the next build applies it and is judged again at global routing.

@@ -110,7 +110,10 @@ Weaknesses that stay, with the work that each needs:
   such clones by load or by an ECO that routes again (`runs/flow-24.rst`). Neither has
   run. Seven more clones that drive 15 to 17 gates reach 75 to 86 ps on the gates' clock
   pins, which the sign-off does not judge; the tree step's clusters count a gate like a
-  register, though its clock pin loads about four times as much. The release of the mended RTL and the views' hand-off wait for it.
+  register, though its clock pin loads about four times as much. A trial of the tree step
+  alone that counts a gate as two registers removed those clones (worst gate output
+  68.5 ps at SS against 122.9, placement parasitics) and cut the flops' spread from 136.1
+  to 104.6 ps (`runs/flow-24.rst`, section Trial); it has not been routed yet. The release of the mended RTL and the views' hand-off wait for it.
 - Hold at FF: flow-24's worst hold path is +0.2 ps at FF (scan_in[11] to its chain's
   first register, after the ECO took that register to R), which leaves none of the 4 to
   6 ps that a chip's flat timing may lose against the block alone; the integration notes
