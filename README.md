@@ -75,11 +75,12 @@ signoff` of release 1.0 was killed in detailed routing at 49.0 GB on a 48 GiB ma
 
 The RTL is complete at full size and was frozen at commit a11ca27 (plan, section RTL
 freeze). The changes since, each with its reason in its commit, are the register stage
-for the memory test in each macro wrapper (69c8da7) and the mends of 6d5daa5: the next
+for the memory test in each macro wrapper (69c8da7), the mends of 6d5daa5 (the next
 frame and the restart after a memory test wait for a status packet's last word, a failed
 pivot no longer overwrites the previous bin's fit, and every error beat sets the fabric
-error flag and drops the grid of its own stats frame only. The self-checking bench passes
-its runs against the bit-accurate model, and coverage and mutants pass their bars in CI.
+error flag and drops the grid of its own stats frame only) and fb99d0b (a requested
+memory test starts after the last word of the frame's status packet, not at its marker).
+The self-checking bench passes its runs against the bit-accurate model, and coverage and mutants pass their bars in CI.
 The four-state run passes on the RTL. On a netlist it keeps unknowns that the Porgy
 verification notes (section Running) trace to the simulator's pessimism.
 
