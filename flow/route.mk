@@ -8,7 +8,7 @@ export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
 # repaired after that.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Clock gates are cloned by location into clusters the size of the tree builder's leaf clusters (20 sinks
-# within its 50 um diameter, here 20 um), so that every gate sits at leaf depth.
+# within its 50 um diameter, here 20 um; a gate among them counts as two), so that every gate sits at leaf depth.
 export PORGY_GATE_CLUSTER = 20
 export PORGY_GATE_SPAN = 20
 # 1 splits a clock cluster that spans a macro at that macro (gate_clone.tcl), so no leaf net is routed round one.

@@ -69,7 +69,10 @@ proc macro_cut { sinks left bottom right top } {
 # Split a list of {iterm x y} at the median of its longer side until each part is small and compact, and a
 # part that is small and compact but spans a macro at that macro. An outlying register gets a gate of its
 # own: flow-13 left up to four on one gate, and leaf nets of two registers 80 um apart reached 185 ps of
-# clock slew at SS.
+# clock slew at SS. A gate among the sinks counts as two registers: its clock pin loads about four times a
+# register's, and in flow-24 eight clones that drove 15 to 17 gates each reached 75 to 86 ps of output slew
+# at TT against 60. Counted so, a trial of the tree step on flow-24's placement had none over 68.5 ps at SS
+# (placement parasitics) and the flops' arrivals spread over 104.6 ps against 136.1.
 proc split_sinks { sinks } {
   set xs {}
   set ys {}
@@ -83,7 +86,11 @@ proc split_sinks { sinks } {
   set top [tcl::mathfunc::max {*}$ys]
   set width [expr { $right - $left }]
   set height [expr { $top - $bottom }]
-  if { [llength $sinks] <= $::cluster_registers && $width <= $::cluster_span && $height <= $::cluster_span } {
+  set weight 0
+  foreach sink $sinks {
+    incr weight [expr { [is_gate [[lindex $sink 0] getInst]] ? 2 : 1 }]
+  }
+  if { $weight <= $::cluster_registers && $width <= $::cluster_span && $height <= $::cluster_span } {
     set cut [macro_cut $sinks $left $bottom $right $top]
     if { $cut == "" } {
       return [list $sinks]
@@ -214,7 +221,7 @@ foreach gate [concat $inner_gates $top_gates] {
   }
 }
 utl::info FLW 881 "Cloned $cloned_gates of [llength [concat $inner_gates $top_gates]] clock gates into $clones more,\
-  clusters of at most $::cluster_registers registers within $::env(PORGY_GATE_SPAN) um."
+  clusters of at most $::cluster_registers registers (a gate counts as two) within $::env(PORGY_GATE_SPAN) um."
 
 # Each gate's ENA and SE nets now reach its clones across the gate's old area: buffer them, and
 # legalize the moved gates.
