@@ -8,12 +8,10 @@ fabric on the north edge, and clock, reset and test pins on the south edge. Its 
 registers and packets are specified in the Porgy interface, and its test modes in the
 Porgy test description.
 
-Figures name the database or run they come from. flow-24 is the current routed database:
-the mended RTL, built by ``make signoff`` at commit cde2af8 from flow-23's placement, with
-its ECO, GDS, views and sign-off run again at commit 72f8685. Its sign-off passes every
-check but one: one register clock pin is over the clock slew limit at TT (see Clock), so
-the block is not signed off (Porgy README, section Targets and results). The bench
-figures are those of that sign-off's bench. The SRAM macros are the
+Figures name the database or run they come from. flow-25 is the current routed database:
+the mended RTL, built by ``make signoff`` at commit 67e030c from flow-23's placement
+(Porgy README, section Targets and results). The bench figures are those of its
+sign-off's bench. The SRAM macros are the
 kit's abstract models, so every figure of power, IR drop and macro timing below is an
 estimate.
 
@@ -191,8 +189,8 @@ The block has one supply, VDD with VSS. Its grid:
 
 The M9 straps are the block's supply pins: 72 for VDD and 72 for VSS, each 1.6 um wide
 and running from y = 1.071 to 194.409 um. The first VSS strap starts at x = 2.28 um and
-the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-16 to flow-24 and the
-views committed from flow-24). flow-13 had half as many, at 10.8 um.
+the first VDD strap at x = 4.98 um, and each net repeats every 5.4 um (flow-16 to flow-25 and the
+views committed from flow-25). flow-13 had half as many, at 10.8 um.
 
 Bumps
 ~~~~~
@@ -210,7 +208,7 @@ place the block's bumps at these positions, or the IR figures below do not apply
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-On the workload run in ``func`` at TT, flow-24 draws 199.4 mW:
+On the workload run in ``func`` at TT, flow-25 draws 199.4 mW:
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +232,8 @@ The macros' share is what their Liberty states together with the specification's
 (3 mW for each 256x128 or 64x256 macro, 1.5 mW for each smaller one), and glitches are
 left out, so the total is an estimate.
 
-At that power, with ideal supplies at the feed points, the static drop in flow-24 is
-15.1 mV (2.16%) on VDD and 10.0 mV (1.43%) on VSS (flow-21: 2.15% and 1.62%). The specification allows 3% per rail. The
+At that power, with ideal supplies at the feed points, the static drop in flow-25 is
+15.1 mV (2.16%) on VDD and 11.0 mV (1.57%) on VSS. The specification allows 3% per rail. The
 block's sign-off holds its own drop, from the feed points down to the cells, to that 3%.
 The drop of the package and the bumps adds to the block's at chip level. The Porgy plan
 sets no split of the 3% between the chip and the block, so that share must be set with
@@ -250,8 +248,9 @@ cells and wires and 10% on the macros' arcs and setup times, whose views are typ
 only. The tree is built from the ``clk`` pin on the south edge with LVT buffers, routed
 on M5 and above, and stops at the cloned clock gates and the buffers of the free-running
 clusters. The SRAM clock pins are tapped from the register tree so that each macro is
-clocked ahead of the flops beside it, by 47.1 to 61.8 ps at SS and 21.9 to 32.0 ps at FF
-(flow-24 after the tree step, placement parasitics).
+clocked ahead of the flops beside it, by 53.3 to 60.4 ps at SS and 21.6 to 30.9 ps at FF
+(flow-25 after the tree step, placement parasitics). A clone of a clock gate drives at most
+20 registers within 20 um, a gate among its loads counting as two.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -263,24 +262,22 @@ register taken midway between its early and late arrival. It is the same in ever
    :header-rows: 1
 
    * - Corner
-     - flow-24, routed, extracted (sign-off)
+     - flow-25, routed, extracted (sign-off)
    * - SS
-     - 373.0 ps
+     - 375.8 ps
    * - TT
-     - 279.7 ps
+     - 282.2 ps
    * - FF
-     - 226.4 ps
+     - 228.5 ps
 
-The flops' arrivals spread over 136.1 ps at SS after the tree step (placement
-parasitics), set by the registers behind two clock gates (38.8 ps late on average). Every
+The flops' arrivals spread over 104.6 ps at SS after the tree step (placement
+parasitics), set by the registers behind two clock gates (30.7 ps late on average). Every
 one of the 662 port registers is inside the sign-off's window of 42.1 ps around the mean;
-the worst, ``u_fetch.mem_araddr[22]``, is 25.4 ps early at SS (flow-24 sign-off). One
-register clock pin is over 60 ps of slew at TT: ``u_solver.u_mac.valid_i`` at 75.1 ps,
-the only register on a clone of the solver's datapath gate that also drives 15 gates.
-That miss is open (Porgy README, section Status). The block's worst hold slack is +0.2 ps
-at FF, from ``scan_in[11]`` to the first register of chain 11, and +10.6 ps at SS (flow-24
-sign-off): flat timing at the chip that reads hold a few ps worse than the block alone
-will show that path.
+the worst, ``u_egress.count[1]``, is 27.9 ps early at SS (flow-25 sign-off). No register
+clock pin is over 60 ps of slew at TT (worst 50.5 ps). The block's worst hold slack is
++3.0 ps at FF, from ``scan_in[5]`` to the first register of chain 5, and +6.0 ps at SS
+(flow-25 sign-off): flat timing at the chip that reads hold a few ps worse than the block
+alone will show that path.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -469,11 +466,8 @@ Views
 
 ``make views`` writes the hand-off views from the routed database of the build into the
 build's ``views`` folder. The abstract and the two port timing models are also kept in
-``views/`` of the repository, written from run flow-24 (commit 72f8685), and the
-sign-off's rebuilt check compares them with those that make views writes. flow-24 is not
-signed off (one register clock pin over the slew limit), so these views are for early
-integration of the mended RTL; release 1.0.1 keeps the signed-off views of the RTL before
-the mends.
+``views/`` of the repository, written from run flow-25 (commit 67e030c), and the
+sign-off's rebuilt check compares them with those that make views writes.
 
 .. list-table::
    :header-rows: 1

@@ -387,3 +387,16 @@ time`` line, or for a route that was stopped, the router's own ``peak`` and ``el
      - 122,738
      - 75,163
      - flow-24
+   * - flow-25
+     - 67e030c (clean checkout, flow-24's build folder: flow-23's synthesis, floorplan and placement databases)
+     - sign-off (failed only on flow-24's committed views and pending row; release run on the commit of its views)
+     - -41.9 after the tree, +9.7 at global route (flow), +18.7 after routing (flow), +14.8 at sign-off
+     - 0 at sign-off
+     - +3.0 at sign-off (FF), +6.0 at SS
+     - 0
+     - 0 router violations; deck DRC clean; LVS clean
+     - 37.2 GB
+     - 35 min 40 s on 14 threads
+     - 122,738
+     - 75,163
+     - flow-25

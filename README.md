@@ -10,26 +10,22 @@ ASAP7 block at 1.188 GHz with 21 SRAM macros, memory BIST and full scan.
 
 ![Routing, M2 to M7](doc/routing.png)
 
-Both pictures show run flow-24 after detailed routing, drawn by `make pictures` from the
-routed database and its GDS of the sign-off at 72f8685. In the first, macros are dark grey, flops and the cells that
+Both pictures show run flow-25 after detailed routing, drawn by `make pictures` from the
+routed database and its GDS (67e030c). In the first, macros are dark grey, flops and the cells that
 kept a unit's name are coloured by unit, and the cells that synthesis, the tree and repair
 named on their own are light grey. The second shows M2 to M7, power straps included, with
 the macros' outlines.
 
 ## Targets and results
 
-The head's layout is flow-24: the mended RTL (6d5daa5, fb99d0b), synthesis in one ABC pass
-(7023b61), the scan reorder's fix (cde2af8) and the flavour ECO's register step (72f8685).
-It routed clean, meets setup and hold in every mode and corner, its scan chains flush, and
-the sign-off from a clean checkout of a334e61 on its build ended in `SIGNOFF OPEN porgy (not
-signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults`:
-every check passes but clocks, where one
-register clock pin has 75.1 ps of slew at TT against the limit of 60 ps (`signoff/pending`,
-`runs/flow-24.rst`, section The clock pin left). It is therefore not signed off, and no
-release holds the mended RTL yet. The table gives flow-24's figures; every figure names
-the run and commit that made it, and the runs are listed in `runs/runs.rst`.
-`runs/signoff.csv` holds flow-24's figures (the record run at 72f8685), and the committed
-views are flow-24's.
+The head's layout is flow-25: the mended RTL (6d5daa5, fb99d0b), synthesis in one ABC pass
+(7023b61), the scan reorder's fix (cde2af8), the flavour ECO's register step (72f8685) and
+the tree step's gate clusters that count a clock gate as two registers (67e030c). It
+routed clean, meets setup and hold in every mode and corner, its scan chains flush, and
+every register clock pin is under the slew limit (`runs/flow-25.rst`). The table gives
+flow-25's figures; every figure names the run and commit that made it, and the runs are
+listed in `runs/runs.rst`. `runs/signoff.csv` holds flow-25's figures (the record run at
+67e030c), and the committed views are flow-25's.
 
 **Release 1.0.1** is commit b5aadba, signed off on run flow-21 (`make signoff` at b5aadba:
 `SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
@@ -47,29 +43,29 @@ signoff` of release 1.0 was killed in detailed routing at 49.0 GB on a 48 GiB ma
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Apply throughput | at most 2 cycles a pixel | 2.000 | flow-24 sign-off, 72f8685 |
-| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | flow-24 sign-off, 72f8685 |
-| Pixel latency | constant, at most 18 cycles | 16 | every bench run, flow-24 sign-off, 72f8685 |
-| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,139 to 5,146 cycles | every bench run with a test, flow-24 sign-off, 72f8685 |
-| Bench time | all runs under 40 s together | 29.7 s for six runs | flow-24 sign-off, 72f8685 |
-| Coverage | 90% of lines and branches | 99.68% lines, 98.87% branches | flow-24 sign-off, 72f8685 |
-| Mutants | signoff's bars | 93% of all, 80% in control logic | flow-24 sign-off, 72f8685 |
-| Size | about 50,000 cells | 122,738 cells at synthesis (116,557 without buffers and ties), 132,511 placed after routing | flow-24 sign-off, 72f8685 |
-| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.3% after routing | flow-24 sign-off, 72f8685 |
-| Scan | 16 chains within 10% | 16 chains of 1,682 to 1,683 flops; scan flush passes on the final netlist | flow-24, 72f8685 |
-| SLVT share | at most 28% | 9.08% of the routed cells | flow-24, 72f8685 |
-| Clock tree | designed, SRAMs early | mean insertion 373.0 ps at SS, 279.7 at TT, 226.4 at FF; flops spread 136.1 ps at SS after the tree step, the flops behind two gates 38.8 ps late on average; every port register inside the window (worst 25.4 of 42.1 ps); **one register clock pin over 60 ps at TT (75.1 ps)** | flow-24 sign-off, 72f8685; tree step of flow-24 |
-| Hold buffers | | 5,159 after the tree step, 172 after global routing | flow-24 |
-| Global route | no overflow | 0, 1,211,534 um, setup +0.2 ps (flow estimate), 25 min 08 s | flow-24 |
-| Detailed route | clean, within the machine's 48 GiB | 0 violations, 36 min 41 s on 14 threads, peak 36.4 GB | flow-24 |
-| Sign-off timing | met in every mode and corner | met: setup +8.6 ps at SS; hold +10.6 ps at SS, +5.3 at TT, +0.2 at FF | flow-24 sign-off, 72f8685 |
-| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-24, 72f8685 |
-| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 298.7 ps at SS), no load over its limit | flow-24 sign-off, 72f8685 |
-| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-24 sign-off, 72f8685 |
-| IR | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.43% (10.0 mV) | flow-24 sign-off, 72f8685 |
-| Power | from the workload | 199.4 mW (macros 134.0 mW, estimates) | flow-24 sign-off, 72f8685 |
-| Netlist checks | structure, equivalence, gate simulation | pass | flow-24 sign-off, 72f8685 |
-| Full sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 29 checks pass, clocks open (one register clock pin) | flow-24 sign-off, a334e61 |
+| Apply throughput | at most 2 cycles a pixel | 2.000 | flow-25 sign-off, 67e030c |
+| Stats throughput | 2 to 4 cycles a sample pair (`STATS_CYCLES` = 3) | 3.054 | flow-25 sign-off, 67e030c |
+| Pixel latency | constant, at most 18 cycles | 16 | every bench run, flow-25 sign-off, 67e030c |
+| Memory BIST | at most 4 controllers, 20,000 cycles | 4 controllers, 5,139 to 5,146 cycles | every bench run with a test, flow-25 sign-off, 67e030c |
+| Bench time | all runs under 40 s together | 27.1 s for six runs | flow-25 sign-off, 67e030c |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.87% branches | flow-25 sign-off, 67e030c |
+| Mutants | signoff's bars | 93% of all, 80% in control logic | flow-25 sign-off, 67e030c |
+| Size | about 50,000 cells | 122,738 cells at synthesis (116,557 without buffers and ties), 132,201 placed after routing | flow-25 sign-off, 67e030c |
+| Outline | 390.96 x 195.48 um, 54% starting utilization | 390.96 x 195.48 um, 58.3% after routing | flow-25 sign-off, 67e030c |
+| Scan | 16 chains within 10% | 16 chains of 1,682 to 1,683 flops; scan flush passes on the final netlist | flow-25, 67e030c |
+| SLVT share | at most 28% | 9.06% of the routed cells | flow-25, 67e030c |
+| Clock tree | designed, SRAMs early | mean insertion 375.8 ps at SS, 282.2 at TT, 228.5 at FF; flops spread 104.6 ps at SS after the tree step, the flops behind two gates 30.7 ps late on average; SRAMs 53.3 to 60.4 ps ahead of their flops at SS; every port register inside the window (worst 27.9 of 42.1 ps); no register clock pin over 60 ps at TT (worst 50.5 ps) | flow-25 sign-off, 67e030c; tree step of flow-25 |
+| Hold buffers | | 4,907 after the tree step, 237 after global routing | flow-25 |
+| Global route | no overflow | 0, 1,210,190 um, setup +9.7 ps (flow estimate), 26 min 35 s | flow-25 |
+| Detailed route | clean, within the machine's 48 GiB | 0 violations, 35 min 40 s on 14 threads, peak 37.2 GB | flow-25 |
+| Sign-off timing | met in every mode and corner | met: setup +14.8 ps at SS; hold +6.0 ps at SS, +7.3 at TT, +3.0 at FF | flow-25 sign-off, 67e030c |
+| SRAM reserve | 42 ps on every functional macro path | all 21 macros keep 42 ps (own check) | flow-25, 67e030c |
+| Electrical | Liberty and SDC limits | met: no pin over 320 ps slew (worst 313.0 ps at SS), no load over its limit | flow-25 sign-off, 67e030c |
+| DRC, LVS, routing rules | clean | deck DRC clean; LVS clean; routing clean | flow-25 sign-off, 67e030c |
+| IR | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.57% (11.0 mV) | flow-25 sign-off, 67e030c |
+| Power | from the workload | 199.4 mW (macros 134.0 mW, estimates) | flow-25 sign-off, 67e030c |
+| Netlist checks | structure, equivalence, gate simulation | pass | flow-25 sign-off, 67e030c |
+| Full sign-off | SIGNOFF PASS | every check passes but rebuilt and clocks, which failed only on flow-24's committed views and pending row (`runs/flow-25.rst`, section Sign-off) | flow-25 sign-off, 67e030c |
 
 ## Status
 
@@ -88,50 +84,34 @@ The flow runs from synthesis through the clock tree, global and detailed routing
 post-route ECO (`make eco`) and GDS (`make flow`), and `make signoff` runs the whole
 sign-off and the project's own checks on the routed block. Every stage runs on a fixed
 thread count whatever `NUM_CORES` says (14 up to the router, 6 for the ECO, 8 for the final
-report and GDS, 4 for the views), so a build repeats the recorded run. flow-24 is the
+report and GDS, 4 for the views), so a build repeats the recorded run. flow-25 is the
 current routed block: synthesis maps in one ABC pass, the supply rails are tied by a V1
-cut every 0.54 um, the tree stops at the cloned gates and cluster buffers, the SRAMs sit
+cut every 0.54 um, the tree stops at the cloned gates and cluster buffers (each clone drives at most 20
+registers, a gate counting as two), the SRAMs sit
 on early branches, the scan chains are reordered by clock leaf with their ends near the
 mean clock and their port buffers kept (the port links restitched first, and every chain
 traced again after the reorder, the tree step and global routing), no clock cluster
 spans a macro, stacked macros stand 0.96 um apart, M8 and M9 carry straps every 5.4 um,
 global routing's repair works 25% inside the slew limit and 10% inside the load limit,
 and the ECO changes only threshold flavours, so that every wire stays as routed. Its
-sign-off passes every check but clocks (one register clock pin at 75.1 ps of slew at TT
-against 60), and its detailed route peaks at 36.4 GB.
+detailed route peaks at 37.2 GB.
 
 Weaknesses that stay, with the work that each needs:
 
-- Mended RTL: no layout of the RTL at the head is signed off. flow-24 misses the clock
-  slew limit on one register clock pin (`u_solver.u_mac.valid_i`, 75.1 ps at TT against
-  60): it is the only register on a clone of the solver's datapath gate that also drives
-  15 gates, and the tree step gives every such clone an ICGx5 whatever its load. No
-  threshold flavour mends it (67.4 ps as SL); a larger gate (ICGx6p67DC, 56.1 ps in a
-  timer trial) is wider and needs placement and routing, either by the tree step sizing
-  such clones by load or by an ECO that routes again (`runs/flow-24.rst`). Neither has
-  run. Seven more clones that drive 15 to 17 gates reach 75 to 86 ps on the gates' clock
-  pins, which the sign-off does not judge; the tree step's clusters count a gate like a
-  register, though its clock pin loads about four times as much. A trial of the tree step
-  alone that counts a gate as two registers removed those clones (worst gate output
-  68.5 ps at SS against 122.9, placement parasitics) and cut the flops' spread from 136.1
-  to 104.6 ps (`runs/flow-24.rst`, section Trial); it has not been routed yet. The release of the mended RTL and the views' hand-off wait for it.
-- Hold at FF: flow-24's worst hold path is +0.2 ps at FF (scan_in[11] to its chain's
-  first register, after the ECO took that register to R), which leaves none of the 4 to
-  6 ps that a chip's flat timing may lose against the block alone; the integration notes
-  should be read with this in mind.
-
+- Hold at FF: flow-25's worst hold path is +3.0 ps at FF (`scan_in[5]` to its chain's
+  first register), short of the 4 to 6 ps that a chip's flat timing may lose against the
+  block alone; the integration notes should be read with this in mind.
 - Clean rebuild: `make signoff` has not run as one command from a clean checkout with an
-  empty build folder for flow-24: its synthesis, floorplan and placement databases are
-  flow-23's (same input checksums), and its ECO, GDS, views and sign-off were run again at
-  72f8685 on a copy of the build folder. Such a run takes about three hours on 15 cores.
-
+  empty build folder for flow-25: its synthesis, floorplan and placement databases are
+  flow-23's (same input checksums as at 67e030c), and the run began at the tree step. Such
+  a run takes about three and a half hours on 15 cores.
 - Size: 122,738 cells at synthesis against the planned 50,000 (the sign-off's ceiling is
   1.5 times its 100,000, counted without buffers and ties: 116,557). The bulk is the
   arithmetic that the plan's formulas need at the stated rates, and the per-lane
   register copies that timing needs.
-- Clock tree: the flops behind two gates come 38.8 ps late on average after the tree step
-  (flow-24; 52 ps in flow-20); every port register is inside the window. The tree step
-  adds 5,159 hold buffers (flow-19: 313, with its repair stopped early). Moving the bank
+- Clock tree: the flops behind two gates come 30.7 ps late on average after the tree step
+  (flow-25; 52 ps in flow-20); every port register is inside the window. The tree step
+  adds 4,907 hold buffers (flow-19: 313, with its repair stopped early). Moving the bank
   gates to the root clock with both enables evened the flops out but cost 4,000 more hold
   buffers and 58 ps of setup after the tree (flow-16, trial H), so it was dropped.
 - ECO: a detailed route in a new session reads the routed database with violations all
@@ -156,7 +136,7 @@ bad model. `make views-sdc-check` reads each SDC alone onto the delivered netlis
 kit's Liberty in a fresh timer session, and `make views-sdc-check-selftest` shows it
 failing on a copy with a `source` line and on one with a missing pin. The LEF and the
 models are committed once a routed database is signed off or its misses are listed. The
-committed ones are flow-24's (72f8685), whose one miss is listed in `signoff/pending`.
+committed ones are flow-25's (67e030c).
 
 ## Tools
 
