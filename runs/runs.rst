@@ -389,7 +389,7 @@ time`` line, or for a route that was stopped, the router's own ``peak`` and ``el
      - flow-24
    * - flow-25
      - 67e030c (clean checkout, flow-24's build folder: flow-23's synthesis, floorplan and placement databases)
-     - sign-off (failed only on flow-24's committed views and pending row; release run on the commit of its views)
+     - sign-off (at 67e030c failed only on flow-24's committed views and pending row); SIGNOFF PASS with --release at c0dc397 (release 1.1)
      - -41.9 after the tree, +9.7 at global route (flow), +18.7 after routing (flow), +14.8 at sign-off
      - 0 at sign-off
      - +3.0 at sign-off (FF), +6.0 at SS

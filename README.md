@@ -27,6 +27,12 @@ flow-25's figures; every figure names the run and commit that made it, and the r
 listed in `runs/runs.rst`. `runs/signoff.csv` holds flow-25's figures (the record run at
 67e030c), and the committed views are flow-25's.
 
+**Release 1.1** is commit c0dc397, the mended RTL signed off on run flow-25.
+`signoff run signoff/porgy.toml --release` from a clean checkout of it, on the flow-25
+database, ended in `SIGNOFF PASS porgy: 30 passed; not applicable: frozen, antenna,
+levels, faults`, and `make signoff` on that database ran the project's own checks, which
+passed; how it was built and what was not run is in `runs/release-1.1.rst`.
+
 **Release 1.0.1** is commit b5aadba, signed off on run flow-21 (`make signoff` at b5aadba:
 `SIGNOFF PASS porgy: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
 and the project's own checks passed). `signoff run signoff/porgy.toml --release` from a
@@ -65,7 +71,7 @@ signoff` of release 1.0 was killed in detailed routing at 49.0 GB on a 48 GiB ma
 | IR | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.57% (11.0 mV) | flow-25 sign-off, 67e030c |
 | Power | from the workload | 199.4 mW (macros 134.0 mW, estimates) | flow-25 sign-off, 67e030c |
 | Netlist checks | structure, equivalence, gate simulation | pass | flow-25 sign-off, 67e030c |
-| Full sign-off | SIGNOFF PASS | every check passes but rebuilt and clocks, which failed only on flow-24's committed views and pending row (`runs/flow-25.rst`, section Sign-off) | flow-25 sign-off, 67e030c |
+| Full sign-off | SIGNOFF PASS | met: `SIGNOFF PASS porgy: 30 passed` with `--release` | flow-25, release run at c0dc397 |
 
 ## Status
 
